@@ -74,7 +74,8 @@ endef
 
 floorplan: $(LAYOUT_RESULTS)/1_floorplan.odb
 
-$(LAYOUT_RESULTS)/1_floorplan.odb: FORCE
+# The netlist is made first when the layout reads the synthesis result.
+$(LAYOUT_RESULTS)/1_floorplan.odb: $(LAYOUT_NETLIST) FORCE
 	$(call layout_stage,floorplan,$(LAYOUT_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/grid.tcl,flow/floorplan.tcl)
 
 place-ci: $(LAYOUT_RESULTS)/2_global.odb

@@ -27,12 +27,24 @@ RTL := $(if $(wildcard design.json),$(shell $(RTL_LIST_CMD)),\
 .PHONY: synth
 synth: $(SYNTH_DIR)/aswan_cqc.v
 
-$(SYNTH_DIR)/aswan_cqc.v: $(RTL) $(wildcard constraints/*.sdc) tools/synth.tcl
-	mkdir -p $(SYNTH_DIR)
-	SLOTS=$(SLOTS) THREADS=$(SYNTH_THREADS) SYNTH_DIR=$(SYNTH_DIR) \
-	  $(SYNTH_SCRIPT) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	$(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log
+# Synthesis runs again only when the content of its inputs or SLOTS changes,
+# as checkouts are laid anew with fresh dates while the build folder stays.
+SYNTH_INPUTS = $(RTL) $(wildcard constraints/*.sdc) tools/synth.tcl
+
+$(SYNTH_DIR)/aswan_cqc.v: FORCE
+	@mkdir -p $(SYNTH_DIR)
+	@hash=$$( (echo SLOTS=$(SLOTS); sha256sum $(SYNTH_INPUTS)) | sha256sum | cut -c1-64); \
+	if [ -f $@ ] && [ "$$hash" = "$$(cat $@.inputs 2>/dev/null)" ]; then \
+	  echo "synth: inputs unchanged"; \
+	else \
+	  rm -f $@.inputs; \
+	  echo "synth: running, log in $(SYNTH_DIR)/synth.log"; \
+	  SLOTS=$(SLOTS) THREADS=$(SYNTH_THREADS) SYNTH_DIR=$(SYNTH_DIR) \
+	    $(SYNTH_SCRIPT) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; \
+	  $(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log; \
+	  echo $$hash > $@.inputs; \
+	fi
 
 # ------------------------------------------------------------------------------
 # Equivalence
