@@ -14,7 +14,8 @@ PYTHON_EXE      ?= python3
 LAYOUT_FINAL    := $(LAYOUT_DIR)/final
 LAYOUT_ECO      := $(LAYOUT_DIR)/eco_final
 VIEWS_DIR       ?= $(BUILD)/views
-SIGNOFF_SPEF    ?= $(BUILD)/signoff/aswan_cqc/parasitics
+ROUTE_RC_DIR    ?= $(BUILD)/signoff/route_rc
+SIGNOFF_SPEF    ?= $(ROUTE_RC_DIR)/parasitics
 
 LAYOUT_ENV = FLOW_DIR=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) \
   NETLIST=$(abspath $(LAYOUT_NETLIST)) SDC=$(abspath $(LAYOUT_SDC)) \
@@ -121,8 +122,26 @@ layout: gds
 # views of its own beside the final ones.
 eco: $(LAYOUT_ECO).gds
 
-$(LAYOUT_RESULTS)/7_eco.odb: $(LAYOUT_RESULTS)/6_final.odb FORCE
-	$(call layout_stage,eco,$<.inputs $(FLOW_LATE) flow/eco.tcl,flow/eco.tcl)
+# Sign-off's extraction of the routed database, one file a corner, which the
+# ECO stage repairs against. The run is redone when the routed result changes.
+.PHONY: route-rc
+route-rc: $(ROUTE_RC_DIR)/parasitics.inputs
+
+$(ROUTE_RC_DIR)/parasitics.inputs: $(LAYOUT_RESULTS)/6_final.odb FORCE
+	@hash=$$(cat $(LAYOUT_RESULTS)/6_final.odb.inputs | sha256sum | cut -c1-64); \
+	if [ -f $@ ] && [ "$$hash" = "$$(cat $@)" ]; then \
+	  echo "route_rc: inputs unchanged"; \
+	else \
+	  echo "route_rc: running, log in $(LAYOUT_LOGS)/route_rc.log"; \
+	  $(SIGNOFF) run signoff/aswan_cqc.toml --only parasitics -D layout=final -j 4 \
+	    --out $(ROUTE_RC_DIR) > $(LAYOUT_LOGS)/route_rc.log 2>&1; \
+	  grep -q '^PASS  parasitics' $(LAYOUT_LOGS)/route_rc.log \
+	    || { tail -5 $(LAYOUT_LOGS)/route_rc.log; exit 1; }; \
+	  echo $$hash > $@; \
+	fi
+
+$(LAYOUT_RESULTS)/7_eco.odb: $(LAYOUT_RESULTS)/6_final.odb $(ROUTE_RC_DIR)/parasitics.inputs FORCE
+	$(call layout_stage,eco,$<.inputs $(ROUTE_RC_DIR)/parasitics.inputs $(FLOW_LATE) flow/eco.tcl,flow/eco.tcl)
 	@cat $(LAYOUT_REPORTS)/eco_summary.txt
 
 $(LAYOUT_ECO).gds: $(LAYOUT_RESULTS)/7_eco.odb FORCE

@@ -11,13 +11,16 @@ patience = 3
 # Built files
 # ------------------------------------------------------------------------------
 
+# layout names the routed result: eco_final after the ECO stage, or final for
+# the routed database that the ECO stage reads (-D layout=final).
 [vars]
-build = "build"
+build  = "build"
+layout = "eco_final"
 
 [files]
 synth = "$build/synth/aswan_cqc.v"
-def   = "$build/layout/eco_final.def"
-gds   = "$build/layout/eco_final.gds"
+def   = "$build/layout/$layout.def"
+gds   = "$build/layout/$layout.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
