@@ -681,6 +681,30 @@ those flops and the ungated clock trunk toggle, and no macro is enabled.
 The tag sweep after reset enables the tag macros for 64 cycles, which ends
 before the idle window.
 
+A unit gate stays open for as long as its unit holds work, which at partial
+load is most of the time for the coalescer and the tracker. Storage that
+changes only on a few events therefore sits behind a store gate of its own,
+a second ``cqc_clock_gate`` below the unit gate. Each store gate's enable is
+built from registered or shallow signals, and every write condition of the
+storage behind it implies the enable. The table below lists the store gates.
+
+================================ ======================================= ==========================================================================================================
+Store gate                       Storage behind it                       Enable
+================================ ======================================= ==========================================================================================================
+``u_coalesce.u_gate_slot_store`` Slot descriptions, allocation order     Reset, or a CQE write in P5
+``u_order.u_gate_stream_store``  Stream fields, write lists, entry steps Reset, a head burst, a pending record line, a safe-PI update, an issued write, a queued record or a held B
+``u_order.u_gate_wait_store``    Waiting-event table and its age order   Reset, a request from P5, a held B or any waiting entry
+``u_drain.u_gate_rings``         Closed-slot, address and job rings      Reset, a close, a head burst, a PI record or a held address
+``u_lookup.u_gate_recent``       Not-recently-used bits and last way     Reset, or a hit or fill recorded in P3
+================================ ======================================= ==========================================================================================================
+
+The coalescer's unit gate opens for an operation in P4 or P5, a request,
+line or close in flight, a slot closing, a sent or dropped slot, a slot that
+has reached its age limit, or an open slot together with a tick or slot
+pressure. Open slots that wait for their age close need no clock between
+ticks. The gate also stays open for the cycle after each of these, for the
+registers that follow the slot state a cycle late (the lightest macro pair).
+
 Idle, partial (one completion per eight cycles) and full-load standard-cell
 power are compared on the routed netlist at TT, with activity from the
 testbench runs idle, partial and workload. The targets are idle at most 15%

@@ -416,6 +416,7 @@ module aswan_cqc
   cqc_lookup u_lookup (
     .clk_gated       (pipeline_clk),
     .reset           (reset),
+    .scan_en         (scan_en),
     .test_mode       (test_mode),
     .active          (lookup_active),
     .sweep_done      (sweep_done),
@@ -642,6 +643,7 @@ module aswan_cqc
   ) u_coalesce (
     .clk_gated        (coalesce_clk),
     .reset            (reset),
+    .scan_en          (scan_en),
     .active           (coalesce_active),
     .p4_op            (p4_op),
     .p4_cqe           (p4_cqe),
@@ -686,6 +688,7 @@ module aswan_cqc
     .clk               (clk),
     .clk_gated         (drain_clk),
     .reset             (reset),
+    .scan_en           (scan_en),
     .test_mode         (test_mode),
     .active            (drain_active),
     .drain_idle        (drain_idle),
@@ -746,6 +749,7 @@ module aswan_cqc
   ) u_order (
     .clk_gated         (order_clk),
     .reset             (reset),
+    .scan_en           (scan_en),
     .active            (order_active),
     .request_valid     (request_valid),
     .request_cqn       (request_cqn),

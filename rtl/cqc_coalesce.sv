@@ -10,6 +10,7 @@ module cqc_coalesce
 ) (
   input  logic                       clk_gated,
   input  logic                       reset,
+  input  logic                       scan_en,
   output logic                       active,
 
   // Pipeline operation in P4
@@ -372,8 +373,22 @@ module cqc_coalesce
     end
   end
 
+  // Slot description and allocation order change only with a CQE write in P5,
+  // so they sit behind a gate of their own below the unit gate.
+  logic slot_store_enable;
+  logic slot_store_clk;
+
+  assign slot_store_enable = reset | (p5_op.valid & p5_op.cqe_write);
+
+  cqc_clock_gate u_gate_slot_store (
+    .clk       (clk_gated),
+    .enable    (slot_store_enable),
+    .scan_en   (scan_en),
+    .gated_clk (slot_store_clk)
+  );
+
   // Slot description, loaded on allocation and on each CQE
-  always_ff @(posedge clk_gated) begin
+  always_ff @(posedge slot_store_clk) begin
     for (int k = 0; k < SLOTS; k++) begin
       if (allocate & free_pick[k]) begin
         slot_cqn[k]       <= p5_op.cqn;
@@ -389,7 +404,7 @@ module cqc_coalesce
   end
 
   // Allocation order: every other slot is older than the one allocated
-  always_ff @(posedge clk_gated) begin
+  always_ff @(posedge slot_store_clk) begin
     if (reset) begin
       order_bits <= '0;
     end else if (allocate) begin
@@ -523,8 +538,23 @@ module cqc_coalesce
     end
   end
 
-  assign active = reset | p4_op.valid | p5_op.valid | request_valid | line_valid |
-                  close_valid | ~slots_idle;
+  // Open slots alone need the clock only for an age tick or a close. The cycle
+  // after any activity stays clocked for registers that follow the slot state
+  // a cycle late, such as the lightest pair.
+  logic busy;
+  logic busy_last;
+  logic any_open;
+
+  assign any_open = |slot_open;
+  assign busy     = reset | p4_op.valid | p5_op.valid | request_valid | line_valid |
+                    close_valid | (|slot_closing) | (|age_close) | sent_valid | dropped_valid |
+                    (any_open & (tick | pressure));
+
+  always_ff @(posedge clk_gated) begin
+    busy_last <= busy;
+  end
+
+  assign active = busy | busy_last;
 
   // ---------------------------------------------------------------------------
   // Checks
@@ -535,6 +565,8 @@ module cqc_coalesce
     if (!reset) begin
       assert (!allocate || (|free_pick))
         else $error("CQE written with no free slot");
+      assert (!(allocate | use_open) || slot_store_enable)
+        else $error("slot store written behind a closed gate");
     end
   end
 `endif

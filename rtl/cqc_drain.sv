@@ -11,6 +11,7 @@ module cqc_drain
   input  logic                       clk,
   input  logic                       clk_gated,
   input  logic                       reset,
+  input  logic                       scan_en,
   input  logic                       test_mode,
   output logic                       active,
   output logic                       drain_idle,
@@ -111,7 +112,6 @@ module cqc_drain
       closed_count <= '0;
     end else begin
       if (close_valid) begin
-        closed_ring[closed_write] <= close_slot;
         closed_write <= (closed_write == SLOT_W'(SLOTS - 1)) ? '0 : closed_write + 1'b1;
       end
       if (closed_pop) begin
@@ -338,13 +338,6 @@ module cqc_drain
       address_count <= '0;
     end else begin
       if (address_push) begin
-        address_ring[address_write] <= '{stream:  grant_stream,
-                                         entry:   grant_entry,
-                                         slot:    head2_slot,
-                                         line:    head2_line,
-                                         first:   head2_first,
-                                         last:    head2_last,
-                                         present: head2_present};
         address_write <= address_write + 2'd1;
       end
       if (address_pop) begin
@@ -454,13 +447,44 @@ module cqc_drain
       job_count <= '0;
     end else begin
       if (take_record | take_burst) begin
-        job_ring[job_write] <= new_job;
         job_write <= job_write + 2'd1;
       end
       if (job_pop) begin
         job_read <= job_read + 2'd1;
       end
       job_count <= job_count + 3'(take_record | take_burst) - 3'(job_pop);
+    end
+  end
+
+  // The three rings are written only on a close, a granted burst or a taken
+  // job, so they sit behind a gate of their own below the unit gate.
+  logic ring_enable;
+  logic ring_clk;
+
+  assign ring_enable = reset | close_valid | burst_valid | record_valid | (address_count != 3'd0);
+
+  cqc_clock_gate u_gate_rings (
+    .clk       (clk_gated),
+    .enable    (ring_enable),
+    .scan_en   (scan_en),
+    .gated_clk (ring_clk)
+  );
+
+  always_ff @(posedge ring_clk) begin
+    if (!reset && close_valid) begin
+      closed_ring[closed_write] <= close_slot;
+    end
+    if (!reset && address_push) begin
+      address_ring[address_write] <= '{stream:  grant_stream,
+                                       entry:   grant_entry,
+                                       slot:    head2_slot,
+                                       line:    head2_line,
+                                       first:   head2_first,
+                                       last:    head2_last,
+                                       present: head2_present};
+    end
+    if (!reset && (take_record | take_burst)) begin
+      job_ring[job_write] <= new_job;
     end
   end
 

@@ -8,6 +8,7 @@ module cqc_lookup
 (
   input  logic                clk_gated,
   input  logic                reset,
+  input  logic                scan_en,
   input  logic                test_mode,
   output logic                active,
   output logic                sweep_done,
@@ -291,7 +292,18 @@ module cqc_lookup
     end
   end
 
-  always_ff @(posedge clk_gated) begin
+  // The bits change only with a hit or fill in P3, so they sit behind a gate
+  // of their own below the unit gate.
+  logic recent_clk;
+
+  cqc_clock_gate u_gate_recent (
+    .clk       (clk_gated),
+    .enable    (reset | p3_used),
+    .scan_en   (scan_en),
+    .gated_clk (recent_clk)
+  );
+
+  always_ff @(posedge recent_clk) begin
     for (int set = 0; set < SETS; set++) begin
       if (reset) begin
         recent[set]   <= '0;

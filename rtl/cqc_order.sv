@@ -10,6 +10,7 @@ module cqc_order
 ) (
   input  logic                       clk_gated,
   input  logic                       reset,
+  input  logic                       scan_en,
   output logic                       active,
 
   // Event and error-operation requests from the coalescer
@@ -575,7 +576,22 @@ module cqc_order
     end
   end
 
-  always_ff @(posedge clk_gated) begin
+  // Stream and entry storage changes only with a burst, a line, a B, an
+  // issued write or a queued record, so it sits behind a gate of its own.
+  logic stream_store_enable;
+  logic stream_store_clk;
+
+  assign stream_store_enable = reset | burst_valid | line_pending | update_valid | issue_valid |
+                               (queue_count != 6'd0) | (b_count != 2'd0);
+
+  cqc_clock_gate u_gate_stream_store (
+    .clk       (clk_gated),
+    .enable    (stream_store_enable),
+    .scan_en   (scan_en),
+    .gated_clk (stream_store_clk)
+  );
+
+  always_ff @(posedge stream_store_clk) begin
     for (int s = 0; s < STREAMS; s++) begin
       if (line_pending & (line_pending_stream == 5'(s))) begin
         stream_line[s] <= line_pending_value;
@@ -597,7 +613,7 @@ module cqc_order
   end
 
   // Per-stream lists of issued writes, so each B finds its entry without a search
-  always_ff @(posedge clk_gated) begin
+  always_ff @(posedge stream_store_clk) begin
     for (int s = 0; s < STREAMS; s++) begin
       logic issued;
       logic answered;
@@ -640,7 +656,7 @@ module cqc_order
     end
   end
 
-  always_ff @(posedge clk_gated) begin
+  always_ff @(posedge stream_store_clk) begin
     for (int e = 0; e < OUTSTANDING; e++) begin
       if (grant_valid & high_free[e]) begin
         entry_record[e] <= 1'b0;
@@ -750,8 +766,22 @@ module cqc_order
 
   assign event_pop = event_valid & event_ready;
 
+  // The waiting-event table changes only with a request, a B or an entry in
+  // use, so it sits behind a gate of its own.
+  logic wait_store_enable;
+  logic wait_store_clk;
+
+  assign wait_store_enable = reset | request_valid | (b_count != 2'd0) | (|wait_valid);
+
+  cqc_clock_gate u_gate_wait_store (
+    .clk       (clk_gated),
+    .enable    (wait_store_enable),
+    .scan_en   (scan_en),
+    .gated_clk (wait_store_clk)
+  );
+
   // Per entry release, from registered stream state only
-  always_ff @(posedge clk_gated) begin
+  always_ff @(posedge wait_store_clk) begin
     if (reset) begin
       wait_valid <= '0;
       wait_ready <= '0;
@@ -789,7 +819,7 @@ module cqc_order
     end
   end
 
-  always_ff @(posedge clk_gated) begin
+  always_ff @(posedge wait_store_clk) begin
     for (int i = 0; i < WAITING; i++) begin
       if (error_write & error_pick[i]) begin
         wait_on_stream[i] <= 1'b1;
@@ -814,7 +844,7 @@ module cqc_order
   end
 
   // Age order: wait_older[i][j] is set when entry j is older than entry i
-  always_ff @(posedge clk_gated) begin
+  always_ff @(posedge wait_store_clk) begin
     if (reset) begin
       for (int i = 0; i < WAITING; i++) begin
         wait_older[i] <= '0;
@@ -902,6 +932,11 @@ module cqc_order
     if (!reset) begin
       assert (!intake_event || (|wait_free))
         else $error("event request with no waiting entry free");
+      assert (!(line_pending | grant_valid | update_valid | record_emit | issue_valid | b_take) ||
+              stream_store_enable)
+        else $error("stream store written behind a closed gate");
+      assert (!(error_write | intake_event) || wait_store_enable)
+        else $error("waiting-event table written behind a closed gate");
       assert (!b_take || (stream_listed[b_stream] != 6'd0))
         else $error("B response on a stream with no write issued");
       for (int i = 0; i < WAITING; i++) begin
