@@ -15,7 +15,7 @@ PLACED_NETLIST = $(LAYOUT_RESULTS)/2_global.v
 
 .PHONY: ci-function
 ci-function:
-	$(SIGNOFF) run signoff/aswan_cqc.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/function
+	$(SIGNOFF) run signoff/aswan_cqc.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/function
 
 .PHONY: ci-synth
 ci-synth: synth
