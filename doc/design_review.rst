@@ -241,3 +241,32 @@ The models leave out an invalidate followed at once by a miss to the same
 CQ, whose fill request could pass the write-back. The request queue to
 ``cs_`` keeps the invalidate's write-back ahead of that fill, and
 ``+test=config`` case invalidate_then_miss covers it.
+
+4 Findings of the layout runs
+=============================
+
+The own checks on the routed netlist found one fault of the clock plan,
+listed below. Its fix changed the clock gating, so the row gives the case
+that the power check measures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - One completion per eight cycles. Open slots wait for their age
+       close, and the coalescer and tracker unit gates stay open in every
+       cycle while any slot is open or any stream is live. About 3,700
+       clock sinks below them toggle, and partial load draws 49.7% of full
+       load against 35%.
+     - high
+     - The coalescer's gate opens only for its own events, ticks and
+       closes, and storage that changes on few events sits behind store
+       gates below the unit gates (specification, section 12).
+     - ``make check-power`` on the routed netlist (run r10), bench
+       assertions that no store is written behind a closed gate

@@ -26,10 +26,11 @@ set flow(tie_cells)          {TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R}
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Die width and height in um; when both are 0 the outline is sized from the
-# netlist at the target utilization and aspect ratio.
-set flow(die_width)          0
-set flow(die_height)         0
+# Die width and height in um, fixed at RTL freeze from the outline that the
+# frozen netlist gave at the target utilization and aspect ratio. When both
+# are 0 the outline is sized from the netlist again.
+set flow(die_width)          213.192
+set flow(die_height)         177.660
 set flow(aspect)             1.2
 set flow(utilization)        0.53
 set flow(core_margin)        1.08
