@@ -5,7 +5,7 @@ Aswan-CQC Integration Notes
 1 Block
 =======
 
-Aswan-CQC is a hard block of 213.8 x 178.2 um, delivered as one flat level
+Aswan-CQC is a hard block of 213.192 x 177.660 um, delivered as one flat level
 (``aswan_cqc``) with its own power grid up to M9. The NIC carries two
 instances, one per port, and the two are independent. Each instance
 has its own completion, doorbell, event, context-store, AXI and APB ports,

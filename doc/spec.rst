@@ -751,25 +751,26 @@ placement.
 ------------
 
 The outline is a 1.2:1 rectangle at 53% starting utilization, derived below
-from the placed netlist (72,394 cells). The core is inset 1.08 um from the
-die edge.
+from the netlist of the frozen RTL (commit 97884ea, 66,709 cells before
+scan and layout). The core is inset 1.08 um from the die edge. The outline
+is fixed at RTL freeze and given to the floorplan as numbers.
 
 ===================================== ========================================
 Item                                  Value
 ===================================== ========================================
-Standard cells with scan              11,797 um2
+Standard cells with scan              11,712 um2
 Macros (section 6.1)                  7,941.7 um2
-Sum                                   19,738.7 um2
-Core area at 53%                      19,738.7 / 0.53 = 37,243 um2
-Die at 1.2:1, rounded to rows, sites  213.8 x 178.2 um (38,106 um2)
-Core                                  211.68 x 176.04 um (37,264 um2)
-Utilization of the core               19,738.7 / 37,264 = 53.0%
+Sum                                   19,653.7 um2
+Core area at 53%                      19,653.7 / 0.53 = 37,083 um2
+Die at 1.2:1, rounded to rows, sites  213.192 x 177.660 um (37,876 um2)
+Core                                  211.032 x 175.500 um (37,036 um2)
+Utilization of the core               19,653.7 / 37,036 = 53.1%
 Keep-out                              25 x 25 um = 625 um2
-Utilization outside the keep-out      19,738.7 / 36,639 = 53.9%
+Utilization outside the keep-out      19,653.7 / 36,411 = 54.0%
 ===================================== ========================================
 
 The first plan's 190 x 158 um came from an estimate of 8,000 um2 of cells
-for about 50,000 placed cells. The outline is fixed at RTL freeze.
+for about 50,000 placed cells.
 
 14.2 Regions
 ------------
@@ -801,14 +802,14 @@ Every macro has its pins on its west edge in R0. The north-west macros are
 placed MY or R180 so that their pins face east. In each data pair the west
 macro is MY and the east macro R0, so their pins face the common channel.
 Macros keep R0, MY, MX or R180, so their M4 pins stay on track. The data
-row spans four macros of 33.25 um and two channels within 213.8 um.
+row spans four macros of 33.25 um and two channels within 213.2 um.
 
 14.3 Pins
 ---------
 
 Pins sit on the edges given in section 3. The west edge carries 591 signal
-pins over 178.2 um, an average of 0.30 um each, and the south edge 934 over
-213.8 um, 0.23 um each or about 4.7 M5 tracks (48 nm pitch). West and east
+pins over 177.7 um, an average of 0.30 um each, and the south edge 934 over
+213.2 um, 0.23 um each or about 4.7 M5 tracks (48 nm pitch). West and east
 pins use the horizontal layers M4 and M6, south and north pins the vertical
 layers M5 and M7. No pin lies on the 25 um of the north and east edges that
 border the keep-out. ``clk`` sits at the centre of the north edge.
@@ -876,7 +877,7 @@ Size                             Derivation                   Section
 ================================ ============================ =================
 SLOTS 32                         16 active CQs need 16 slots  7, 17
                                  plus the credit of six
-Outline 213.8 x 178.2 um         (11,797 + 7,942) / 0.53 at   14.1
+Outline 213.2 x 177.7 um         (11,712 + 7,942) / 0.53 at   14.1
                                  1.2:1
 Outstanding writes 48            0.25 writes a cycle x 128    8.1
                                  cycles x 1.5
