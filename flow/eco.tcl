@@ -96,8 +96,11 @@ foreach bterm [$block getBTerms] {
     }
   }
   if {$bare} {
+    # Bus brackets in a new name would read as a bit of a bus in the DEF and
+    # the SPEF, so the buffer and net take the port name without them.
+    set base [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
     insert_buffer -net [get_nets -of_objects [get_ports [$bterm getName]]] -buffer_cell $flow(port_buffer) \
-      -buffer_name "[$bterm getName]_port_buffer" -net_name "[$bterm getName]_port_net"
+      -buffer_name "${base}_port_buffer" -net_name "${base}_port_net"
     puts "eco: buffer added at port [$bterm getName]"
   }
 }
