@@ -39,7 +39,8 @@ cover.
      - The oldest open slot closes whenever free plus draining slots fall
        below six. Full throughput is stated for at most ``SLOTS`` - 6
        active CQs.
-     - ``+test=many_cqs`` (40 CQs, progress and every CQE),
+     - ``+test=many_cqs`` (40 CQs, progress and every CQE, and the close
+       order in cases pressure_close, pressure_last and pressure_spread),
        ``+test=workload`` (figure at 16 CQs)
    * - R2
      - Both ports offer every cycle and each issues every second cycle. A

@@ -23,42 +23,87 @@ The sign-off command's coverage check passed at 99.46% of lines (1,673 of
 3 Mutants
 =========
 
-The mutant check fails its first bar and passes its second, as the table
-shows. The control-logic bar is met; the bar over all modules is three
-catches short. The CI trial of this landing drew one more survivor (28, an
-address bit of the tracker's age table) and one mutant proved equivalent.
+The mutant check still fails its first bar and passes its second. Two cases
+were added to the bench, and the draw of the sign-off configuration now
+catches 25 of 30 over all modules, one short of the bar of 26. The table
+gives the figures before and after.
 
-==================== ========= ====== =====================================
-Draw                 Caught    Bar    Run
-==================== ========= ====== =====================================
-all modules          23 of 30  26     sign-off ``--only mutants``, 4 threads
-control logic        18 of 20  14     same run
-all modules, CI      22 of 30  26     CI trial in a fresh clone
-==================== ========= ====== =====================================
+==================== =========== =========== ====== =========================
+Draw                 Before      After       Bar    Run
+==================== =========== =========== ====== =========================
+all modules          23 of 30    25 of 30    26     sign-off ``--only mutants``,
+                                                    4 threads
+control logic        18 of 20    18 of 20    14     same run
+all modules, CI      22 of 30    not run     26     CI trial in a fresh clone
+==================== =========== =========== ====== =========================
 
-The survivors and the reason each is believed to survive are listed below.
+The new cases are these.
+
+================== ============== ===============================================
+Case               Run            Checks
+================== ============== ===============================================
+age_own_counter    ``config``     Sixteen lone CQEs age out and leave their
+                                  slots' counters at AGE, then eight reopen
+                                  some of those slots. Every slot must drain
+                                  two to three ticks after its CQE. Catches 20,
+                                  where slot 19 read the counter of slot 23
+pressure_spread    ``many_cqs``   Open slots are shaped so that the oldest one
+                                  is in the first macro pair and younger ones
+                                  sit in both pairs beside a draining slot. At
+                                  ``SLOTS`` - 5 open slots only the oldest may
+                                  close. Catches 0, which also closed slot 8
+================== ============== ===============================================
+
+The pressure case first went in ahead of the 40-CQ traffic of
+``many_cqs``. That changed the tracker's entry use under that traffic, and
+mutant 24 (an entry index in the tracker's link lookup), which the traffic
+had caught, survived. The case now follows the traffic, and 24 is caught
+again.
+
+None of the five survivors over all modules was shown to reach a port in a
+way that the interface does not also allow from the unchanged design. The
+reasons below come from the RTL and are not proofs.
 
 ================ ============================ ===============================================
 Survivor         Place                        Reason
 ================ ============================ ===============================================
-0                cqc_coalesce.sv:321          reachable; the case ``pressure_last`` was
-                                              written for it and does not catch it
-20               cqc_coalesce.sv:366          reachable in principle; the age close uses
-                                              slots 0 to 7 only
-29               cqc_ingress.sv:709           needs the event credit below two while the
-                                              ingress gate is closed; no case found
-3                cqc_timer.sv:159             believed unobservable: ``remaining`` is zero
-                                              whenever the branch is taken
-6                cqc_lookup.sv:296            believed unobservable: four fills overwrite
-                                              the reset value before any victim choice
-7                cqc_context.sv:157           reserved bit 62 of the dynamic half, which
-                                              the store must return as zero
-30               cqc_timer.sv:185             a clock-gate enable stuck on: power only
-90               cqc_coalesce.sv:265          believed unobservable: a discard needs a
-                                              valid operation, which replaces ``p5_op``
-112              cqc_ingress.sv:148           believed unobservable: first cycle after
-                                              reset, while the readies are still low
+3                cqc_timer.sv:159             Entry 64 keeps its timed flag after its
+                                              expiry is loaded, until the timer operation's
+                                              own stop clears it. The search finds it again
+                                              only if that operation waited ten or more
+                                              cycles for P1, and the second operation then
+                                              finds the context disarmed and does nothing
+6                cqc_lookup.sv:296            The last way used is read only when a set has
+                                              no invalid way, or when all four ways are
+                                              recent, and the fills that lead there each
+                                              write it first
+7                cqc_context.sv:157           Reserved bit 62 of the dynamic half. Fills
+                                              must carry it as 0 and no operation sets it,
+                                              so the macro never holds a 1 there
+29               cqc_ingress.sv:709           Keeps both completion readies high one cycle
+                                              longer when a write-error event takes the
+                                              event credit while the ingress clock is off.
+                                              With ``ev_ready`` low, two completions are
+                                              then both taken and one is written 12 cycles
+                                              after its handshake. In a trial bench that
+                                              was not kept, the unchanged design did the
+                                              same (11 cycles) for a pair one or two cycles
+                                              earlier, and the bench does not time hits
+                                              while events are refused
+30               cqc_timer.sv:185             The timer's clock gate enable stuck on. The
+                                              expiry search keeps turning while idle, so an
+                                              expiry is found at another point of its
+                                              16-cycle round, inside the 17 cycles allowed
+90 (control)     cqc_coalesce.sv:265          The valid term of the discard stuck on. An idle
+                                              P5 keeps the last operation, whose discard
+                                              already marked the same slots, and no slot is
+                                              allocated without a valid operation
+112 (control)    cqc_ingress.sv:148           Not analysed again. Believed unobservable, as
+                                              recorded before
 ================ ============================ ===============================================
 
-None of these was proved; the list stands in ``signoff/pending`` until three
-more are caught.
+Mutants 10 and 28 were proved equivalent in the final run. In an earlier run
+of the same draw, 28 was set aside by rule instead, so the count of replaced
+mutants can differ between runs. These figures were taken on the RTL of
+a4b18d5, before the store gates of the frozen RTL; record r10 gives the
+draw on the frozen RTL.

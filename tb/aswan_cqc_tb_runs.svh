@@ -995,6 +995,19 @@
   // config: registers, counters, PSLVERR, flush and invalidate against traffic
   // ---------------------------------------------------------------------------
 
+  // Lone CQEs with AGE 3 must drain between two and three ticks after their handshake.
+  task automatic check_aged(input int cqns[$], input int serials[$], input int tick);
+    foreach (cqns[index]) begin
+      longint delay;
+      delay = data_issued.exists(cqns[index]) && accepted_at.exists(serials[index]) ?
+              data_issued[cqns[index]] - accepted_at[serials[index]] : -1;
+      if (delay < 2 * tick - 10 || delay > 3 * tick + 30) begin
+        fail($sformatf("slot of CQ %0h with AGE 3 and TICK %0d drained %0d cycles after its CQE",
+                       cqns[index], tick, delay));
+      end
+    end
+  endtask
+
   task automatic run_config();
     logic [11:0] unmapped[$];
     logic [11:0] read_only[$];
@@ -1005,6 +1018,8 @@
     int          accepted_before;
     int          aged[$];
     int          aged_serials[$];
+    int          lone[$];
+    int          lone_serials[$];
     longint      count;
 
     // reset values
@@ -1073,6 +1088,32 @@
     command(1, target);
     wait_quiet(target, 400);
 
+    // Case age_own_counter: sixteen lone CQEs (ten at 16 slots, below the pressure
+    // close) age out together and leave their slots' counters at AGE. Eight more
+    // then reopen some of those slots while the others stay closed, and each slot
+    // must still age on its own counter.
+    apb_write(REG_TICK, 100);
+    apb_write(REG_AGE, 3);
+    settle();
+    for (int index = 0; index < 16; index++) begin
+      lone.push_back(cqn_in_set(48 + index, 21));
+      void'(setup_cq(lone[index], 10));
+    end
+    warm(lone);
+    for (int round = 0; round < 2; round++) begin
+      int batch;
+      batch = round == 1 ? 8 : slots > 16 ? 16 : slots - 6;
+      lone_serials.delete();
+      for (int index = 0; index < batch; index++) begin
+        lone_serials.push_back(int'(cqe_serial));
+        data_issued.delete(lone[index]);
+        queue_completion(index % 2, lone[index]);
+        wait_cycles(4);
+      end
+      wait_cycles(400);
+      check_aged(lone[0:batch - 1], lone_serials, 100);
+    end
+
     // Case age_close: a lone CQE drains when its slot's age reaches AGE, between
     // AGE - 1 and AGE ticks after allocation. Slots are allocated 37 cycles apart
     // so that their counters differ.
@@ -1091,15 +1132,7 @@
       wait_cycles(37);
     end
     wait_cycles(400);
-    foreach (aged[index]) begin
-      longint delay;
-      delay = data_issued.exists(aged[index]) && accepted_at.exists(aged_serials[index]) ?
-              data_issued[aged[index]] - accepted_at[aged_serials[index]] : -1;
-      if (delay < 2 * 100 - 10 || delay > 3 * 100 + 30) begin
-        fail($sformatf("slot of CQ %0h with AGE 3 and TICK 100 drained %0d cycles after its CQE",
-                       aged[index], delay));
-      end
-    end
+    check_aged(aged, aged_serials, 100);
 
     // AGE 0 acts as 1
     apb_write(REG_AGE, 0);
@@ -1269,5 +1302,61 @@
     progress_check = 1;
     start_streams();
     wait_cycles(6000);
+    settle();
+    b_latency_min = 1;
+    b_latency_max = 128;
+
+    // Case pressure_spread: eighteen CQs open lone slots in turn, seven of those
+    // slots close and drain, and one more closes while AW is refused, so it stays
+    // draining. New lone CQEs then bring the open slots to SLOTS - 5, and only the
+    // oldest open slot may close, although younger ones of the first CQs sit in
+    // both macro pairs. With faster ageing the rest then drain oldest first.
+    if (slots >= 32) begin
+      int early[$];
+      int later[$];
+      apb_write(REG_TICK, 4000);
+      apb_write(REG_AGE, 3);
+      for (int index = 0; index < slots + 3; index++) begin
+        int cqn;
+        cqn = cqn_in_set(63 - index % 64, 50 + index / 64);
+        if (index < 18) begin
+          void'(setup_cq(cqn, 10, 0, 0, 24'd6));
+          early.push_back(cqn);
+        end else begin
+          void'(setup_cq(cqn, 10));
+          later.push_back(cqn);
+        end
+      end
+      warm(early);
+      warm(later);
+      foreach (early[index]) begin
+        queue_completion(index % 2, early[index]);
+        wait_cycles(8);
+      end
+      for (int index = 5; index < 18; index += 2) begin
+        queue_completion(1, early[index]);
+        wait_cycles(8);
+      end
+      wait_cycles(200);
+      data_order.delete();
+      aw_stall = 100;
+      queue_completion(1, early[3]);
+      wait_cycles(20);
+      foreach (later[index]) begin
+        queue_completion(index % 2, later[index]);
+        wait_cycles(8);
+      end
+      wait_cycles(20);
+      aw_stall = 0;
+      apb_write(REG_TICK, 64);
+      apb_write(REG_AGE, 2);
+      wait_cycles(600);
+      expected = '{early[3], early[0], early[1]};
+      if (data_order.size() < 3 || data_order[0:2] != expected) begin
+        fail($sformatf("pressure close with slots spread over both pairs: drained CQ %0h, %0h, %0h first, expected %0h, %0h, %0h",
+                       data_order.size() > 0 ? data_order[0] : -1, data_order.size() > 1 ? data_order[1] : -1,
+                       data_order.size() > 2 ? data_order[2] : -1, expected[0], expected[1], expected[2]));
+      end
+    end
     finish_run();
   endtask
