@@ -5,6 +5,11 @@
 
 BUILD ?= build
 
+# The open flow's platform files (cell libraries, LEF, RC rules) come from
+# here. It is exported because the synthesis and equivalence scripts read it.
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 include tools/tools.mk
 -include mk/*.mk
 
