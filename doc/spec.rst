@@ -826,8 +826,19 @@ The static IR limit is 3% per rail at 1.25 times full-load power. Static
 drop is linear in load, so that is 3% / 1.25 = 2.4% at full load, the limit
 that sign-off applies, or 16.8 mV at the TT supply of 0.7 V. The design is
 one flat level, so the limit is not divided between levels inside the
-block. The drop above the bumps belongs to the chip. The outline holds about
-4 x 3 bumps on the 50 um pitch.
+block. The drop above the bumps belongs to the chip. The outline holds 16
+VSS and 12 VDD bumps on the 50 um pitch, VSS at 12.5 um from the die origin
+in both directions and VDD 25 um further. A bump's 16 um pad lands on its
+M9 strap, so sign-off feeds each bump at five points along 14.4 um of that
+strap. A VSS bump at x = 212.5 um would lie beyond the core's last strap and
+is left out.
+
+The mesh alone would leave strips of up to 40 um along the core edges with
+no M8 or M9 strap of one net: VDD along the north, south and west edges and
+both nets along the east edge. Cells and macros there, such as the tag
+macros in the north-west corner, would then draw that net through M5 to M7
+over that distance. Each net therefore has an extra M8 or M9 strap along
+every core edge that lies more than 12.5 um from its nearest mesh strap.
 
 16 Timing budgets
 =================

@@ -42,6 +42,32 @@ add_pdn_stripe -grid core -layer M8 -width $flow(mesh_width) -spacing $mesh_spac
 add_pdn_stripe -grid core -layer M9 -width $flow(mesh_width) -spacing $mesh_spacing \
   -pitch $flow(bump_pitch) -offset [expr {$flow(bump_offset) - $core_x0}]
 
+# The mesh leaves a strip of up to 40 um along some core edges without a
+# strap of one net, and cells there would draw that net through the thin
+# layers below M8. Each net gets an extra strap along every core edge that
+# lies more than a quarter bump pitch from its nearest strap.
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+foreach {layer low high} [list M8 $core_y0 $core_y1 M9 $core_x0 $core_x1] {
+  foreach net_name {VSS VDD} first [list $flow(bump_offset) [expr {$flow(bump_offset) + $flow(bump_pitch) / 2}]] \
+      edge_inset [list [expr {$flow(mesh_width) * 2}] [expr {$flow(mesh_width) * 4}]] {
+    set lowest $first
+    set highest $first
+    for {set at $first} {$at < $high} {set at [expr {$at + $flow(bump_pitch)}]} {
+      set highest $at
+    }
+    foreach {gap edge_offset} [list \
+        [expr {$lowest - $low}] $edge_inset \
+        [expr {$high - $highest}] [expr {$high - $low - $edge_inset - $flow(mesh_width)}]] {
+      if {$gap > $flow(bump_pitch) / 4} {
+        add_pdn_stripe -grid core -layer $layer -width $flow(mesh_width) -nets $net_name \
+          -offset $edge_offset -pitch $flow(bump_pitch) -number_of_straps 1
+        puts [format "grid: edge strap of %s on %s at %.2f um from the core edge" $net_name $layer $edge_offset]
+      }
+    }
+  }
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -69,19 +95,31 @@ pdngen
 
 # The M9 straps are the block's supply pins. Sign-off feeds each net at its
 # bumps instead, listed here: the grid lays VSS on the first strap pitch and
-# VDD half a bump pitch further, so the bumps follow in both directions.
+# VDD half a bump pitch further, so the bumps follow in both directions. A
+# bump's pad covers its M9 strap over the pad's width, so each bump is fed
+# at five points along the strap. A bump whose strap lies outside the core
+# is left out.
 set die [$block getDieArea]
 set die_x1 [expr {[$die xMax] / double($dbu)}]
 set die_y1 [expr {[$die yMax] / double($dbu)}]
+set half_pad [expr {$flow(bump_pad) / 2 - $flow(mesh_width) / 2}]
 set bumps [open $::env(RESULTS)/bumps.toml w]
+puts $bumps "# Written by flow/grid.tcl: the bump feed points of the power grid"
 foreach net_name {VSS VDD} start [list $flow(bump_offset) [expr {$flow(bump_offset) + $flow(bump_pitch) / 2}]] {
   set points {}
-  for {set x $start} {$x < $die_x1} {set x [expr {$x + $flow(bump_pitch)}]} {
+  set count 0
+  for {set x $start} {$x + $flow(mesh_width) / 2 < $core_x1} {set x [expr {$x + $flow(bump_pitch)}]} {
     for {set y $start} {$y < $die_y1} {set y [expr {$y + $flow(bump_pitch)}]} {
-      lappend points [format {["M9", %.1f, %.1f]} $x $y]
+      incr count
+      foreach step {-1.0 -0.5 0.0 0.5 1.0} {
+        set point_y [expr {$y + $step * $half_pad}]
+        if {$point_y > $core_y0 && $point_y < $core_y1} {
+          lappend points [format {["M9", %.2f, %.2f]} $x $point_y]
+        }
+      }
     }
   }
-  puts $bumps "sources.$net_name = \[[join $points {, }]\]"
-  puts "grid: [llength $points] bumps on $net_name"
+  puts $bumps "sources.$net_name = \[\n  [join $points ",\n  "],\n\]"
+  puts "grid: $count bumps on $net_name, [llength $points] feed points"
 }
 close $bumps

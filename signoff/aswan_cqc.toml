@@ -86,7 +86,9 @@ output_ns = [0.0, 0.450]
 # ------------------------------------------------------------------------------
 
 # Feed points are the bumps on a 50 um pitch, VSS on the first strap pitch and
-# VDD half a pitch further in both directions, on the M9 straps under them. Macro power is
+# VDD half a pitch further in both directions, each at five points along the
+# M9 strap under its 16 um pad. The lists are the file bumps.toml that the
+# grid stage writes (flow/grid.tcl). Macro power is
 # the specification's 4 mW (64x256, 256x64) or 1.5 mW (smaller macros) times
 # the enable duty of the busiest instance of each macro in the full-load
 # window, as the power check measured it on the routed netlist (make
@@ -94,40 +96,148 @@ output_ns = [0.0, 0.450]
 [power]
 workload = "test=workload"
 sources.VDD = [
-  ["M9",  37.5,  37.5],
-  ["M9",  37.5,  87.5],
-  ["M9",  37.5, 137.5],
-  ["M9",  87.5,  37.5],
-  ["M9",  87.5,  87.5],
-  ["M9",  87.5, 137.5],
-  ["M9", 137.5,  37.5],
-  ["M9", 137.5,  87.5],
-  ["M9", 137.5, 137.5],
-  ["M9", 187.5,  37.5],
-  ["M9", 187.5,  87.5],
-  ["M9", 187.5, 137.5],
+  ["M9", 37.50, 30.30],
+  ["M9", 37.50, 33.90],
+  ["M9", 37.50, 37.50],
+  ["M9", 37.50, 41.10],
+  ["M9", 37.50, 44.70],
+  ["M9", 37.50, 80.30],
+  ["M9", 37.50, 83.90],
+  ["M9", 37.50, 87.50],
+  ["M9", 37.50, 91.10],
+  ["M9", 37.50, 94.70],
+  ["M9", 37.50, 130.30],
+  ["M9", 37.50, 133.90],
+  ["M9", 37.50, 137.50],
+  ["M9", 37.50, 141.10],
+  ["M9", 37.50, 144.70],
+  ["M9", 87.50, 30.30],
+  ["M9", 87.50, 33.90],
+  ["M9", 87.50, 37.50],
+  ["M9", 87.50, 41.10],
+  ["M9", 87.50, 44.70],
+  ["M9", 87.50, 80.30],
+  ["M9", 87.50, 83.90],
+  ["M9", 87.50, 87.50],
+  ["M9", 87.50, 91.10],
+  ["M9", 87.50, 94.70],
+  ["M9", 87.50, 130.30],
+  ["M9", 87.50, 133.90],
+  ["M9", 87.50, 137.50],
+  ["M9", 87.50, 141.10],
+  ["M9", 87.50, 144.70],
+  ["M9", 137.50, 30.30],
+  ["M9", 137.50, 33.90],
+  ["M9", 137.50, 37.50],
+  ["M9", 137.50, 41.10],
+  ["M9", 137.50, 44.70],
+  ["M9", 137.50, 80.30],
+  ["M9", 137.50, 83.90],
+  ["M9", 137.50, 87.50],
+  ["M9", 137.50, 91.10],
+  ["M9", 137.50, 94.70],
+  ["M9", 137.50, 130.30],
+  ["M9", 137.50, 133.90],
+  ["M9", 137.50, 137.50],
+  ["M9", 137.50, 141.10],
+  ["M9", 137.50, 144.70],
+  ["M9", 187.50, 30.30],
+  ["M9", 187.50, 33.90],
+  ["M9", 187.50, 37.50],
+  ["M9", 187.50, 41.10],
+  ["M9", 187.50, 44.70],
+  ["M9", 187.50, 80.30],
+  ["M9", 187.50, 83.90],
+  ["M9", 187.50, 87.50],
+  ["M9", 187.50, 91.10],
+  ["M9", 187.50, 94.70],
+  ["M9", 187.50, 130.30],
+  ["M9", 187.50, 133.90],
+  ["M9", 187.50, 137.50],
+  ["M9", 187.50, 141.10],
+  ["M9", 187.50, 144.70],
 ]
 sources.VSS = [
-  ["M9",  12.5,  12.5],
-  ["M9",  12.5,  62.5],
-  ["M9",  12.5, 112.5],
-  ["M9",  12.5, 162.5],
-  ["M9",  62.5,  12.5],
-  ["M9",  62.5,  62.5],
-  ["M9",  62.5, 112.5],
-  ["M9",  62.5, 162.5],
-  ["M9", 112.5,  12.5],
-  ["M9", 112.5,  62.5],
-  ["M9", 112.5, 112.5],
-  ["M9", 112.5, 162.5],
-  ["M9", 162.5,  12.5],
-  ["M9", 162.5,  62.5],
-  ["M9", 162.5, 112.5],
-  ["M9", 162.5, 162.5],
-  ["M9", 212.5,  12.5],
-  ["M9", 212.5,  62.5],
-  ["M9", 212.5, 112.5],
-  ["M9", 212.5, 162.5],
+  ["M9", 12.50, 5.30],
+  ["M9", 12.50, 8.90],
+  ["M9", 12.50, 12.50],
+  ["M9", 12.50, 16.10],
+  ["M9", 12.50, 19.70],
+  ["M9", 12.50, 55.30],
+  ["M9", 12.50, 58.90],
+  ["M9", 12.50, 62.50],
+  ["M9", 12.50, 66.10],
+  ["M9", 12.50, 69.70],
+  ["M9", 12.50, 105.30],
+  ["M9", 12.50, 108.90],
+  ["M9", 12.50, 112.50],
+  ["M9", 12.50, 116.10],
+  ["M9", 12.50, 119.70],
+  ["M9", 12.50, 155.30],
+  ["M9", 12.50, 158.90],
+  ["M9", 12.50, 162.50],
+  ["M9", 12.50, 166.10],
+  ["M9", 12.50, 169.70],
+  ["M9", 62.50, 5.30],
+  ["M9", 62.50, 8.90],
+  ["M9", 62.50, 12.50],
+  ["M9", 62.50, 16.10],
+  ["M9", 62.50, 19.70],
+  ["M9", 62.50, 55.30],
+  ["M9", 62.50, 58.90],
+  ["M9", 62.50, 62.50],
+  ["M9", 62.50, 66.10],
+  ["M9", 62.50, 69.70],
+  ["M9", 62.50, 105.30],
+  ["M9", 62.50, 108.90],
+  ["M9", 62.50, 112.50],
+  ["M9", 62.50, 116.10],
+  ["M9", 62.50, 119.70],
+  ["M9", 62.50, 155.30],
+  ["M9", 62.50, 158.90],
+  ["M9", 62.50, 162.50],
+  ["M9", 62.50, 166.10],
+  ["M9", 62.50, 169.70],
+  ["M9", 112.50, 5.30],
+  ["M9", 112.50, 8.90],
+  ["M9", 112.50, 12.50],
+  ["M9", 112.50, 16.10],
+  ["M9", 112.50, 19.70],
+  ["M9", 112.50, 55.30],
+  ["M9", 112.50, 58.90],
+  ["M9", 112.50, 62.50],
+  ["M9", 112.50, 66.10],
+  ["M9", 112.50, 69.70],
+  ["M9", 112.50, 105.30],
+  ["M9", 112.50, 108.90],
+  ["M9", 112.50, 112.50],
+  ["M9", 112.50, 116.10],
+  ["M9", 112.50, 119.70],
+  ["M9", 112.50, 155.30],
+  ["M9", 112.50, 158.90],
+  ["M9", 112.50, 162.50],
+  ["M9", 112.50, 166.10],
+  ["M9", 112.50, 169.70],
+  ["M9", 162.50, 5.30],
+  ["M9", 162.50, 8.90],
+  ["M9", 162.50, 12.50],
+  ["M9", 162.50, 16.10],
+  ["M9", 162.50, 19.70],
+  ["M9", 162.50, 55.30],
+  ["M9", 162.50, 58.90],
+  ["M9", 162.50, 62.50],
+  ["M9", 162.50, 66.10],
+  ["M9", 162.50, 69.70],
+  ["M9", 162.50, 105.30],
+  ["M9", 162.50, 108.90],
+  ["M9", 162.50, 112.50],
+  ["M9", 162.50, 116.10],
+  ["M9", 162.50, 119.70],
+  ["M9", 162.50, 155.30],
+  ["M9", 162.50, 158.90],
+  ["M9", 162.50, 162.50],
+  ["M9", 162.50, 166.10],
+  ["M9", 162.50, 169.70],
 ]
 macro_mw.fakeram7_64x256     = 1.995
 macro_mw.fakeram_256x64      = 4.000
