@@ -21,4 +21,12 @@ r05   a4b18d5   detailed route  +2.6      0          +8.2   0         0     82,2
 r06   a4b18d5   detailed route  +17.1     0          +7.8   0         0     80,782  56.8      r06_scan_fixed_layout.rst
 r08   a4b18d5   sign-off        met       0          -5.0   0         0     80,782  56.8      r08_signoff.rst
 r09   a4b18d5   ECO, sign-off   +30.6     0          +3.1   0         0     81,233  56.9      r09_eco.rst
+r10   97884ea   ECO             +9.1      0          +9.1   0         0     80,723  56.9      r10_store_gates.rst
+r11   97884ea   sign-off (x2)   +22.7     0          +5.5   0         0     80,723  56.9      r11_signoff.rst
 ===== ========= =============== ========= ========== ====== ========= ===== ======= ========= =====================================
+
+In a row whose stage names sign-off, the slack and hold are sign-off's own
+figures over every mode and corner, and the DRC column is sign-off's drc
+check. The pictures of the placed and routed layouts are in ``pictures/``,
+and ``signoff.csv`` holds the main figures of the last whole run, which the
+sign-off command writes with ``--record``.
