@@ -23,6 +23,15 @@ def arguments():
     return parser.parse_args()
 
 
+def value_of(entry):
+    # The report gives a figure as a number or as a table with its value
+    if isinstance(entry, dict):
+        if "value" not in entry:
+            raise CheckError(f"figure without a value: {entry}")
+        return float(entry["value"])
+    return float(entry)
+
+
 def check():
     options = arguments()
     report_path = require(options.report, "sign-off report")
@@ -43,12 +52,12 @@ def check():
 
     # The grid is linear and the cell currents are fixed sources, so the
     # static drop grows in proportion to the load.
-    drop = float(figures["ir_drop_pct"])
+    drop = value_of(figures["ir_drop_pct"])
     scaled = LOAD_FACTOR * drop
     figure("ir_drop_full_load_pct", drop)
     if "ir_drop_mv" in figures:
-        figure("ir_drop_full_load_mv", float(figures["ir_drop_mv"]))
-        figure("ir_drop_125_mv", LOAD_FACTOR * float(figures["ir_drop_mv"]))
+        figure("ir_drop_full_load_mv", value_of(figures["ir_drop_mv"]))
+        figure("ir_drop_125_mv", LOAD_FACTOR * value_of(figures["ir_drop_mv"]))
     figure("ir_drop_125_pct", scaled)
     note(f"drop at {LOAD_FACTOR} times full load scaled from the sign-off run's static drop, "
          f"worst rail, on the workload power and macro_mw of its configuration")
