@@ -23,6 +23,7 @@ r08   a4b18d5   sign-off        met       0          -5.0   0         0     80,7
 r09   a4b18d5   ECO, sign-off   +30.6     0          +3.1   0         0     81,233  56.9      r09_eco.rst
 r10   97884ea   ECO             +9.1      0          +9.1   0         0     80,723  56.9      r10_store_gates.rst
 r11   97884ea   sign-off (x2)   +22.7     0          +5.5   0         0     80,723  56.9      r11_signoff.rst
+r12   97884ea   ECO, sign-off   +5.2      0          +8.8   0         0     82,150  57.2      r12_grid_edges.rst
 ===== ========= =============== ========= ========== ====== ========= ===== ======= ========= =====================================
 
 In a row whose stage names sign-off, the slack and hold are sign-off's own

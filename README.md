@@ -10,82 +10,95 @@ events leave only after the record that covers them. The block is one flat
 level, `aswan_cqc`, in ASAP7 at 1.0 GHz with twelve SRAM macros; the NIC
 carries two instances.
 
-![Routed layout](runs/pictures/r06_routed.png)
+![Routed layout](runs/pictures/r12_routed.png)
 
-The routed layout is 213.8 x 178.2 um: tag, static, dynamic and slot address
-macros in the north-west, the four data macros as two mirrored pairs in the
-south row, and the 25 x 25 um keep-out of the process and voltage monitor in
-the north-east corner.
+The routed layout is 213.192 x 177.660 um: tag, static, dynamic and slot
+address macros in the north-west, the four data macros as two mirrored pairs
+in the south row, and the 25 x 25 um keep-out of the process and voltage
+monitor in the north-east corner. M8 (horizontal) and M9 (vertical) carry the
+power mesh under the bumps.
 
-**Status: not signed off.** The last whole sign-off run (record r08) failed
-three items and was stopped before its verdict; the ECO that followed passes
-sign-off's slack and electrical checks (record r09), and the whole run has not
-been repeated on it. The open items are listed in `signoff/pending` and below.
+**Status: not signed off.** The RTL is frozen at commit 97884ea. The last whole
+sign-off run (record r12) read the layout of that RTL laid out by the flow of
+commit 7496cd8; its result and the open items are listed below and in
+`signoff/pending`.
 
 ## Targets and results
 
-The figures come from RTL commit a4b18d5 laid out with the flow of commit
-ce3c2a6 (layout run r06 in `runs/`), the whole sign-off run of that layout
-at configuration commit d7324c5 (record r08), and the bench and checks named
-in each row. The own checks ran on the routed netlist of r06 before the ECO.
+The figures come from the frozen RTL (97884ea) laid out by the flow of commit
+7496cd8 (run r12 in `runs/`), the whole sign-off run of that layout (record
+r12), the own checks on its routed netlist, and the bench and mutant runs
+named in each row.
 
 | Target | Limit | Measured | Source | Met |
 |---|---|---|---|---|
-| Clock period at SS (0.63 V, 100 C), 5% OCV | 1.0 ns | +30.6 ps worst setup slack after the ECO | sign-off r09, slack | yes |
-| Slew, capacitance and port buffers | Liberty and SDC | 13 of 13 after the ECO | sign-off r09, electrical | yes |
-| Hold at FF and SS, every mode | 0 ps | +3.1 ps after the ECO (-5.0 ps at FF before it) | sign-off r09, slack | yes |
+| Clock period at SS (0.63 V, 100 C), 5% OCV | 1.0 ns | +5.2 ps worst setup slack | sign-off r12, slack | yes |
+| Hold at FF and SS, every mode | 0 ps | +8.8 ps worst hold slack | sign-off r12, slack | yes |
+| Slew, capacitance and port buffers | Liberty and SDC | 13 of 13 | sign-off r12, electrical | yes |
+| Static IR drop per rail | 3% at 1.25 x full load (2.4% at full load) | 13.7% on VDD and 6.2% on VSS at full load, at the tag macros (17.1% scaled to 1.25 x) | sign-off r12, ir | no |
+| Clock skew at port registers | 50 ps | 76.3 ps at u_regs.miss_seen, 4 of 4,222 over | sign-off r12, clocks | no |
+| DRC and LVS | no class beyond a stock block's | drc 3 of 3 (80 of 396 windows), lvs 7 of 7 | sign-off r12, drc and lvs | yes |
 | Completions per 1,000 cycles at full load | 1,000 | 1,000 on seeds 1 to 12 | bench workload | yes |
 | Completion to buffer write | 8 cycles | assertion holds on every hit, seeds 1 to 12 | bench | yes |
-| SLVT share of cells | at most 35% | 10.7% | own check, r06 layout | yes |
-| Idle standard-cell power | at most 15% of full load | 1.97% (0.52 of 26.63 mW, TT) | own check, r06 layout | yes |
-| Power at one completion per 8 cycles | at most 35% of full load | 48.2% (12.82 mW) | own check, r06 layout | no |
-| Flops behind clock gates | at least 92% | 99.8% (17,178 of 17,211) | own check, r06 layout | yes |
-| Flops clocked in idle | about 100 | 33 | own check, r06 layout | yes |
+| Idle standard-cell power | at most 15% of full load | 1.9% (0.49 of 25.33 mW, TT) | own check, r12 layout | yes |
+| Power at one completion per 8 cycles | at most 35% of full load | 30.4% (7.70 of 25.33 mW, TT) | own check, r12 layout | yes |
+| Flops behind clock gates | at least 92% | 99.8% (17,179 of 17,212) | own check, r12 layout | yes |
+| Flops clocked in idle | about 100 | 33 | own check, r12 layout | yes |
 | Macros enabled in the idle run | 0 | 0 | own check and bench | yes |
-| Static IR drop per rail | 3% at 1.25 x full load (2.4% at full load) | not measured: the feed points lay on no wire of their nets | sign-off r08 record, ir ERROR | open |
-| Scan chains shifted | 16 | 16 of 16 clean (1,143 flops a clk chain) | own check, r06 layout | yes |
-| Control outputs unknown after reset | 0 | 0 on RTL and routed netlist | own check | yes |
-| Lines and branches covered | 90% each | 99.5% and 97.8% | sign-off r08, coverage | yes |
-| Mutants caught | 26 of 30, 14 of 20 | 22 to 23 of 30, 18 of 20 | sign-off mutants (r07 record) | no |
-| Placed cells | about 50,000 (estimate) | 72,394 placed, 80,782 routed | layout r06 | estimate exceeded |
+| SLVT share of cells | at most 35% | 6.7% | own check, r12 layout | yes |
+| Scan chains shifted | 16 | 16 of 16 clean (15 clk chains of about 1,143 flops, one pclk chain of 68) | own check, r12 layout | yes |
+| Control outputs unknown after reset | 0 | 0 on RTL and routed netlist | own check, r12 layout | yes |
+| Lines and branches covered | 90% each | 99.5% and 97.9% | sign-off r12, coverage | yes |
+| Mutants caught | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 | sign-off r12, mutants | no |
+| Placed cells | about 50,000 (estimate) | 72,714 placed, 82,150 routed | layout r12 | estimate exceeded |
+
+Clock insertion at SS is 130 to 210 ps on `clk` and 88 to 109 ps on `pclk`;
+utilization after the ECO is 57.2% (own checks, r12 layout). The design is
+one flat level, so flat timing across a hierarchy does not apply.
 
 ## Closed and open
+
+RTL freeze: commit 97884ea. The outline was fixed at that commit's netlist
+(213.192 x 177.660 um) and coverage runs in CI from then on. Later RTL
+changes need a reason from a report, a review or a failing test; none has
+been made.
 
 Closed: the specification, interface, review table and integration notes
 (`doc/`); the protocol models (`make model`); the full RTL at `SLOTS` = 32;
 the bench with twelve runs, passing on seeds 1 to 12; the constraints of both
-modes; synthesis, floorplan, grid, scan, placement, clock tree, routing, ECO
-and GDS stages; the own checks; and CI. The placed design met 1.0 GHz at SS
-with +36 ps (r04), and the routed design meets setup in every mode and
-corner at sign-off.
+modes; synthesis, floorplan, grid, scan, placement, clock tree, routing, ECO,
+GDS and hand-off view stages; the own checks with their failing cases; CI
+with coverage; partial-load power, which store gates below the unit gates
+brought from 49.7% to about 30% of full load (`runs/r10_store_gates.rst`).
 
 Open, each with its figure in `signoff/pending` or in the table above:
 
-- Mutants: 22 to 23 of 30 caught over all modules against a bar of 26 (the
-  control-logic bar, 18 of 20, is met). Three survivors are reachable and
-  still need a case; `runs/r07_function.rst` lists them all.
-- Partial-load power: 48.2% of full load at one completion per eight cycles
-  against 35%. Clock power dominates, because each completion keeps the unit
-  gates open for about six cycles; finer gating of the pipeline stages was
-  not attempted.
-- Hold at FF: the first whole sign-off run found four endpoints from
-  `axi_wready` into a data macro 5 ps short and one input port without a
-  buffer. The ECO stage now restores port buffers and repairs hold on
-  sign-off's own parasitics; on the ECO'd layout sign-off's slack and
-  electrical checks pass (setup +30.6 ps, hold +3.1 ps, record r09).
-- The whole sign-off run of the final layout was not repeated after the ECO
-  and the IR feed-point correction, so drop, DRC and gate simulation of that
-  layout are not judged yet (see `runs/r08_signoff.rst`).
-- The RTL is not frozen and coverage does not yet run in CI; the outline
-  follows the netlist until the freeze.
+- Static IR drop (`aswan_cqc:ir`, own check `ir_125_load`): 13.7% on VDD
+  and 6.2% on VSS at the tag macros in the north-west corner against 2.4%.
+  The grid stage's VDD edge straps on the north and east edges are missing
+  from the layout, so that corner draws VDD through M5 to M7 from the M8
+  strap at y = 137.5 um (`runs/r12_grid_edges.rst` gives the diagnosis and
+  the next step). IR has not passed on any layout yet.
+- Port skew (`aswan_cqc:clocks`): 76.3 ps at `u_regs.miss_seen` against
+  50 ps on the r12 layout; the r11 layout passed the same check.
+- Mutants (`aswan_cqc:mutants`): 25 of 30 caught over all modules against a
+  bar of 26 (control logic 18 of 20, met). Survivors 3, 6, 7, 29 and 30 are
+  believed unobservable within what the interface allows
+  (`runs/r07_function.rst`).
+- `make bench-slots`: at `SLOTS` = 16 the backpressure run fails with a CQE
+  written 9 cycles after its handshake; 32 (the shipped value) and 48 pass.
+  The miss stays in and is not yet analysed.
+- No equivalence proof ties the store-gated RTL to the RTL before it: two
+  runs ended without an answer (`runs/r10_store_gates.rst`), and sign-off's
+  rtl check rests 2 of 54,176 compare points on random cycles.
 
-The design is larger than the plan's estimates: 17,211 flops and 80,782
+The design is larger than the plan's estimates: 17,212 flops and 82,150
 routed cells against 13,500 and about 50,000. `SLOTS` = 16 would come
 nearest the cell estimate but gives 894 completions per 1,000 cycles against
 the goal of 1,000 (`runs/r03_slots_choice.rst`). Scan therefore uses 15 clk
-chains of 1,143 flops and one pclk chain of 68, where the plan allowed 900.
-Figures that rest on the typical-only SRAM views (macro timing, power and
-IR) are estimates.
+chains of about 1,143 flops and one pclk chain of 68, where the plan allowed
+900. Figures that rest on the typical-only SRAM views (macro timing, power
+and IR) are estimates.
 
 ## Building and testing
 
@@ -97,10 +110,13 @@ under sign-off and the protocol models. Everything that names a tool lives in
 `tools/`.
 
 The test command is `make ci`, which `.ci/run` calls after installing its
-packages. It runs the sign-off command's lock, design, bench and mutant
-checks, synthesis, the flow through global placement, equivalence of the
+packages. It runs the sign-off command's lock, design, bench, coverage and
+mutant checks, synthesis, the flow through global placement, equivalence of the
 placed netlist with the RTL, the early sign-off run on the placed DEF, and the
-layout check with its deliberately broken case.
+layout check with its deliberately broken case. A trial of `.ci/run` in a
+fresh clone with a bare environment passed all 7 steps at commit 7496cd8 in
+14 minutes at 8 threads; the later commits change only records and
+documents.
 
 | Target | What it does |
 |---|---|
@@ -108,6 +124,7 @@ layout check with its deliberately broken case.
 | `make model` | the two Murphi protocol models (outside CI, about six minutes) |
 | `make synth`, `make equiv` | synthesis at SS and equivalence of a netlist with the RTL |
 | `make place`, `make gds` | the flow to placement, or to the routed GDS |
+| `make eco` | sign-off's extraction of the routed database (`make route-rc`), then the ECO stage on it and its GDS |
 | `make views` | hand-off views: LEF, Liberty per corner, netlist, SPEF and SDC |
 | `make checks` | the own checks: scan shift, X after reset, power, gating, IR |
 | `make signoff` | every stage from a clean checkout to GDS, the sign-off command, then the own checks |
