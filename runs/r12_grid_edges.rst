@@ -86,20 +86,23 @@ worst rail to 17.1% at 1.25 times full load, against 3%.
 ===========
 
 The edge straps did not lower the drop at the tag macros. The DEF of this
-layout holds the VSS edge straps on the north (y = 171.78 um) and east
-(x = 207.3 um) edges and the VDD edge straps on the south and west edges,
-but not the VDD straps that the grid stage asked for on the north edge
-(y = 168.58 um) and the east edge (x = 204.1 um), each 1.6 um from the VSS
-edge strap; the grid stage's log lists all six. The north-west corner thus
-still has no M8 strap of VDD above y = 137.5 um, and cells there read about
-70 mV of drop with the tag macros' nodes at up to 96 mV. That the generator
-dropped the two straps for their spacing to the VSS straps is believed, not
-shown. The VSS drop is also highest at the tag macros, although VSS has
-M8 straps at 162.5 and 171.8 um there, so a weak connection of those macros'
-supply bars is not ruled out.
+layout holds the VSS edge straps on the north (y = 171.78 um) and east (x =
+207.3 um) edges and the VDD edge straps on the south and west edges, but not
+the VDD straps that the grid stage asked for on the north edge (y = 168.58
+um) and the east edge (x = 204.1 um), each 1.6 um from the VSS edge strap;
+the grid stage's log lists all six. The north-west corner thus still has no
+M8 strap of VDD above y = 137.5 um, and cells there read about 70 mV of drop
+with the tag macros' nodes at up to 96 mV. Two trial floorplans after the
+run, with other insets and not kept, showed the same pattern: the grid
+generator left out every edge strap that came within 1.6 um of a strap of
+the other net, or overlapped one, and kept one that stood 2.1 um away,
+without a warning in its log. The VSS drop is also highest at the tag
+macros, although VSS has M8 straps at 162.5 and 171.8 um there, so a weak
+connection of those macros' supply bars is not ruled out.
 
-The next step is to place the second net's edge strap at least 5 um inside
-the first, confirm all six straps in the DEF, look at the tag macros' M4 to
+The next step is to place each edge strap with a clearance of a few
+microns from every strap of the other net (mesh and edge straps alike),
+confirm all of them in the DEF, look at the tag macros' M4 to
 M5 vias, and lay out and sign off again. There was no time left in this
 session for another layout and whole run.
 
