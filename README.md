@@ -115,8 +115,8 @@ mutant checks, synthesis, the flow through global placement, equivalence of the
 placed netlist with the RTL, the early sign-off run on the placed DEF, and the
 layout check with its deliberately broken case. A trial of `.ci/run` in a
 fresh clone with a bare environment passed all 7 steps at commit 7496cd8 in
-14 minutes at 8 threads; the later commits change only records and
-documents.
+14 minutes at 8 threads; the later commits change only the own IR check
+(outside CI), records and documents.
 
 | Target | What it does |
 |---|---|
