@@ -838,7 +838,9 @@ no M8 or M9 strap of one net: VDD along the north, south and west edges and
 both nets along the east edge. Cells and macros there, such as the tag
 macros in the north-west corner, would then draw that net through M5 to M7
 over that distance. Each net therefore has an extra M8 or M9 strap along
-every core edge that lies more than 12.5 um from its nearest mesh strap.
+every core edge that lies more than 15 um from its nearest mesh strap,
+placed as near the edge as it can stand with 3 um of clearance from every
+strap of the other net.
 
 16 Timing budgets
 =================

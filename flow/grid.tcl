@@ -45,25 +45,54 @@ add_pdn_stripe -grid core -layer M9 -width $flow(mesh_width) -spacing $mesh_spac
 # The mesh leaves a strip of up to 40 um along some core edges without a
 # strap of one net, and cells there would draw that net through the thin
 # layers below M8. Each net gets an extra strap along every core edge that
-# lies more than a quarter bump pitch from its nearest strap.
+# lies more than 0.3 bump pitch from its nearest strap. The generator leaves
+# out, without a warning, a strap that comes within about 2 um of a strap of
+# the other net, so each edge strap walks inward from the edge until it
+# clears every strap of the other net by edge_clearance.
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
+set half_width [expr {$flow(mesh_width) / 2}]
 foreach {layer low high} [list M8 $core_y0 $core_y1 M9 $core_x0 $core_x1] {
-  foreach net_name {VSS VDD} first [list $flow(bump_offset) [expr {$flow(bump_offset) + $flow(bump_pitch) / 2}]] \
-      edge_inset [list [expr {$flow(mesh_width) * 2}] [expr {$flow(mesh_width) * 4}]] {
-    set lowest $first
-    set highest $first
+  set firsts [dict create VSS $flow(bump_offset) VDD [expr {$flow(bump_offset) + $flow(bump_pitch) / 2}]]
+  set taken [dict create VSS {} VDD {}]
+  dict for {net_name first} $firsts {
     for {set at $first} {$at < $high} {set at [expr {$at + $flow(bump_pitch)}]} {
-      set highest $at
+      dict lappend taken $net_name $at
     }
-    foreach {gap edge_offset} [list \
-        [expr {$lowest - $low}] $edge_inset \
-        [expr {$high - $highest}] [expr {$high - $low - $edge_inset - $flow(mesh_width)}]] {
-      if {$gap > $flow(bump_pitch) / 4} {
-        add_pdn_stripe -grid core -layer $layer -width $flow(mesh_width) -nets $net_name \
-          -offset $edge_offset -pitch $flow(bump_pitch) -number_of_straps 1
-        puts [format "grid: edge strap of %s on %s at %.2f um from the core edge" $net_name $layer $edge_offset]
+  }
+  dict for {net_name first} $firsts {
+    set other [expr {$net_name eq "VSS" ? "VDD" : "VSS"}]
+    set centres [dict get $taken $net_name]
+    foreach side {low high} {
+      set edge [expr {$side eq "low" ? $low : $high}]
+      set nearest [expr {$side eq "low" ? [lindex $centres 0] : [lindex $centres end]}]
+      if {abs($nearest - $edge) <= $flow(bump_pitch) * 0.3} {
+        continue
       }
+      set inset [expr {$half_width + $flow(edge_inset)}]
+      set centre {}
+      while {$inset < abs($nearest - $edge)} {
+        set candidate [expr {$side eq "low" ? $low + $inset : $high - $inset}]
+        set clear 1
+        foreach used [dict get $taken $other] {
+          if {abs($candidate - $used) < $flow(mesh_width) + $flow(edge_clearance)} {
+            set clear 0
+          }
+        }
+        if {$clear} {
+          set centre $candidate
+          break
+        }
+        set inset [expr {$inset + $flow(edge_step)}]
+      }
+      if {$centre eq ""} {
+        puts "grid: no room for an edge strap of $net_name on $layer at the $side edge"
+        continue
+      }
+      add_pdn_stripe -grid core -layer $layer -width $flow(mesh_width) -nets $net_name \
+        -offset [expr {$centre - $low}] -pitch $flow(bump_pitch) -number_of_straps 1
+      dict lappend taken $net_name $centre
+      puts [format "grid: edge strap of %s on %s at %.2f um" $net_name $layer $centre]
     }
   }
 }

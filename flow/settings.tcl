@@ -84,6 +84,9 @@ set flow(mesh_width)         1.60
 set flow(bump_pitch)         50.0
 set flow(bump_offset)        12.5
 set flow(bump_pad)           16.0
+set flow(edge_inset)         1.6
+set flow(edge_clearance)     3.0
+set flow(edge_step)          0.4
 set flow(macro_grid_halo)    0.5
 set flow(m67_cut_pitch)      0.078
 set flow(m89_cut_pitch)      0.114
