@@ -24,6 +24,7 @@ r09   a4b18d5   ECO, sign-off   +30.6     0          +3.1   0         0     81,2
 r10   97884ea   ECO             +9.1      0          +9.1   0         0     80,723  56.9      r10_store_gates.rst
 r11   97884ea   sign-off (x2)   +22.7     0          +5.5   0         0     80,723  56.9      r11_signoff.rst
 r12   97884ea   ECO, sign-off   +5.2      0          +8.8   0         0     82,150  57.2      r12_grid_edges.rst
+r13   97884ea   ECO, checks     met       0          +6.0   0         n/a   79,874  56.8      r13_edge_clearance.rst
 ===== ========= =============== ========= ========== ====== ========= ===== ======= ========= =====================================
 
 In a row whose stage names sign-off, the slack and hold are sign-off's own

@@ -74,11 +74,14 @@ brought from 49.7% to about 30% of full load (`runs/r10_store_gates.rst`).
 Open, each with its figure in `signoff/pending` or in the table above:
 
 - Static IR drop (`aswan_cqc:ir`, own check `ir_125_load`): 13.7% on VDD
-  and 6.2% on VSS at the tag macros in the north-west corner against 2.4%.
-  The grid stage's VDD edge straps on the north and east edges are missing
-  from the layout, so that corner draws VDD through M5 to M7 from the M8
-  strap at y = 137.5 um (`runs/r12_grid_edges.rst` gives the diagnosis and
-  the next step). IR has not passed on any layout yet.
+  and 6.2% on VSS at the tag macros in the north-west corner against 2.4%
+  on the r12 layout, whose grid lacked two VDD edge straps. The grid of
+  HEAD places every edge strap clear of the other net; on that trial
+  layout (r13, checked only for power, ir, slack, electrical, parasitics
+  and clocks) the drop is 9.0% on VDD and 7.4% on VSS, still at the tag
+  macros, whose own supply grid is the next suspect
+  (`runs/r12_grid_edges.rst`, `runs/r13_edge_clearance.rst`). IR has not
+  passed on any layout yet.
 - Port skew (`aswan_cqc:clocks`): 76.3 ps at `u_regs.miss_seen` against
   50 ps on the r12 layout; the r11 layout passed the same check.
 - Mutants (`aswan_cqc:mutants`): 25 of 30 caught over all modules against a
