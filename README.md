@@ -118,8 +118,10 @@ mutant checks, synthesis, the flow through global placement, equivalence of the
 placed netlist with the RTL, the early sign-off run on the placed DEF, and the
 layout check with its deliberately broken case. A trial of `.ci/run` in a
 fresh clone with a bare environment passed all 7 steps at commit 7496cd8 in
-14 minutes at 8 threads; the later commits change only the own IR check
-(outside CI), records and documents.
+14 minutes at 8 threads. The later commits change the own IR check (outside
+CI), records and documents, and the grid's edge straps (d87e590), which CI's
+placement reads; on that commit the layout check and the early sign-off run
+passed in the working tree, and no full CI trial was run.
 
 | Target | What it does |
 |---|---|
