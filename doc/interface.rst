@@ -394,9 +394,12 @@ fires, the CQ disarms and pending clears. The event therefore fires between
 (mod_period - 1) * TICK and mod_period * TICK cycles after the later of the
 arm and the first pending CQE, plus up to 17 cycles to find the expiry,
 plus its wait for the arbiter (section 5.9) and behind expiries found
-before it. mod_period 0 disables the timer. A timer operation for a
-CQ that is no longer cached, or no longer due, has no effect and causes no
-fill.
+before it. The search for expired counters stands still while no counter
+runs and resumes where it stopped. A sequence of operations repeated on an
+otherwise idle block at the same phase of the tick therefore takes the same
+time from each arm to its event, whatever idle time lies between the
+repeats. mod_period 0 disables the timer. A timer operation for a CQ that is
+no longer cached, or no longer due, has no effect and causes no fill.
 
 5.4 Events
 ----------

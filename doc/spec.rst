@@ -578,11 +578,16 @@ A counter at zero has expired. The expiry search covers 16 contexts a
 cycle, round robin, because a search over 256 does not fit the clock. The
 first expired context of the group is loaded into a one-entry request
 register, so an expiry reaches the arbiter at most 17 cycles after its
-tick. A timer operation names its set and way. The tag read in P1 gives its
-CQ number, and a way that is invalid or no longer due makes it a
-no-operation. The event therefore fires between period minus one and
-period ticks after the context became due, plus up to 17 cycles, plus the
-wait at the arbiter (section 5.2) and behind the expiries found before it.
+tick. The search advances only in cycles in which the timer unit is clocked,
+that is while a counter runs, a start or stop is applied or a request is
+held. In other cycles it holds its place and later resumes from there, so
+the idle time before a timer starts does not move the point of the round at
+which its expiry is found. A timer operation names its set and
+way. The tag read in P1 gives its CQ number, and a way that is invalid or no
+longer due makes it a no-operation. The event therefore fires between
+period minus one and period ticks after the context became due, plus up to
+17 cycles, plus the wait at the arbiter (section 5.2) and behind the
+expiries found before it.
 An event also fires when the pending count reaches the moderation count.
 The counters also mark the contexts armed with CQEs pending, which victim
 choice avoids.
@@ -988,7 +993,8 @@ Run                 Content
                     first fill is outstanding, a hot CQ never evicted, a send
                     miss while the receive port streams at full rate
 +test=arm           Arm races, moderation count and timer, arm after drain,
-                    expiry after the slot aged out
+                    expiry after the slot aged out, expiry search held
+                    across idle gaps
 +test=overflow      Ring full, overflow state and event, ring wrap, overflow
                     after drain
 +test=backpressure  Random ready and valid stalls on every port

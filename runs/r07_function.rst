@@ -107,3 +107,62 @@ of the same draw, 28 was set aside by rule instead, so the count of replaced
 mutants can differ between runs. These figures were taken on the RTL of
 a4b18d5, before the store gates of the frozen RTL; record r10 gives the
 draw on the frozen RTL.
+
+4 Expiry search case
+====================
+
+After the draw above, case scan_hold was added at the end of the ``arm``
+run. It programs a CQ with a moderation count of 20 and a period of one
+tick, sets TICK to 1 and runs five rounds. In each round one CQE drains
+completely, then an arm doorbell with CI equal to PI starts the timer, and
+the event leaves at once when the timer operation passes. The doorbell
+handshakes fall at cycles 2, 7, 12, 1 and 6 modulo 16, so the idle gaps
+before them differ. Rounds 1 to 4 must take the same number of cycles from
+the doorbell handshake to the event handshake. Round 0 follows other traffic
+and is not compared. The property is now stated in the specification
+(section 9) and in the interface document (section 5.3): the expiry search
+holds its place while the timer unit is not clocked.
+
+The case was run on copies of the RTL with one mutant applied by hand. The
+table gives the cycles of rounds 1 to 4 and the verdict of the run.
+
+========================= ================== ==================================
+RTL                       Rounds 1 to 4      ``arm`` run
+========================= ================== ==================================
+unchanged                 23, 23, 23, 23     pass on seeds 1 to 12, and at
+                                             ``SLOTS`` 16 and 48
+mutant 30                 16, 27, 22, 17     fail on seeds 1 to 12
+mutant 3                  20, 20, 20, 20     pass
+========================= ================== ==================================
+
+The sign-off command's mutant check, run with ``--only
+lock,design,bench,mutants`` and 4 threads on the working tree with this
+case, drew the same 30 and 20 mutants and printed these lines.
+
+.. code-block:: text
+
+   all      86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
+   control  90 % (at least 70), 18 of 20 caught (3 others proved equivalent)
+
+The figures before and after the case are given below.
+
+==================== =========== =========== ====== =========================
+Draw                 Before      After       Bar    Caught by the case
+==================== =========== =========== ====== =========================
+all modules          25 of 30    26 of 30    26     30, in ``+test=arm``
+control logic        18 of 20    18 of 20    14     none
+==================== =========== =========== ====== =========================
+
+The item ``pending/*`` of the same check then failed, because the pending
+row of the mutant check no longer covers a failure and must be removed.
+Survivors 3, 6, 7 and 29 stand. Mutant 3 keeps a context timed from the
+load of its expiry until its timer operation's stop, so the timer unit is
+clocked for a few more cycles in every round. That moves the point of the
+round by the same amount each time (20 cycles against 23), which the case
+cannot tell from the unchanged design. A second request for the same context
+needs the first timer operation to wait ten or more cycles for P1, as noted
+above. Mutant 6 only matters before the first fill of a set, and that fill
+takes an invalid way, which ignores the last way used. Mutant 7 needs a
+reserved bit set in a fill, which the interface forbids. Mutant 29 was not
+tested, because its one-cycle window lies next to the window in which the
+unchanged design was seen to take 11 cycles.

@@ -393,6 +393,51 @@
   // arm: arm races, moderation count and timer, arm after drain, late expiry
   // ---------------------------------------------------------------------------
 
+  // Case scan_hold: one CQE drains, then an arm doorbell starts a one-tick timer
+  // at TICK 1, so its event leaves at once on expiry. The expiry search holds its
+  // place while no context is timed, so every repeat after the first must take
+  // the same cycles from the doorbell to the event, whatever idle time went
+  // before. The doorbells fall at different cycles modulo 16 to vary that time.
+  task automatic check_scan_hold(input int cqn);
+    longint first_latency;
+    first_latency = -1;
+    void'(setup_cq(cqn, 10, 20, 1));
+    warm('{cqn});
+    apb_write(REG_TICK, 1);
+    for (int round = 0; round < 5; round++) begin
+      longint latency;
+      int     waited;
+      queue_completion(round % 2, cqn);
+      wait_cycles(20);
+      wait_quiet(cqn, 2000);
+      wait_cycles(20);
+      while (cycle % 16 != (round * 5) % 16) @(posedge clk);
+      doorbell_taken.delete(cqn);
+      event_left.delete(cqn);
+      queue_doorbell(cqn, queues[cqn].state.pi, 1);
+
+      waited = 0;
+      while (!event_left.exists(cqn) && waited < 400) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!event_left.exists(cqn) || !doorbell_taken.exists(cqn)) begin
+        fail($sformatf("timer event of CQ %0h missing in round %0d of the scan test", cqn, round));
+        break;
+      end
+      latency = event_left[cqn] - doorbell_taken[cqn];
+      $display("scan_hold round %0d: doorbell at %0d (%0d mod 16), event %0d cycles later",
+               round, doorbell_taken[cqn], doorbell_taken[cqn] % 16, latency);
+      if (round == 1) begin
+        first_latency = latency;
+      end else if (round > 1 && latency != first_latency) begin
+        fail($sformatf("timer event of CQ %0h took %0d cycles after its arm doorbell, %0d in an earlier round",
+                       cqn, latency, first_latency));
+      end
+    end
+    apb_write(REG_TICK, 50);
+  endtask
+
   task automatic run_arm();
     int timed[$];
     int busy[$];
@@ -522,8 +567,11 @@
     stop_traffic();
     b_latency_min = 1;
     b_latency_max = 128;
-    finish_run();
+    settle();
     deadline_slack = 0;
+
+    check_scan_hold(cqn_in_set(30, 1));
+    finish_run();
   endtask
 
   // ---------------------------------------------------------------------------
