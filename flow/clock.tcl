@@ -173,6 +173,159 @@ proc buffer_bare_clocks {} {
 }
 
 # ------------------------------------------------------------------------------
+# Late branches
+# ------------------------------------------------------------------------------
+
+# Register clock pins below a net, through clock buffers and clock gates.
+proc registers_below {net} {
+  set pins {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set next {}
+    foreach net $queue {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[clock_buffer $master]} {
+          lappend next [[$inst findITerm Y] getNet]
+        } elseif {[clock_gate $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+          lappend next [[$inst findITerm GCLK] getNet]
+        } elseif {[register_clock_pin $iterm]} {
+          lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+    set queue $next
+  }
+  return $pins
+}
+
+# Clock buffers of the tree below a net, through clock gates.
+proc tree_buffers {net} {
+  set buffers {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set next {}
+    foreach net $queue {
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[clock_buffer $master]} {
+          lappend buffers $inst
+          lappend next [[$inst findITerm Y] getNet]
+        } elseif {[clock_gate $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+          lappend next [[$inst findITerm GCLK] getNet]
+        }
+      }
+    }
+    set queue $next
+  }
+  return $buffers
+}
+
+proc rise_arrival {pin_name} {
+  get_property [get_pins $pin_name] arrival_max_rise
+}
+
+# The tree builder balances the few ungated registers against the gated
+# branches by chains of single-load buffers, and after routing these came out
+# 75 ps later than the mean, beyond the port registers' skew limit. Such a
+# buffer is bypassed where every register below it comes later than the
+# clock's mean by more than half the margin, and stays later than the mean
+# less half the margin. On a routed database the extracted parasitics stay
+# (estimate 0), and a bypassed buffer's load then counts without its wire.
+proc bypass_late_chains {margin_ps {estimate 1}} {
+  set block [ord::get_db_block]
+  foreach clock [all_clocks] {
+    set port [lindex [get_property $clock sources] 0]
+    set root [[$block findBTerm [get_name $port]] getNet]
+    set bypassed 0
+    while {1} {
+      if {$estimate} {
+        estimate_parasitics -placement
+      }
+      set sum 0.0
+      set pins [registers_below $root]
+      foreach pin $pins {
+        set sum [expr {$sum + [rise_arrival $pin]}]
+      }
+      set mean [expr {$sum / [llength $pins]}]
+
+      set best ""
+      set best_late [expr {$margin_ps / 2}]
+      foreach inst [tree_buffers $root] {
+        if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+          continue
+        }
+        set out [[$inst findITerm Y] getNet]
+        if {$out eq "NULL"} {
+          continue
+        }
+        set loads {}
+        foreach iterm [$out getITerms] {
+          if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+          }
+        }
+        if {[llength $loads] != 1 || ![clock_buffer [[[lindex $loads 0] getInst] getMaster]]} {
+          continue
+        }
+        set below [registers_below $out]
+        if {[llength $below] == 0} {
+          continue
+        }
+        set earliest ""
+        foreach pin $below {
+          set arrival [rise_arrival $pin]
+          if {$earliest eq "" || $arrival < $earliest} {
+            set earliest $arrival
+          }
+        }
+        set name [$inst getName]
+        set gain [expr {[rise_arrival $name/Y] - [rise_arrival $name/A]}]
+        if {[llength [$out getBTerms]] == 0 && $earliest - $gain > $mean - $margin_ps / 2
+            && $earliest - $mean > $best_late} {
+          set best $inst
+          set best_late [expr {$earliest - $mean}]
+        }
+      }
+      if {$best eq ""} {
+        break
+      }
+
+      set input [[$best findITerm A] getNet]
+      set out [[$best findITerm Y] getNet]
+      set load ""
+      foreach iterm [$out getITerms] {
+        if {![$iterm isOutputSignal]} {
+          set load $iterm
+        }
+      }
+      puts [format "cts: %s bypassed, registers below %.1f ps after the mean of %s" \
+        [$best getName] $best_late [get_name $clock]]
+      $load disconnect
+      $load connect $input
+      odb::dbInst_destroy $best
+      odb::dbNet_destroy $out
+      incr bypassed
+    }
+    puts "cts: $bypassed buffers bypassed on [get_name $clock]"
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Latency
 # ------------------------------------------------------------------------------
 

@@ -69,6 +69,7 @@ clock_tree_synthesis -root_buf $flow(clock_root_buffer) -buf_list $flow(clock_bu
 attach_macro_clocks $macro_clocks
 buffer_bare_clocks
 detailed_placement
+bypass_late_chains $flow(clock_late_margin)
 
 estimate_parasitics -placement
 report_clock_skew

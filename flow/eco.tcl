@@ -8,6 +8,7 @@ set_thread_count $flow(threads)
 set read_physical 0
 set read_corners $flow(corners)
 source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/clock.tcl
 source $::env(FLOW_DIR)/reports.tcl
 
 read_db $::env(RESULTS)/6_final.odb
@@ -80,6 +81,9 @@ foreach net [$block getNets] {
 # ------------------------------------------------------------------------------
 
 remove_fillers
+
+# Late clock branches, judged on sign-off's extraction
+bypass_late_chains $flow(clock_late_margin) 0
 
 # An input port that repair left meeting logic directly gets its buffer back,
 # since every switching port needs one.

@@ -160,6 +160,7 @@ set flow(clock_buffers)      {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7
 set flow(clock_leaf_buffer)  BUFx4f_ASAP7_75t_L
 set flow(clock_macro_buffer) BUFx8_ASAP7_75t_L
 set flow(macro_clock_levels) 2
+set flow(clock_late_margin)  20.0
 
 # ------------------------------------------------------------------------------
 # ECO
