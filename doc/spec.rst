@@ -822,30 +822,58 @@ border the keep-out. ``clk`` sits at the centre of the north edge.
 15 Power grid
 =============
 
-The grid has M1 and M2 rails, M5 and M6 straps and macro grids, M7 straps,
-and an M8 and M9 mesh under bumps on a 50 um pitch with VDD and VSS
-alternating. The layers below M8 stop at the keep-out. Signals use M1 to M7,
-and M8 and M9 carry only power.
+The grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and an M8 and M9
+mesh under bumps on a 50 um pitch with VDD and VSS alternating. The layers
+below M8 stop at the keep-out. Signals use M1 to M7, and M8 and M9 carry
+only power.
 
 The static IR limit is 3% per rail at 1.25 times full-load power. Static
 drop is linear in load, so that is 3% / 1.25 = 2.4% at full load, the limit
 that sign-off applies, or 16.8 mV at the TT supply of 0.7 V. The design is
 one flat level, so the limit is not divided between levels inside the
-block. The drop above the bumps belongs to the chip. The outline holds 16
-VSS and 12 VDD bumps on the 50 um pitch, VSS at 12.5 um from the die origin
-in both directions and VDD 25 um further. A bump's 16 um pad lands on its
-M9 strap, so sign-off feeds each bump at five points along 14.4 um of that
-strap. A VSS bump at x = 212.5 um would lie beyond the core's last strap and
-is left out.
+block. The drop above the bumps belongs to the chip.
 
-The mesh alone would leave strips of up to 40 um along the core edges with
-no M8 or M9 strap of one net: VDD along the north, south and west edges and
-both nets along the east edge. Cells and macros there, such as the tag
-macros in the north-west corner, would then draw that net through M5 to M7
-over that distance. Each net therefore has an extra M8 or M9 strap along
-every core edge that lies more than 15 um from its nearest mesh strap,
-placed as near the edge as it can stand with 3 um of clearance from every
-strap of the other net.
+The macros draw most of the current that the drop is computed from. The
+sign-off command adds the configured macro power (section 12) to the power
+that each macro's Liberty view gives for the full-load run, so a 64x28 tag
+macro counts 2.5 + 1.5 = 4.0 mW on 14.6 x 6.0 um, more than 20 times the
+mean density of the die. The four tag macros, the static and dynamic
+context macros and the slot-address macro sit in the north-west quarter
+(section 14), which draws about half of the block's current. The grid is
+sized for that load.
+
+The table below gives the grid's layers. Each net repeats at the pitch
+given, with the other net halfway between.
+
+======== ============ ============ ==========================================
+Layer    Width (um)   Pitch (um)   Use
+======== ============ ============ ==========================================
+M1, M2   0.018        row          Rails
+M5       0.120        4.32         Vertical straps, vias to the macros' M4
+                                   supply bars
+M6       0.288        8.64         Horizontal straps
+M7       0.544        5.40         Vertical straps, below the width of the
+                                   narrowest macro (6.08 um)
+M8, M9   2.000        10.0         Mesh, the widest strap that the rules
+                                   allow, at the bump pitch divided by five
+======== ============ ============ ==========================================
+
+Over the tag, context and slot-address macros, M5 and M6 straps stand at a
+pitch of 1.08 um, so that each macro reaches M7 through dozens of vias of each
+net. An M7 strap of each net crosses every such macro. The larger data
+macros keep the core grid's M5 straps.
+
+The bump pitch is an odd multiple of the mesh pitch, so every bump lands on
+a mesh strap of its own net. VSS bumps stand at x = 18.5 + 50i um and
+y = 47.5 + 50j um from the die origin, and VDD bumps 25 um further in both
+directions, which gives 12 VSS and 16 VDD bumps. That places a bump of each
+net within 18 um of the centre of the tag macro column, and a VDD row and a
+VSS row across the data macros in the south. A bump's 16 um pad lands on its
+M9 strap, so sign-off feeds each bump at five points along 14 um of that
+strap, those inside the core. With a mesh strap of each net within 10 um of
+every core edge, the edge straps of the grid script are not needed; the
+script still adds one where an edge lies more than 15 um from a strap of a
+net.
 
 16 Timing budgets
 =================

@@ -34,13 +34,21 @@ add_pdn_stripe -grid core -layer M6 -width $flow(m6_width) -spacing $flow(m6_spa
 add_pdn_stripe -grid core -layer M7 -width $flow(m7_width) -spacing $flow(m7_spacing) \
   -pitch $flow(m7_pitch) -offset [expr {$flow(m7_pitch) / 2}]
 
-# VDD and VSS straps alternate, each net repeating at the bump pitch, so that
-# every bump lands on a strap of its own net.
-set mesh_spacing [expr {$flow(bump_pitch) / 2 - $flow(mesh_width)}]
+# VDD and VSS straps alternate, each net repeating at the mesh pitch. The
+# bump pitch is an odd multiple of the mesh pitch, so every bump lands on a
+# strap of its own net. M7 then carries current at most half a mesh pitch.
+set mesh_spacing [expr {$flow(mesh_pitch) / 2 - $flow(mesh_width)}]
+foreach axis {x y} core_low [list $core_x0 $core_y0] {
+  set first [expr {fmod($flow(bump_offset_$axis), $flow(mesh_pitch))}]
+  if {$first - $flow(mesh_width) / 2 < $core_low} {
+    set first [expr {$first + $flow(mesh_pitch)}]
+  }
+  set mesh_first($axis) $first
+}
 add_pdn_stripe -grid core -layer M8 -width $flow(mesh_width) -spacing $mesh_spacing \
-  -pitch $flow(bump_pitch) -offset [expr {$flow(bump_offset) - $core_y0}]
+  -pitch $flow(mesh_pitch) -offset [expr {$mesh_first(y) - $core_y0}]
 add_pdn_stripe -grid core -layer M9 -width $flow(mesh_width) -spacing $mesh_spacing \
-  -pitch $flow(bump_pitch) -offset [expr {$flow(bump_offset) - $core_x0}]
+  -pitch $flow(mesh_pitch) -offset [expr {$mesh_first(x) - $core_x0}]
 
 # The mesh leaves a strip of up to 40 um along some core edges without a
 # strap of one net, and cells there would draw that net through the thin
@@ -52,11 +60,11 @@ add_pdn_stripe -grid core -layer M9 -width $flow(mesh_width) -spacing $mesh_spac
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 set half_width [expr {$flow(mesh_width) / 2}]
-foreach {layer low high} [list M8 $core_y0 $core_y1 M9 $core_x0 $core_x1] {
-  set firsts [dict create VSS $flow(bump_offset) VDD [expr {$flow(bump_offset) + $flow(bump_pitch) / 2}]]
+foreach {layer low high axis} [list M8 $core_y0 $core_y1 y M9 $core_x0 $core_x1 x] {
+  set firsts [dict create VSS $mesh_first($axis) VDD [expr {$mesh_first($axis) + $flow(mesh_pitch) / 2}]]
   set taken [dict create VSS {} VDD {}]
   dict for {net_name first} $firsts {
-    for {set at $first} {$at < $high} {set at [expr {$at + $flow(bump_pitch)}]} {
+    for {set at $first} {$at < $high} {set at [expr {$at + $flow(mesh_pitch)}]} {
       dict lappend taken $net_name $at
     }
   }
@@ -90,7 +98,7 @@ foreach {layer low high} [list M8 $core_y0 $core_y1 M9 $core_x0 $core_x1] {
         continue
       }
       add_pdn_stripe -grid core -layer $layer -width $flow(mesh_width) -nets $net_name \
-        -offset [expr {$centre - $low}] -pitch $flow(bump_pitch) -number_of_straps 1
+        -offset [expr {$centre - $low}] -pitch $flow(mesh_pitch) -number_of_straps 1
       dict lappend taken $net_name $centre
       puts [format "grid: edge strap of %s on %s at %.2f um" $net_name $layer $centre]
     }
@@ -112,9 +120,31 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $flow(m89_cut_pitch)
 # run on over the macros, at a pitch below the narrowest macro, and take vias
 # down to the bars. The grid's halo stays inside the rows' cut, so the rails
 # beside a macro keep their vias.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $flow(macro_masters) \
+set plain_masters {}
+foreach master $flow(macro_masters) {
+  if {$master ni $flow(dense_macro_masters)} {
+    lappend plain_masters $master
+  }
+}
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $plain_masters \
   -halo [lrepeat 4 $flow(macro_grid_halo)]
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# The small macros draw several milliwatts each through a few square
+# microns. Over them the straps of M5 and M6 stand closer, so that the
+# current reaches M7 through enough vias. The M7 pitch is below the
+# narrowest of them, so that their M6 straps always meet M7 of each net.
+define_pdn_grid -name dense_macros -voltage_domains CORE -macro -cells $flow(dense_macro_masters) \
+  -halo [lrepeat 4 $flow(macro_grid_halo)]
+add_pdn_stripe -grid dense_macros -layer M5 -width $flow(m5_width) \
+  -spacing [expr {$flow(macro_m5_pitch) / 2 - $flow(m5_width)}] -pitch $flow(macro_m5_pitch) \
+  -offset [expr {$flow(macro_m5_pitch) / 4}]
+add_pdn_stripe -grid dense_macros -layer M6 -width $flow(m6_width) \
+  -spacing [expr {$flow(macro_m6_pitch) / 2 - $flow(m6_width)}] -pitch $flow(macro_m6_pitch) \
+  -offset [expr {$flow(macro_m6_pitch) / 4}]
+add_pdn_connect -grid dense_macros -layers {M4 M5}
+add_pdn_connect -grid dense_macros -layers {M5 M6}
+add_pdn_connect -grid dense_macros -layers {M6 M7} -cut_pitch $flow(m67_cut_pitch)
 
 pdngen
 
@@ -134,11 +164,16 @@ set die_y1 [expr {[$die yMax] / double($dbu)}]
 set half_pad [expr {$flow(bump_pad) / 2 - $flow(mesh_width) / 2}]
 set bumps [open $::env(RESULTS)/bumps.toml w]
 puts $bumps "# Written by flow/grid.tcl: the bump feed points of the power grid"
-foreach net_name {VSS VDD} start [list $flow(bump_offset) [expr {$flow(bump_offset) + $flow(bump_pitch) / 2}]] {
+foreach net_name {VSS VDD} shift [list 0.0 [expr {$flow(bump_pitch) / 2}]] {
+  set start_x [expr {fmod($flow(bump_offset_x) + $shift, $flow(bump_pitch))}]
+  set start_y [expr {fmod($flow(bump_offset_y) + $shift, $flow(bump_pitch))}]
   set points {}
   set count 0
-  for {set x $start} {$x + $flow(mesh_width) / 2 < $core_x1} {set x [expr {$x + $flow(bump_pitch)}]} {
-    for {set y $start} {$y < $die_y1} {set y [expr {$y + $flow(bump_pitch)}]} {
+  for {set x $start_x} {$x + $flow(mesh_width) / 2 < $core_x1} {set x [expr {$x + $flow(bump_pitch)}]} {
+    if {$x - $flow(mesh_width) / 2 < $core_x0} {
+      continue
+    }
+    for {set y $start_y} {$y < $die_y1} {set y [expr {$y + $flow(bump_pitch)}]} {
       incr count
       foreach step {-1.0 -0.5 0.0 0.5 1.0} {
         set point_y [expr {$y + $step * $half_pad}]

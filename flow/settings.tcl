@@ -79,15 +79,20 @@ set flow(m6_spacing)         0.096
 set flow(m6_pitch)           8.64
 set flow(m7_width)           0.544
 set flow(m7_spacing)         0.160
-set flow(m7_pitch)           10.80
-set flow(mesh_width)         1.60
+set flow(m7_pitch)           5.40
+set flow(mesh_width)         2.00
 set flow(bump_pitch)         50.0
-set flow(bump_offset)        12.5
+set flow(mesh_pitch)         [expr {$flow(bump_pitch) / 7}]
+set flow(bump_offset_x)      18.5
+set flow(bump_offset_y)      47.5
 set flow(bump_pad)           16.0
 set flow(edge_inset)         1.6
 set flow(edge_clearance)     3.0
 set flow(edge_step)          0.4
 set flow(macro_grid_halo)    0.5
+set flow(dense_macro_masters) {fakeram7_64x28 fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46}
+set flow(macro_m5_pitch)     1.08
+set flow(macro_m6_pitch)     1.08
 set flow(m67_cut_pitch)      0.078
 set flow(m89_cut_pitch)      0.114
 set flow(m8_rc)              {8.4e-3 0.0}

@@ -85,159 +85,156 @@ output_ns = [0.0, 0.450]
 # Power and IR
 # ------------------------------------------------------------------------------
 
-# Feed points are the bumps on a 50 um pitch, VSS on the first strap pitch and
-# VDD half a pitch further in both directions, each at five points along the
-# M9 strap under its 16 um pad. The lists are the file bumps.toml that the
-# grid stage writes (flow/grid.tcl). Macro power is
+# Feed points are the bumps on a 50 um pitch, VSS from (18.5, 47.5) um and
+# VDD 25 um further in both directions, each at five points along the M9
+# strap under its 16 um pad, those inside the core. The lists are the file
+# bumps.toml that the grid stage writes (flow/grid.tcl). Macro power is
 # the specification's 4 mW (64x256, 256x64) or 1.5 mW (smaller macros) times
 # the enable duty of the busiest instance of each macro in the full-load
 # window, as the power check measured it on the routed netlist (make
-# check-power writes these figures).
+# check-power writes these figures). The command adds it to the power that
+# each macro's Liberty view gives.
 [power]
 workload = "test=workload"
-sources.VDD = [
-  ["M9", 37.50, 30.30],
-  ["M9", 37.50, 33.90],
-  ["M9", 37.50, 37.50],
-  ["M9", 37.50, 41.10],
-  ["M9", 37.50, 44.70],
-  ["M9", 37.50, 80.30],
-  ["M9", 37.50, 83.90],
-  ["M9", 37.50, 87.50],
-  ["M9", 37.50, 91.10],
-  ["M9", 37.50, 94.70],
-  ["M9", 37.50, 130.30],
-  ["M9", 37.50, 133.90],
-  ["M9", 37.50, 137.50],
-  ["M9", 37.50, 141.10],
-  ["M9", 37.50, 144.70],
-  ["M9", 87.50, 30.30],
-  ["M9", 87.50, 33.90],
-  ["M9", 87.50, 37.50],
-  ["M9", 87.50, 41.10],
-  ["M9", 87.50, 44.70],
-  ["M9", 87.50, 80.30],
-  ["M9", 87.50, 83.90],
-  ["M9", 87.50, 87.50],
-  ["M9", 87.50, 91.10],
-  ["M9", 87.50, 94.70],
-  ["M9", 87.50, 130.30],
-  ["M9", 87.50, 133.90],
-  ["M9", 87.50, 137.50],
-  ["M9", 87.50, 141.10],
-  ["M9", 87.50, 144.70],
-  ["M9", 137.50, 30.30],
-  ["M9", 137.50, 33.90],
-  ["M9", 137.50, 37.50],
-  ["M9", 137.50, 41.10],
-  ["M9", 137.50, 44.70],
-  ["M9", 137.50, 80.30],
-  ["M9", 137.50, 83.90],
-  ["M9", 137.50, 87.50],
-  ["M9", 137.50, 91.10],
-  ["M9", 137.50, 94.70],
-  ["M9", 137.50, 130.30],
-  ["M9", 137.50, 133.90],
-  ["M9", 137.50, 137.50],
-  ["M9", 137.50, 141.10],
-  ["M9", 137.50, 144.70],
-  ["M9", 187.50, 30.30],
-  ["M9", 187.50, 33.90],
-  ["M9", 187.50, 37.50],
-  ["M9", 187.50, 41.10],
-  ["M9", 187.50, 44.70],
-  ["M9", 187.50, 80.30],
-  ["M9", 187.50, 83.90],
-  ["M9", 187.50, 87.50],
-  ["M9", 187.50, 91.10],
-  ["M9", 187.50, 94.70],
-  ["M9", 187.50, 130.30],
-  ["M9", 187.50, 133.90],
-  ["M9", 187.50, 137.50],
-  ["M9", 187.50, 141.10],
-  ["M9", 187.50, 144.70],
-]
 sources.VSS = [
-  ["M9", 12.50, 5.30],
-  ["M9", 12.50, 8.90],
-  ["M9", 12.50, 12.50],
-  ["M9", 12.50, 16.10],
-  ["M9", 12.50, 19.70],
-  ["M9", 12.50, 55.30],
-  ["M9", 12.50, 58.90],
-  ["M9", 12.50, 62.50],
-  ["M9", 12.50, 66.10],
-  ["M9", 12.50, 69.70],
-  ["M9", 12.50, 105.30],
-  ["M9", 12.50, 108.90],
-  ["M9", 12.50, 112.50],
-  ["M9", 12.50, 116.10],
-  ["M9", 12.50, 119.70],
-  ["M9", 12.50, 155.30],
-  ["M9", 12.50, 158.90],
-  ["M9", 12.50, 162.50],
-  ["M9", 12.50, 166.10],
-  ["M9", 12.50, 169.70],
-  ["M9", 62.50, 5.30],
-  ["M9", 62.50, 8.90],
-  ["M9", 62.50, 12.50],
-  ["M9", 62.50, 16.10],
-  ["M9", 62.50, 19.70],
-  ["M9", 62.50, 55.30],
-  ["M9", 62.50, 58.90],
-  ["M9", 62.50, 62.50],
-  ["M9", 62.50, 66.10],
-  ["M9", 62.50, 69.70],
-  ["M9", 62.50, 105.30],
-  ["M9", 62.50, 108.90],
-  ["M9", 62.50, 112.50],
-  ["M9", 62.50, 116.10],
-  ["M9", 62.50, 119.70],
-  ["M9", 62.50, 155.30],
-  ["M9", 62.50, 158.90],
-  ["M9", 62.50, 162.50],
-  ["M9", 62.50, 166.10],
-  ["M9", 62.50, 169.70],
-  ["M9", 112.50, 5.30],
-  ["M9", 112.50, 8.90],
-  ["M9", 112.50, 12.50],
-  ["M9", 112.50, 16.10],
-  ["M9", 112.50, 19.70],
-  ["M9", 112.50, 55.30],
-  ["M9", 112.50, 58.90],
-  ["M9", 112.50, 62.50],
-  ["M9", 112.50, 66.10],
-  ["M9", 112.50, 69.70],
-  ["M9", 112.50, 105.30],
-  ["M9", 112.50, 108.90],
-  ["M9", 112.50, 112.50],
-  ["M9", 112.50, 116.10],
-  ["M9", 112.50, 119.70],
-  ["M9", 112.50, 155.30],
-  ["M9", 112.50, 158.90],
-  ["M9", 112.50, 162.50],
-  ["M9", 112.50, 166.10],
-  ["M9", 112.50, 169.70],
-  ["M9", 162.50, 5.30],
-  ["M9", 162.50, 8.90],
-  ["M9", 162.50, 12.50],
-  ["M9", 162.50, 16.10],
-  ["M9", 162.50, 19.70],
-  ["M9", 162.50, 55.30],
-  ["M9", 162.50, 58.90],
-  ["M9", 162.50, 62.50],
-  ["M9", 162.50, 66.10],
-  ["M9", 162.50, 69.70],
-  ["M9", 162.50, 105.30],
-  ["M9", 162.50, 108.90],
-  ["M9", 162.50, 112.50],
-  ["M9", 162.50, 116.10],
-  ["M9", 162.50, 119.70],
-  ["M9", 162.50, 155.30],
-  ["M9", 162.50, 158.90],
-  ["M9", 162.50, 162.50],
-  ["M9", 162.50, 166.10],
-  ["M9", 162.50, 169.70],
+  ["M9", 18.50, 40.50],
+  ["M9", 18.50, 44.00],
+  ["M9", 18.50, 47.50],
+  ["M9", 18.50, 51.00],
+  ["M9", 18.50, 54.50],
+  ["M9", 18.50, 90.50],
+  ["M9", 18.50, 94.00],
+  ["M9", 18.50, 97.50],
+  ["M9", 18.50, 101.00],
+  ["M9", 18.50, 104.50],
+  ["M9", 18.50, 140.50],
+  ["M9", 18.50, 144.00],
+  ["M9", 18.50, 147.50],
+  ["M9", 18.50, 151.00],
+  ["M9", 18.50, 154.50],
+  ["M9", 68.50, 40.50],
+  ["M9", 68.50, 44.00],
+  ["M9", 68.50, 47.50],
+  ["M9", 68.50, 51.00],
+  ["M9", 68.50, 54.50],
+  ["M9", 68.50, 90.50],
+  ["M9", 68.50, 94.00],
+  ["M9", 68.50, 97.50],
+  ["M9", 68.50, 101.00],
+  ["M9", 68.50, 104.50],
+  ["M9", 68.50, 140.50],
+  ["M9", 68.50, 144.00],
+  ["M9", 68.50, 147.50],
+  ["M9", 68.50, 151.00],
+  ["M9", 68.50, 154.50],
+  ["M9", 118.50, 40.50],
+  ["M9", 118.50, 44.00],
+  ["M9", 118.50, 47.50],
+  ["M9", 118.50, 51.00],
+  ["M9", 118.50, 54.50],
+  ["M9", 118.50, 90.50],
+  ["M9", 118.50, 94.00],
+  ["M9", 118.50, 97.50],
+  ["M9", 118.50, 101.00],
+  ["M9", 118.50, 104.50],
+  ["M9", 118.50, 140.50],
+  ["M9", 118.50, 144.00],
+  ["M9", 118.50, 147.50],
+  ["M9", 118.50, 151.00],
+  ["M9", 118.50, 154.50],
+  ["M9", 168.50, 40.50],
+  ["M9", 168.50, 44.00],
+  ["M9", 168.50, 47.50],
+  ["M9", 168.50, 51.00],
+  ["M9", 168.50, 54.50],
+  ["M9", 168.50, 90.50],
+  ["M9", 168.50, 94.00],
+  ["M9", 168.50, 97.50],
+  ["M9", 168.50, 101.00],
+  ["M9", 168.50, 104.50],
+  ["M9", 168.50, 140.50],
+  ["M9", 168.50, 144.00],
+  ["M9", 168.50, 147.50],
+  ["M9", 168.50, 151.00],
+  ["M9", 168.50, 154.50],
+]
+sources.VDD = [
+  ["M9", 43.50, 15.50],
+  ["M9", 43.50, 19.00],
+  ["M9", 43.50, 22.50],
+  ["M9", 43.50, 26.00],
+  ["M9", 43.50, 29.50],
+  ["M9", 43.50, 65.50],
+  ["M9", 43.50, 69.00],
+  ["M9", 43.50, 72.50],
+  ["M9", 43.50, 76.00],
+  ["M9", 43.50, 79.50],
+  ["M9", 43.50, 115.50],
+  ["M9", 43.50, 119.00],
+  ["M9", 43.50, 122.50],
+  ["M9", 43.50, 126.00],
+  ["M9", 43.50, 129.50],
+  ["M9", 43.50, 165.50],
+  ["M9", 43.50, 169.00],
+  ["M9", 43.50, 172.50],
+  ["M9", 43.50, 176.00],
+  ["M9", 93.50, 15.50],
+  ["M9", 93.50, 19.00],
+  ["M9", 93.50, 22.50],
+  ["M9", 93.50, 26.00],
+  ["M9", 93.50, 29.50],
+  ["M9", 93.50, 65.50],
+  ["M9", 93.50, 69.00],
+  ["M9", 93.50, 72.50],
+  ["M9", 93.50, 76.00],
+  ["M9", 93.50, 79.50],
+  ["M9", 93.50, 115.50],
+  ["M9", 93.50, 119.00],
+  ["M9", 93.50, 122.50],
+  ["M9", 93.50, 126.00],
+  ["M9", 93.50, 129.50],
+  ["M9", 93.50, 165.50],
+  ["M9", 93.50, 169.00],
+  ["M9", 93.50, 172.50],
+  ["M9", 93.50, 176.00],
+  ["M9", 143.50, 15.50],
+  ["M9", 143.50, 19.00],
+  ["M9", 143.50, 22.50],
+  ["M9", 143.50, 26.00],
+  ["M9", 143.50, 29.50],
+  ["M9", 143.50, 65.50],
+  ["M9", 143.50, 69.00],
+  ["M9", 143.50, 72.50],
+  ["M9", 143.50, 76.00],
+  ["M9", 143.50, 79.50],
+  ["M9", 143.50, 115.50],
+  ["M9", 143.50, 119.00],
+  ["M9", 143.50, 122.50],
+  ["M9", 143.50, 126.00],
+  ["M9", 143.50, 129.50],
+  ["M9", 143.50, 165.50],
+  ["M9", 143.50, 169.00],
+  ["M9", 143.50, 172.50],
+  ["M9", 143.50, 176.00],
+  ["M9", 193.50, 15.50],
+  ["M9", 193.50, 19.00],
+  ["M9", 193.50, 22.50],
+  ["M9", 193.50, 26.00],
+  ["M9", 193.50, 29.50],
+  ["M9", 193.50, 65.50],
+  ["M9", 193.50, 69.00],
+  ["M9", 193.50, 72.50],
+  ["M9", 193.50, 76.00],
+  ["M9", 193.50, 79.50],
+  ["M9", 193.50, 115.50],
+  ["M9", 193.50, 119.00],
+  ["M9", 193.50, 122.50],
+  ["M9", 193.50, 126.00],
+  ["M9", 193.50, 129.50],
+  ["M9", 193.50, 165.50],
+  ["M9", 193.50, 169.00],
+  ["M9", 193.50, 172.50],
+  ["M9", 193.50, 176.00],
 ]
 macro_mw.fakeram7_64x256     = 1.995
 macro_mw.fakeram_256x64      = 4.000
