@@ -751,7 +751,10 @@ Output                              ``rst_n`` low or   ``presetn`` low alone
 9 Figures for verification
 ==========================
 
-The figures below bound what the testbench may check at the ports.
+The figures below bound what the testbench may check at the ports. The
+completion figures for a hit hold while ``ev_ready`` stays high from the
+handshake to the write, because an operation held for event room (section
+3.4) can also hold a completion that was already taken.
 
 ============================================== ================================
 Figure                                         Value
