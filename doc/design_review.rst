@@ -271,3 +271,39 @@ that the power check measures.
        gates below the unit gates (specification, section 12).
      - ``make check-power`` on the routed netlist (run r10), bench
        assertions that no store is written behind a closed gate
+
+5 Findings after RTL freeze
+===========================
+
+The bench at other ``SLOTS`` values (``make bench-slots``) found the fault
+below in the frozen RTL. It stays open: the fix changes the ingress credit
+of the frozen RTL and needs synthesis, layout and a whole sign-off run
+again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - B1
+     - ``SLOTS`` = 16, random ready stalls. The send port is blocked on a
+       miss, so its queued completions drop out of the slot credit, and the
+       receive port's ready is raised on credit that covers only its own
+       completions. In the cycle in which the miss releases the send port,
+       its queued completion issues first, counts as a waited one and takes
+       that credit. The receive completion taken in the same cycle issues
+       three cycles after its handshake and is written in cycle 9 to 11.
+     - medium
+     - Open. In the cycle of the release and while a backlog drains, a
+       port issues only on credit beyond the other port's waiting
+       completions and its raised ready, and its backlog does not count as
+       waited (``cqc_ingress``). A trial of that change passed all twelve
+       runs at ``SLOTS`` = 16 and the backpressure run on 40 seeds; it was
+       not run at 32 or 48. The same path exists at ``SLOTS`` = 32, where
+       no run has reached it.
+     - ``make bench-slots`` (backpressure at ``SLOTS`` = 16 fails on 8 of
+       40 seeds, 9 to 11 cycles)
