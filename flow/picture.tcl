@@ -15,10 +15,10 @@ foreach master $flow(macro_masters) {
 }
 read_def $::env(DEF)
 
-# Cells, macros, pins and the supply mesh, without the rails and signal
-# layers that would cover everything at this size.
+# Cells, macros and pins, without the wiring that would cover everything at
+# this size. The supply mesh on M8 and M9 covers more than half of the die.
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
   lappend options -display_option [list Layers/$layer false]
 }
 lappend options -display_option {Misc/Instances/names false}
