@@ -301,9 +301,10 @@ again.
      - Open. In the cycle of the release and while a backlog drains, a
        port issues only on credit beyond the other port's waiting
        completions and its raised ready, and its backlog does not count as
-       waited (``cqc_ingress``). A trial of that change passed all twelve
-       runs at ``SLOTS`` = 16 and the backpressure run on 40 seeds; it was
-       not run at 32 or 48. The same path exists at ``SLOTS`` = 32, where
-       no run has reached it.
+       waited (``cqc_ingress``, ``runs/patches/b1_cqc_ingress.patch``, not
+       applied). A trial of that change passed the twelve runs at ``SLOTS``
+       = 16, 32 and 48 on the default seed, with 1,000 completions per
+       1,000 cycles at 32, and the backpressure run at 16 on 40 seeds. The
+       same path exists at ``SLOTS`` = 32, where no run has reached it.
      - ``make bench-slots`` (backpressure at ``SLOTS`` = 16 fails on 8 of
        40 seeds, 9 to 11 cycles)

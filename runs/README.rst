@@ -25,6 +25,8 @@ r10   97884ea   ECO             +9.1      0          +9.1   0         0     80,7
 r11   97884ea   sign-off (x2)   +22.7     0          +5.5   0         0     80,723  56.9      r11_signoff.rst
 r12   97884ea   ECO, sign-off   +5.2      0          +8.8   0         0     82,150  57.2      r12_grid_edges.rst
 r13   97884ea   ECO, checks     met       0          +6.0   0         n/a   79,874  56.8      r13_edge_clearance.rst
+r14   97884ea   ECO             +15.9     0          +10.1  0         0     79,911  56.8      r14_grid_mesh.rst (10 um mesh)
+r15   97884ea   ECO, sign-off   +27.5     0          +5.5   0         0     80,889  57.0      r15_signoff.rst
 ===== ========= =============== ========= ========== ====== ========= ===== ======= ========= =====================================
 
 In a row whose stage names sign-off, the slack and hold are sign-off's own

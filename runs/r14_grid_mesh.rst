@@ -39,7 +39,7 @@ D       B, core M7 at 5.4 um instead of 10.8             3.52%, tag0         2.2
 D2      D without the old pins                           3.54%, tag0         2.2%, tag2
 E       D2, macro M6 at 1.08 um, bumps from (40, 40) um  1.99%, tag0         2.82%, tag0
 F       E, VSS bumps from (18.5, 47.5) um                2.43%, tag2         2.59%, tag0
-G       F, mesh pitch 50 / 7 um                          see below           see below
+G       F, mesh pitch 50 / 7 um                          1.65%, tag2         1.68%, tag0
 ======= ================================================ =================== ===================
 
 In B the M6 straps over a dynamic macro (8.36 um wide) met no VDD strap of
@@ -50,7 +50,10 @@ lattice decides the rest. With bumps from (12.5, 12.5) um the nearest VDD
 bump lay 30 um from the tag column, with (40, 40) the nearest VSS bump, and
 with VSS from (18.5, 47.5) and VDD 25 um further a bump of each net lies
 within 18 um of the column's centre, with a VDD and a VSS row across the
-data macros in the south.
+data macros in the south. The finer mesh of G then took the cells around
+the tag column from about 13 mV to 8 or 9 mV and the worst drop to 11.6 mV
+(VDD) and 11.7 mV (VSS), both at tag macros, 1.65% and 1.68% against 2.4%.
+Trial G passed the ir check (2 of 2 items).
 
 3 Grid
 ======
