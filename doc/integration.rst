@@ -108,9 +108,14 @@ connects on M1 to M7 from outside the block's north or east edge.
 =======
 
 The supply is 0.7 V at TT. The M8 and M9 mesh meets bumps on a 50 um pitch,
-with VDD and VSS alternating. The block's static drop is within 3% per rail
-at 1.25 times its full-load power, measured inside the block. The drop in
-the chip's grid above the bumps adds to it.
+with VDD and VSS alternating. VSS bumps stand at x = 18.5 + 50i um and
+y = 47.5 + 50j um from the die origin and VDD bumps 25 um further in both
+directions, 12 VSS and 16 VDD bumps in all. The block's supply pins are its
+M9 straps, 2 um wide on a pitch of 50 / 7 um per net. At these positions
+each bump lands on a strap of its own net, so the chip's bump map must keep
+them. The block's static drop is within 3% per rail at 1.25 times its
+full-load power, measured inside the block (2.1% in record r15). The drop
+in the chip's grid above the bumps adds to it.
 
 9 Hand-off views
 ================
