@@ -120,9 +120,8 @@ packages. It runs the sign-off command's lock, design, bench, coverage and
 mutant checks, synthesis, the flow through global placement, equivalence of the
 placed netlist with the RTL, the early sign-off run on the placed DEF, and the
 layout check with its deliberately broken case. A trial of `.ci/run` in a
-fresh clone with a bare environment passed all 7 steps at commit b83bc0a in
-17 minutes at 8 threads; the later commits change records, documents, the
-pending list and the layout picture, which CI does not read.
+fresh clone with a bare environment passed all 7 steps at commit 26408e1 in
+15 minutes at 8 threads; the later commits change documents only.
 
 | Target | What it does |
 |---|---|
