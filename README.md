@@ -82,7 +82,8 @@ the arm run's expiry-search case reached (`runs/r07_function.rst`).
 
 Open:
 
-- Finding B1 (`doc/design_review.rst`, section 5): at `SLOTS` = 16 the
+- Finding B1 (`doc/design_review.rst`, section 5; pending row
+  `bench_slots_16`): at `SLOTS` = 16 the
   backpressure run fails on 8 of 40 seeds with a CQE written 9 to 11 cycles
   after its handshake. A trace shows the ingress credit overcommitted in the
   cycle in which a blocked port is released. The path exists at the shipped
