@@ -276,9 +276,9 @@ that the power check measures.
 ===========================
 
 The bench at other ``SLOTS`` values (``make bench-slots``) found the fault
-below in the frozen RTL. It stays open: the fix changes the ingress credit
-of the frozen RTL and needs synthesis, layout and a whole sign-off run
-again.
+below in the frozen RTL. Its failing runs are the reason for the one RTL
+change after the freeze; synthesis, layout and the whole sign-off run were
+made again on the changed RTL (run r16).
 
 .. list-table::
    :header-rows: 1
@@ -298,13 +298,15 @@ again.
        that credit. The receive completion taken in the same cycle issues
        three cycles after its handshake and is written in cycle 9 to 11.
      - medium
-     - Open. In the cycle of the release and while a backlog drains, a
-       port issues only on credit beyond the other port's waiting
-       completions and its raised ready, and its backlog does not count as
-       waited (``cqc_ingress``, ``runs/patches/b1_cqc_ingress.patch``, not
-       applied). A trial of that change passed the twelve runs at ``SLOTS``
-       = 16, 32 and 48 on the default seed, with 1,000 completions per
-       1,000 cycles at 32, and the backpressure run at 16 on 40 seeds. The
-       same path exists at ``SLOTS`` = 32, where no run has reached it.
-     - ``make bench-slots`` (backpressure at ``SLOTS`` = 16 fails on 8 of
-       40 seeds, 9 to 11 cycles)
+     - Fixed in ``cqc_ingress``: in the cycle of the release and while a
+       backlog drains, a port issues only on credit beyond the other
+       port's waiting completions and its raised ready, and its backlog
+       does not count as waited. Before the fix, the backpressure run at
+       ``SLOTS`` = 16 failed on seeds 1, 10, 11, 20, 22, 23, 32 and 37 of
+       1 to 40 (a CQE written 9 to 11 cycles after its handshake). After
+       it, the twelve runs pass at ``SLOTS`` = 16 and 48, at 16 on seeds 2
+       to 6 and at 32 on seeds 1 to 9, and the backpressure run at 16 on
+       seeds 1 to 40. The same path existed at ``SLOTS`` = 32, where no run
+       had reached it.
+     - ``make bench-slots`` (the twelve runs at ``SLOTS`` = 16 and 48, and
+       the backpressure run at 16 on seeds 1 to 40)

@@ -261,6 +261,15 @@ after P5, because the tracker takes its request a cycle later. A completion
 port raises ready only when the same credits also cover the completions it
 has accepted and not yet issued, so the two-cycle bound holds.
 
+A port that a miss blocks (section 5.5) takes its queued completions out of
+these counts, so the other port may raise ready on credit that covers only
+its own. In the cycle in which the block is released, and while the
+released port's backlog drains, that port issues only on credit beyond the
+other port's waiting completions, and one more while that ready is high, and its
+backlog does not count as waited in the order of section 5.2. The
+completions that the other port accepted meanwhile therefore keep their
+two-cycle bound (design review, finding B1).
+
 A doorbell, timer, evict or invalidate operation leaves event credit for
 the completions waiting and for one more completion on each port whose
 ready is high. The readies stand in for the handshakes of the cycle, which

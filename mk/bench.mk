@@ -49,6 +49,10 @@ bench: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 
 BENCH_SLOTS := 16 48
 
+# The backpressure run at SLOTS = 16 also runs on these seeds: before the fix of
+# finding B1, seeds 1, 10, 11, 20, 22, 23, 32 and 37 failed it.
+BENCH_SLOTS_SEEDS := $(shell seq 1 40)
+
 $(BENCH_DIR)/slots%/V$(BENCH_TOP): $(BENCH_DEPS)
 	@mkdir -p $(BENCH_DIR)/slots$*
 	sed 's/aswan_cqc dut (/aswan_cqc #(.SLOTS($*)) dut (/' tb/$(BENCH_TOP).sv > $(BENCH_DIR)/slots$*/$(BENCH_TOP).sv
@@ -67,6 +71,13 @@ bench-slots: $(foreach slots,$(BENCH_SLOTS),$(BENCH_DIR)/slots$(slots)/V$(BENCH_
 	    else echo "FAIL  SLOTS=$$slots $$run: $$(grep -m1 'BENCH FAIL' $$log)"; failed=1; fi; \
 	  done; \
 	done; \
+	for seed in $(BENCH_SLOTS_SEEDS); do \
+	  log=$(BENCH_DIR)/slots16/backpressure_seed$$seed.log; \
+	  $(BENCH_DIR)/slots16/V$(BENCH_TOP) +test=backpressure +seed=$$seed +slots=16 +period_ns=1 > $$log 2>&1; \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" != "BENCH PASS" ]; then \
+	    echo "FAIL  SLOTS=16 backpressure seed $$seed: $$(grep -m1 'BENCH FAIL' $$log)"; failed=1; fi; \
+	done; \
+	echo "backpressure at SLOTS=16 run on seeds $(firstword $(BENCH_SLOTS_SEEDS)) to $(lastword $(BENCH_SLOTS_SEEDS))"; \
 	exit $$failed
 
 # ------------------------------------------------------------------------------

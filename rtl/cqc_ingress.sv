@@ -435,10 +435,17 @@ module cqc_ingress
   logic [REQUESTERS-1:0] other_expired;
   logic [2:0]            other_wait [REQUESTERS];
 
-  assign tx_request = (tx_unissued != 0) & ~blocked[SOURCE_TX] & credit_completion;
-  assign rx_request = (rx_unissued != 0) & ~blocked[SOURCE_RX] & credit_completion;
-  assign tx_aged    = tx_request & (tx_head_age != 2'd0) & (tx_backlog == 3'd0);
-  assign rx_aged    = rx_request & (rx_head_age != 2'd0) & (rx_backlog == 3'd0);
+  logic tx_in_backlog, rx_in_backlog, tx_backlog_credit, rx_backlog_credit;
+  assign tx_in_backlog = released[0] | (tx_backlog != 3'd0);
+  assign rx_in_backlog = released[1] | (rx_backlog != 3'd0);
+  assign tx_backlog_credit = (slot_credit > $signed({5'b0, rx_waiting}) + $signed({7'b0, cpl_rx_ready}))
+                           & (event_free  > $signed({5'b0, rx_waiting}) + $signed({7'b0, cpl_rx_ready}));
+  assign rx_backlog_credit = (slot_credit > $signed({5'b0, tx_waiting}) + $signed({7'b0, cpl_tx_ready}))
+                           & (event_free  > $signed({5'b0, tx_waiting}) + $signed({7'b0, cpl_tx_ready}));
+  assign tx_request = (tx_unissued != 0) & ~blocked[SOURCE_TX] & credit_completion & (~tx_in_backlog | tx_backlog_credit);
+  assign rx_request = (rx_unissued != 0) & ~blocked[SOURCE_RX] & credit_completion & (~rx_in_backlog | rx_backlog_credit);
+  assign tx_aged    = tx_request & (tx_head_age != 2'd0) & ~tx_in_backlog;
+  assign rx_aged    = rx_request & (rx_head_age != 2'd0) & ~rx_in_backlog;
 
   // An invalidate can fire an event through its evict and waits for event room
   assign other_request[REQ_FILL]    = fill_req_valid;
