@@ -267,7 +267,8 @@ The ordering rules of the port are these:
   with an ID that has no write outstanding is not allowed.
 * ``axi_bready`` is low during a core reset and the tag sweep. Otherwise it
   is low only while the block's two-entry B buffer is full, which happens
-  while a new write error waits for room for its event.
+  while a new write error waits for room for its event, or for the
+  write-error event before it to leave on ``ev_``.
 
 3.7 APB
 -------

@@ -520,7 +520,8 @@ five pipeline stages, 645 CQEs at 32 slots and 773 at 48, below 2^10.
 ``event_credit`` is the number of free wait entries minus two, at most 15.
 One entry stays back for a write-error event and one for the request that
 may arrive from P5 in the next cycle, which the issue credit no longer
-counts. Each event holds its entry until the B response of the PI record
+counts. While a write-error event holds its entry, the credit is the free
+entries minus one (section 8.4). Each event holds its entry until the B response of the PI record
 that covers it, more than 128 cycles at the workload's B latency, so the
 table limits the rate of events. With events on 10% of completions at full
 rate, the bench measured 441 completions per 1,000 cycles with 16 entries.
@@ -533,9 +534,13 @@ a window of the workload that raises no events.
 A B error (SLVERR or DECERR) on a data burst or a PI record is handled at
 the stream:
 
-1. One write-error event (kind 2) enters the wait table, ready at once. A
-   new error is taken from the two-entry B buffer only while two wait
-   entries are free, so ``axi_bready`` drops while the buffer is full.
+1. One write-error event (kind 2) enters the wait table, ready at once,
+   in the entry kept back for it (section 8.3). Until that event has left
+   the table, ``event_credit`` keeps back only the entry for the request
+   from P5, so the credit on which the ports raised ready does not fall
+   with the error. A new error is taken from the two-entry B buffer only
+   while two wait entries are free and no write-error event is in the
+   table, so ``axi_bready`` drops while the buffer is full.
 2. The events waiting on that stream are dropped, as are the events waiting
    on a slot of the CQ that is discarded, and events that fire before the
    error operation has passed.

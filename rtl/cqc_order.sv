@@ -897,21 +897,32 @@ module cqc_order
 
   // One entry stays back for a write-error event and one for the request that
   // may arrive next cycle from P5, which the issue credit no longer counts.
+  // A write-error event takes the entry kept back for it, so the credit holds
+  // back only one entry until that event leaves. The B response of a second
+  // new error waits meanwhile. The ports may have raised ready on the credit
+  // in the cycle of the error, so the credit must not fall with it.
   logic [COUNT_W-1:0] credit_next;
+  logic               error_held;
+  logic               error_held_next;
+  logic [COUNT_W-1:0] held_back;
 
-  assign credit_next = wait_free_count - COUNT_W'(intake_event) - COUNT_W'(error_write);
+  assign credit_next     = wait_free_count - COUNT_W'(intake_event) - COUNT_W'(error_write);
+  assign error_held_next = error_write | (error_held & ~(event_pop & (event_kind == EV_WRITE_ERR)));
+  assign held_back       = error_held_next ? COUNT_W'(1) : COUNT_W'(2);
 
   always_ff @(posedge clk_gated) begin
     if (reset) begin
       error_room   <= 1'b0;
+      error_held   <= 1'b0;
       event_credit <= '0;
       werr_pulse   <= 1'b0;
       outstanding  <= '0;
       back_idle    <= 1'b0;
     end else begin
-      error_room   <= credit_next >= COUNT_W'(2);
-      event_credit <= (credit_next < COUNT_W'(2)) ? 4'd0 :
-                      (credit_next > COUNT_W'(16)) ? 4'd15 : 4'(credit_next - COUNT_W'(2));
+      error_room   <= (credit_next >= COUNT_W'(2)) & ~error_held_next;
+      error_held   <= error_held_next;
+      event_credit <= (credit_next < held_back) ? 4'd0 :
+                      (credit_next - held_back > COUNT_W'(15)) ? 4'd15 : 4'(credit_next - held_back);
       werr_pulse   <= b_take & b_error;
       outstanding  <= 6'(OUTSTANDING) - (entries_free + 6'(b_take) - 6'(grant_valid) - 6'(record_emit));
       back_idle    <= slots_idle & drain_idle & ~(|stream_valid) & ~record_valid &
