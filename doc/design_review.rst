@@ -275,10 +275,12 @@ that the power check measures.
 5 Findings after RTL freeze
 ===========================
 
-The bench at other ``SLOTS`` values (``make bench-slots``) found the fault
-below in the frozen RTL. Its failing runs are the reason for the one RTL
-change after the freeze; synthesis, layout and the whole sign-off run were
-made again on the changed RTL (run r16).
+Two faults were found in the frozen RTL after its sign-off: B1 by the bench
+at other ``SLOTS`` values (``make bench-slots``), and B2 by a probe written
+while looking for a test for a surviving mutant (``runs/r07_function.rst``,
+section 6). Their failing runs are the reasons for the RTL changes after the
+freeze. Synthesis, layout and the whole sign-off run were made again on the
+changed RTL (run r16).
 
 .. list-table::
    :header-rows: 1
@@ -310,3 +312,19 @@ made again on the changed RTL (run r16).
        had reached it.
      - ``make bench-slots`` (the twelve runs at ``SLOTS`` = 16 and 48, and
        the backpressure run at 16 on seeds 1 to 40)
+   * - B2
+     - Event credit at 2, both completion readies high and ``ev_ready``
+       high, as when twelve events wait on PI records under a long B
+       latency. A data burst of another CQ is answered with SLVERR, and
+       both ports hand over a hit in the cycle of that B handshake. The
+       write-error event takes the wait entry kept back for it, and the
+       credit, still the free entries minus two, falls by one in the cycle
+       after the ports raised ready on it. The send CQE waits for credit
+       and is written in cycle 9.
+     - medium
+     - Fixed in ``cqc_order``: while a write-error event holds its entry,
+       the credit keeps back only the entry for the request from P5, and
+       the B response of a second new error waits until that event has
+       left (specification, sections 8.3 and 8.4). The case fails on the
+       RTL before the fix and passes after it.
+     - ``error_credit`` in ``+test=berror``

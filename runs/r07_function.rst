@@ -166,3 +166,120 @@ takes an invalid way, which ignores the last way used. Mutant 7 needs a
 reserved bit set in a fill, which the interface forbids. Mutant 29 was not
 tested, because its one-cycle window lies next to the window in which the
 unchanged design was seen to take 11 cycles.
+
+5 Survivors on the RTL of a0be8d5
+=================================
+
+The mutant check of the sign-off configuration on the RTL of a0be8d5 left
+five survivors, 3, 6, 7 and 29 over all modules and 91 in control logic.
+Case recent_pair was added to the ``miss`` run for mutant 6. It fills ways 0
+to 2 of set 6, hits a lone CQ in way 0 of set 7, and then fills way 3 of set
+6. That fill must keep only ways 3 and 2 marked, so the next miss in the set
+evicts way 0. Mutant 6 copies into the last way of set 6 the way of every
+hit or fill in another set, never its own, so it keeps way 0 marked and
+evicts way 1.
+
+The outcome for each survivor is given below. The reasons come from the RTL
+and are not proofs.
+
+========= ==================== ==============================================
+Survivor  Place                Outcome
+========= ==================== ==============================================
+6         cqc_lookup.sv:308    Caught by recent_pair in ``+test=miss``, which
+                               reports that the miss of CQ 106 did not evict
+                               way 0 (CQ 6)
+3         cqc_timer.sv:159     Entry 64 stays marked from the load of its
+                               expiry until the stop of its timer operation,
+                               six cycles after that operation issues. A miss
+                               in set 0 whose victim choice falls in those
+                               cycles still avoids way 1. The ports cannot
+                               tell this from the other order of the miss and
+                               the expiry, which the interface leaves free. A
+                               second request needs the first timer operation
+                               to wait 12 to 15 cycles after its load, and it
+                               fires an early event only if an arm doorbell
+                               and a CQE of the CQ issue in the four cycles
+                               between the two. That stimulus is legal but
+                               was not built, because the load cycle shows at
+                               no port
+7         cqc_context.sv:157   Reserved bit 62 of the dynamic half. Every
+                               entry that an operation reads was written by a
+                               fill or is replaced by forwarding. Fills must
+                               carry the reserved bits as 0 and no operation
+                               sets them
+29        cqc_ingress.sv:716   Keeps both completion readies high while a
+                               write-error event holds event credit and the
+                               ingress clock is off. The RTL of a0be8d5
+                               broke the hit bound in the cycles just
+                               before (section 6, finding B2), so no case
+                               was added for the mutant itself
+91        cqc_coalesce.sv:266  An idle P5 keeps its last operation, an error
+                               operation, whose discard marked the same slots
+                               while it was valid. A slot is allocated only
+                               by a valid CQE in P5, which replaces that
+                               operation, so the stale discard marks nothing
+                               new
+========= ==================== ==============================================
+
+The sign-off command's mutant check, run with ``--only mutants`` and 4
+threads on the working tree with this case, drew the same 30 and 20 mutants
+and printed these lines.
+
+.. code-block:: text
+
+   all      90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+   control  95 % (at least 70), 19 of 20 caught (3 others proved equivalent)
+
+On the RTL of a0be8d5 with this case, the twelve runs passed on seeds 1 to
+6 and took 2.1 s together on seed 1.
+
+6 Hit bound at a write error
+============================
+
+A probe for mutant 29, not kept in the bench, held twelve completion events
+on PI records with a B latency of 3,000 cycles, so the event credit stood at
+2 and both completion readies were high with the ingress clock off. A data
+burst of another CQ was then answered with an error response, and both ports
+offered a hit in the same cycle, from one cycle before that B handshake to
+four after it. ``ev_ready`` stayed high throughout. With both hits taken in
+the cycle of the B handshake (cycle 1,882), the send CQE of CQ 7bd was
+written in cycle 9, counting its handshake as 1, and the receive CQE in
+cycle 6. The send completion waited three cycles for issue, against the two
+cycles of the specification (sections 5.2, 5.3 and 5.6) and the 6 to 8
+cycles of the interface (section 9). The bench's own hit check failed on it.
+
+The table gives the cycle in which each CQE was written, by the cycle of the
+pair's handshake relative to the B handshake. From three cycles after it,
+the ports took the pair in two different cycles.
+
+=============== =================== ======================
+Handshake       Send CQE written    Receive CQE written
+=============== =================== ======================
+-1              7                   6
+0               9                   6
+1               8                   6
+2               7                   6
+=============== =================== ======================
+
+With ``ev_ready`` held low instead, so that the write-error event cannot
+leave, pairs taken in the cycle of the B handshake and the two after it
+were written in cycle 12. The interface excludes that case from the hit
+figures, because ``ev_ready`` was low.
+
+This is finding B2 of the design review (section 5 there), fixed in
+``cqc_order`` at commit 95de0c6. Case error_credit in the ``berror`` run
+builds the situation three times, with the pair taken one cycle before, in
+and one cycle after the error B handshake, and checks that each pair was
+taken in the intended cycle. On the RTL of a0be8d5 the send CQE of the pair
+taken in the handshake cycle is written in cycle 9, so the run ends BENCH
+FAIL on seeds 1 to 6 and the other eleven runs pass. With the fix, the three
+pairs are written in cycles 7, 7 and 8, and the twelve runs pass on seeds 1
+to 6. The twelve runs then take 3.2 s together on seed 1.
+
+A first version of the case put its twelve waiting CQs in sets 0 to 11. On
+seed 3 it evicted a CQ of the later traffic whose CQEs are dropped after a
+write error, and the bench then timed a receive CQE that waited behind that
+CQ's refill as a hit (64 cycles). The bench adds dropped CQEs to none of
+its lists of CQEs not yet buffered, so the eviction did not hold the
+receive port's timing. The case now uses sets 17 to 19, which no other case
+uses. The gap in the bench stays and is listed in the README.

@@ -206,6 +206,7 @@
     int probed[$];
     int ordered[$];
     int neighbours[$];
+    int paired[$];
     int everywhere[$];
     int hot;
     int late;
@@ -240,6 +241,23 @@
     wait_cycles(200);
     if (cached[ordered[2]] || !cached[ordered[0]] || !cached[ordered[1]] || !cached[ordered[3]]) begin
       fail($sformatf("set 50: the miss of CQ %0h did not evict way 2 (CQ %0h)", ordered[4], ordered[2]));
+    end
+
+    // Case recent_pair: the fourth fill of a set keeps only its own way and
+    // the way used before it in that set, here way 2, although a hit on way 0
+    // of another set came just before. The next miss then evicts way 0.
+    for (int tag = 0; tag < 5; tag++) begin
+      paired.push_back(cqn_in_set(6, tag));
+      void'(setup_cq(cqn_in_set(6, tag), 10));
+    end
+    void'(setup_cq(cqn_in_set(7, 0), 10));
+    for (int tag = 0; tag < 3; tag++) warm('{paired[tag]});
+    warm('{cqn_in_set(7, 0)});
+    warm('{paired[3]});
+    queue_completion(1, paired[4]);
+    wait_cycles(200);
+    if (cached[paired[0]] || !cached[paired[1]] || !cached[paired[2]] || !cached[paired[3]]) begin
+      fail($sformatf("set 6: the miss of CQ %0h did not evict way 0 (CQ %0h)", paired[4], paired[0]));
     end
 
     // Case full_cache: every way of every other set holds a context, and each
@@ -711,6 +729,9 @@
     int     racing[$];
     int     all[$];
     int     waited;
+    int     waiters[$];
+    int     sender;
+    int     receiver;
     longint due;
 
     apb_write(REG_TICK, 32);
@@ -906,6 +927,79 @@
     void'(rewrite_cq(record, 24'd8, 24'd8));
     for (int index = 0; index < 8; index++) queue_completion(0, record);
     wait_cycles(300);
+
+    // Case error_credit: twelve events wait on PI records under a long B latency,
+    // which leaves event credit for one hit on each port, and a write error of
+    // another CQ returns as both ports hand over a hit, in the cycle before, the
+    // cycle of or the cycle after its B handshake. The write-error event must not
+    // take the entry that the credit already gave to the ports.
+    apb_write(REG_TICK, 4000);
+    apb_write(REG_AGE, 3);
+    sender   = cqn_in_set(62, 30);
+    receiver = cqn_in_set(63, 30);
+    void'(setup_cq(sender, 10));
+    void'(setup_cq(receiver, 10));
+    for (int index = 0; index < 12; index++) begin
+      waiters.push_back(cqn_in_set(17 + index / 4, 20 + index % 4));
+      void'(setup_cq(waiters[index], 10, 0, 0, 24'd16));
+    end
+    warm(waiters);
+    warm('{sender, receiver});
+    for (int offset = -1; offset <= 1; offset++) begin
+      int failing;
+      int sent;
+      int received;
+      failing = cqn_in_set(61, 31 + offset);
+      void'(setup_cq(failing, 10));
+      warm('{failing});
+      slow_cqn     = failing;
+      slow_latency = 600;
+      error_cqn    = failing;
+      error_bursts = 1;
+      for (int index = 0; index < 8; index++) queue_completion(0, failing);
+      waited = 0;
+      due    = -1;
+      while (due < 0 && waited < 1000) begin
+        @(posedge clk);
+        waited++;
+        due = error_due(failing);
+      end
+      if (due < 0) begin
+        fail($sformatf("set-up: the burst of CQ %0h never went out", failing));
+      end
+
+      b_latency_min = 3000;
+      b_latency_max = 3000;
+      foreach (waiters[index]) queue_completion(index % 2, waiters[index]);
+      wait_cycles(30);
+      foreach (waiters[index]) queue_doorbell(waiters[index], queues[waiters[index]].state.pi - 24'd1, 1);
+
+      // The B response is picked when due and taken in the next cycle, and a
+      // completion queued now is taken two cycles on.
+      wait_until(due + offset - 1);
+      sent = int'(cqe_serial);
+      queue_completion(0, sender);
+      received = int'(cqe_serial);
+      queue_completion(1, receiver);
+      wait_for_error(failing, 1000);
+      wait_cycles(20);
+      if (!accepted_at.exists(sent) || !accepted_at.exists(received) ||
+          accepted_at[sent] != queues[failing].write_error_cycle + offset ||
+          accepted_at[received] != queues[failing].write_error_cycle + offset) begin
+        fail($sformatf("set-up: the hits of CQs %0h and %0h were not taken %0d cycles from the error of CQ %0h",
+                       sender, receiver, offset, failing));
+      end
+
+      b_latency_min = 1;
+      b_latency_max = 128;
+      foreach (waiters[index]) wait_quiet(waiters[index], 4000);
+      foreach (waiters[index]) wait_for_event_queue(waiters[index], 200);
+      wait_cycles(50);
+    end
+    slow_cqn  = -1;
+    error_cqn = -1;
+    apb_write(REG_TICK, 32);
+    apb_write(REG_AGE, 2);
 
     // ordinary traffic after the errors
     all = others;
