@@ -282,4 +282,18 @@ write error, and the bench then timed a receive CQE that waited behind that
 CQ's refill as a hit (64 cycles). The bench adds dropped CQEs to none of
 its lists of CQEs not yet buffered, so the eviction did not hold the
 receive port's timing. The case now uses sets 17 to 19, which no other case
-uses. The gap in the bench stays and is listed in the README.
+uses.
+
+The same gap then failed ``berror`` on seed 9 with the case as committed (a
+receive CQE written 82 cycles after its handshake, behind the refill of a
+CQ in error). The bench now keeps each dropped CQE that was taken as a hit
+as not yet issued until a younger CQE of its port reaches the buffer, and
+an evict or fill of its CQ then holds the port's timing as for a written
+CQE. A dropped CQE still issues in order and, once its CQ is evicted,
+misses and waits for the refill with every younger operation of its port,
+which the interface excludes from the hit figures. The rule is
+conservative: over seeds 1 to 12, ``berror`` times 4,621 hits instead of
+4,733, and every other run times as many as before. With this change the
+twelve runs pass on seeds 1 to 12 (also the moved case on seed 3), the
+``berror`` run still fails on the ``cqc_order`` of a0be8d5 on seeds 1 to
+12, and the workload run's log is unchanged.

@@ -298,6 +298,10 @@ module aswan_cqc_tb;
 
   watch_t      watches[int];
   watch_t      unbuffered[int];
+  // A dropped CQE is never written, so it counts as not yet issued until a
+  // younger CQE of its port reaches the buffer. If its CQ is evicted first, it
+  // can miss and hold the port like a written CQE.
+  watch_t      unissued_drops[int];
   // A port is blocked while an older completion of it waits for a fill.
   typedef struct {
     int     serial;
@@ -338,6 +342,13 @@ module aswan_cqc_tb;
         if (first[port] < 0 || serial < first[port]) first[port] = serial;
       end
     end
+    foreach (unissued_drops[serial]) begin
+      if (unissued_drops[serial].cqn == cqn) begin
+        int port;
+        port = unissued_drops[serial].port;
+        if (first[port] < 0 || serial < first[port]) first[port] = serial;
+      end
+    end
     for (int port = 0; port < 2; port++) begin
       if (first[port] >= 0) begin
         int dropped[$];
@@ -370,6 +381,7 @@ module aswan_cqc_tb;
         if (queues.exists(unbuffered[serial].cqn)) begin
           queues[unbuffered[serial].cqn].buffered_pi++;
         end
+        issued_before(unbuffered[serial].port, serial);
         unbuffered.delete(serial);
       end
       if (trace && cycle >= trace_from) begin
@@ -392,6 +404,23 @@ module aswan_cqc_tb;
       end
       foreach (rx_blockers[index]) begin
         if (rx_blockers[index].serial == serial) rx_blockers[index].free_cycle = 0;
+      end
+    end
+  endfunction
+
+  // drops of the port older than a buffered CQE
+  function automatic void issued_before(int port, int serial);
+    int issued[$];
+    foreach (unissued_drops[drop]) begin
+      if (unissued_drops[drop].port == port && drop < serial) issued.push_back(drop);
+    end
+    foreach (issued[index]) begin
+      unissued_drops.delete(issued[index]);
+      foreach (tx_blockers[blocker]) begin
+        if (port == 0 && tx_blockers[blocker].serial == issued[index]) tx_blockers[blocker].free_cycle = 0;
+      end
+      foreach (rx_blockers[blocker]) begin
+        if (port == 1 && rx_blockers[blocker].serial == issued[index]) rx_blockers[blocker].free_cycle = 0;
       end
     end
   endfunction
@@ -513,6 +542,7 @@ module aswan_cqc_tb;
     response_cqn = -1;
     watches.delete();
     unbuffered.delete();
+    unissued_drops.delete();
     tx_blockers.delete();
     rx_blockers.delete();
     doorbell_blockers.delete();
@@ -783,6 +813,8 @@ module aswan_cqc_tb;
     written  = completion_seen(port, cqn, cqe);
     if (written) begin
       unbuffered[serial] = '{cycle, int'(cqn), port};
+    end else if (hit) begin
+      unissued_drops[serial] = '{cycle, int'(cqn), port};
     end
     if (!hit) begin
       block_port(port, serial, int'(cqn));
