@@ -923,6 +923,15 @@ latency and excluded from hold, because the handshake holds the bridge data
 stable for at least the two synchronizer cycles before the core half
 samples it. In ``scan_shift`` every port has 3 ns on the 10 ns clocks.
 
+Each SRAM macro is clocked through a chain of buffers of its own from the
+root buffer of its clock net, with the stages spread along the way to its
+clock pins. The chain's length is set in layout so that the macro is
+clocked at the mean arrival of the registers on the same net at SS. A
+single buffer fed from a far net of the register tree came about 70 ps
+after the registers at FF, because wire delay does not shrink there, and
+the hold that the fast path from ``axi_wready`` to the data macros'
+addresses then needed took its setup margin at SS.
+
 The design is one flat level, so flat timing across a hierarchy does not
 apply.
 

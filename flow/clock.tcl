@@ -79,16 +79,69 @@ proc register_leaves {net} {
   return $leaves
 }
 
-# Each macro gets a clock buffer of its own beside its clock pins, fed from
-# a net some levels above the nearest leaf of its own clock, so that it is
-# clocked like the registers around it. Hung on the leaf net itself, a macro
-# left a weak leaf buffer driving up to 100 um of wire, 450 ps late. The
-# macro buffer, loaded by the clock pin, takes about as long as two levels.
+# Each macro gets a chain of clock buffers of its own, from the root buffer's
+# net to a buffer beside its clock pins, with the stages spread evenly along
+# the way. Fed from a far net of the register tree through one buffer, the
+# south macros took 60 ps of wire delay, which does not shrink at the fast
+# corner. Their clock then came 70 ps after the registers' there, and the
+# hold buffers that this asked for on the fast input paths into their
+# addresses broke setup at the slow corner. A chain of cells scales with the
+# corner as the registers' own tree does. Its length is set so that the
+# macro is clocked at the mean arrival of the registers on its clock net.
+proc build_macro_chain {macro pin_names feed stages pin_x pin_y} {
+  global flow
+  set block [ord::get_db_block]
+  set stage_master [[ord::get_db] findMaster $flow(macro_stage_buffer)]
+  set last_master [[ord::get_db] findMaster $flow(clock_macro_buffer)]
+
+  set driver [driver_inst $feed]
+  if {$driver eq ""} {
+    lassign [list $pin_x $pin_y] start_x start_y
+  } else {
+    lassign [$driver getLocation] start_x start_y
+  }
+
+  set base "clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} [$macro getName] _]"
+  set input $feed
+  set chain {}
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set share [expr {$stages > 1 ? double($stage) / ($stages - 1) : 1.0}]
+    set x [expr {round($start_x + ($pin_x - $start_x) * $share)}]
+    set y [expr {round($start_y + ($pin_y - $start_y) * $share)}]
+    if {$stage == $stages - 1} {
+      set buffer [odb::dbInst_create $block $last_master $base]
+    } else {
+      set buffer [odb::dbInst_create $block $stage_master "${base}_stage$stage"]
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "[$buffer getName]_net"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    lappend chain $buffer
+    set input $output
+  }
+  foreach pin_name $pin_names {
+    [$macro findITerm $pin_name] connect $input
+  }
+  return $chain
+}
+
+proc remove_macro_chain {macro pin_names chain} {
+  foreach pin_name $pin_names {
+    [$macro findITerm $pin_name] disconnect
+  }
+  foreach buffer $chain {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+}
+
 proc attach_macro_clocks {detached} {
   global flow
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set master [[ord::get_db] findMaster $flow(clock_macro_buffer)]
 
   set pins_of [dict create]
   foreach entry $detached {
@@ -96,50 +149,56 @@ proc attach_macro_clocks {detached} {
     dict lappend pins_of [list $inst_name $net_name] $pin_name
   }
 
+  # First chains of the default length
+  set chains {}
   foreach key [dict keys $pins_of] {
     lassign $key inst_name net_name
     set macro [$block findInst $inst_name]
-    set iterm [$macro findITerm [lindex [dict get $pins_of $key] 0]]
+    set pin_names [dict get $pins_of $key]
+    set iterm [$macro findITerm [lindex $pin_names 0]]
     lassign [$iterm getAvgXY] found pin_x pin_y
     if {!$found} {
       lassign [$macro getLocation] pin_x pin_y
     }
 
-    set best [$block findNet $net_name]
-    set best_distance -1
-    foreach leaf [register_leaves $best] {
-      set driver [driver_inst $leaf]
-      if {$driver eq ""} {
-        continue
-      }
-      lassign [$driver getLocation] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$best_distance < 0 || $distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
-      }
-    }
-    set feed $best
-    for {set level 0} {$level < $flow(macro_clock_levels)} {incr level} {
-      set driver [driver_inst $feed]
-      if {$driver eq "" || ![clock_buffer [$driver getMaster]]} {
+    # Root buffer of the macro's clock
+    set feed [$block findNet $net_name]
+    foreach load [$feed getITerms] {
+      set inst [$load getInst]
+      if {![$load isOutputSignal] && [clock_buffer [$inst getMaster]]} {
+        set feed [[$inst findITerm Y] getNet]
         break
       }
-      set feed [[$driver findITerm A] getNet]
     }
+    set chain [build_macro_chain $macro $pin_names $feed $flow(macro_clock_stages) $pin_x $pin_y]
+    lappend chains [list $macro $pin_names $feed $pin_x $pin_y $net_name $chain]
+  }
 
-    set name "clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} $inst_name _]"
-    set buffer [odb::dbInst_create $block $master $name]
-    $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "${name}_net"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    foreach pin_name [dict get $pins_of $key] {
-      [$macro findITerm $pin_name] connect $net
+  # Lengths from the delay of the first chains
+  estimate_parasitics -placement
+  set targets [dict create]
+  foreach entry $chains {
+    lassign $entry macro pin_names feed pin_x pin_y net_name chain
+    if {![dict exists $targets $net_name]} {
+      set sum 0.0
+      set pins [registers_below [$block findNet $net_name]]
+      foreach pin $pins {
+        set sum [expr {$sum + [rise_arrival $pin]}]
+      }
+      dict set targets $net_name [expr {$sum / [llength $pins]}]
     }
-    puts [format "cts: %s clocked by %s from %s" $inst_name $name [$feed getName]]
+    set target [expr {[dict get $targets $net_name] + $flow(macro_clock_offset)}]
+    set first [lindex $chain 0]
+    set start [rise_arrival [$first getName]/A]
+    set end [rise_arrival "[$macro getName]/[lindex $pin_names 0]"]
+    set stage_delay [expr {($end - $start) / [llength $chain]}]
+    set stages [expr {max(1, round(($target - $start) / $stage_delay))}]
+    puts [format "cts: %s clock %.1f ps against %.1f, %d stages of %.1f ps, now %d" \
+      [$macro getName] $end $target [llength $chain] $stage_delay $stages]
+    if {$stages != [llength $chain]} {
+      remove_macro_chain $macro $pin_names $chain
+      build_macro_chain $macro $pin_names $feed $stages $pin_x $pin_y
+    }
   }
   global_connect
 }

@@ -164,7 +164,13 @@ set flow(clock_root_buffer)  BUFx12f_ASAP7_75t_L
 set flow(clock_buffers)      {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set flow(clock_leaf_buffer)  BUFx4f_ASAP7_75t_L
 set flow(clock_macro_buffer) BUFx8_ASAP7_75t_L
-set flow(macro_clock_levels) 2
+
+# Each macro's clock chain from the root buffer starts with this many
+# buffers, and its length is then set so that the macro is clocked this long
+# after the mean of the registers on its clock net (ps).
+set flow(macro_stage_buffer) BUFx4f_ASAP7_75t_L
+set flow(macro_clock_stages) 8
+set flow(macro_clock_offset) 0.0
 set flow(clock_late_margin)  20.0
 
 # ------------------------------------------------------------------------------
