@@ -27,6 +27,9 @@ r12   97884ea   ECO, sign-off   +5.2      0          +8.8   0         0     82,1
 r13   97884ea   ECO, checks     met       0          +6.0   0         n/a   79,874  56.8      r13_edge_clearance.rst
 r14   97884ea   ECO             +15.9     0          +10.1  0         0     79,911  56.8      r14_grid_mesh.rst (10 um mesh)
 r15   97884ea   ECO, sign-off   +27.5     0          +5.5   0         0     80,889  57.0      r15_signoff.rst
+r16a  a0be8d5   ECO             +6.6      0          +7.0   0         0     80,538  56.9      r16_post_freeze_fixes.rst (B1 only)
+r16b  95de0c6   ECO             -38.1     -0.49      +9.2   0         0     81,388  57.2      r16_post_freeze_fixes.rst (one-buffer macro clocks)
+r16   95de0c6   ECO, sign-off   +40.6     0          +1.9   0         0     80,454  57.0      r16_post_freeze_fixes.rst
 ===== ========= =============== ========= ========== ====== ========= ===== ======= ========= =====================================
 
 In a row whose stage names sign-off, the slack and hold are sign-off's own

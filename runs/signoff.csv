@@ -1,15 +1,15 @@
 name,figure,value
 aswan_cqc,bench_completions_per_kilocycle,1000
-aswan_cqc,cell_area_um2,12987.8
+aswan_cqc,cell_area_um2,13019.5
 aswan_cqc,core_area_um2,37036.1
 aswan_cqc,die_area_um2,37875.7
-aswan_cqc,excepted_endpoints,9724
+aswan_cqc,excepted_endpoints,9726
 aswan_cqc,exceptions,9
-aswan_cqc,hold_slack_ns,0.005451
+aswan_cqc,hold_slack_ns,0.00189
 aswan_cqc,max_delays_ns,11
 aswan_cqc,period_ns,1
-aswan_cqc,power_mw,82.7094
-aswan_cqc,setup_slack_ns,0.027498
-aswan_cqc,synth_cells,66697
-aswan_cqc,timed_endpoints,77733
-aswan_cqc,wire_length_um,763324
+aswan_cqc,power_mw,82.6971
+aswan_cqc,setup_slack_ns,0.040569
+aswan_cqc,synth_cells,66747
+aswan_cqc,timed_endpoints,77737
+aswan_cqc,wire_length_um,755904

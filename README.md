@@ -10,7 +10,7 @@ events leave only after the record that covers them. The block is one flat
 level, `aswan_cqc`, in ASAP7 at 1.0 GHz with twelve SRAM macros; the NIC
 carries two instances.
 
-![Routed layout](runs/pictures/r15_routed.png)
+![Routed layout](runs/pictures/r16_routed.png)
 
 The routed layout is 213.192 x 177.660 um: tag, static, dynamic and slot
 address macros in the north-west, the four data macros as two mirrored pairs
@@ -18,94 +18,104 @@ in the south row, and the 25 x 25 um keep-out of the process and voltage
 monitor in the north-east corner. M8 (horizontal) and M9 (vertical) carry the
 power mesh under the bumps; the picture leaves them out.
 
-**Status: signed off (`SIGNOFF PASS aswan_cqc: 28 passed`).** The RTL is
-frozen at commit 97884ea. The whole sign-off run of record r15 read the
-layout of that RTL laid out by the flow of commit fd74663 (clock stage of
-bbcc2cf), with the configuration of commit 8cae0f1, and passed every check
-that applies; the own checks on the same layout pass too. One fault found by
-the bench at `SLOTS` = 16 stays open (finding B1, below).
+**Status: signed off (`SIGNOFF PASS aswan_cqc: 28 passed`).** The whole
+sign-off run of record r16 read the RTL of commit 95de0c6 laid out by the
+flow of commit d117fef, with the configuration of that commit, and passed
+every check that applies; the own checks on the same layout pass too. The
+RTL was frozen at commit 97884ea; two faults found after the freeze by
+failing bench runs (findings B1 and B2) were fixed in a0be8d5 and 95de0c6.
 
 ## Targets and results
 
-The figures come from the frozen RTL (97884ea) laid out by the flow of commit
-fd74663 (run r15 in `runs/`), the whole sign-off runs of that layout (record
-r15), the own checks on its routed netlist, and the bench and mutant runs
+The figures come from the RTL of 95de0c6 laid out by the flow of commit
+d117fef (run r16 in `runs/`), the whole sign-off run of that layout (record
+r16), the own checks on its routed netlist, and the bench and mutant runs
 named in each row.
 
 | Target | Limit | Measured | Source | Met |
 |---|---|---|---|---|
-| Clock period at SS (0.63 V, 100 C), 5% OCV | 1.0 ns | +27.5 ps worst setup slack | sign-off r15, slack | yes |
-| Hold at FF and SS, every mode | 0 ps | +5.5 ps worst hold slack | sign-off r15, slack | yes |
-| Slew, capacitance and port buffers | Liberty and SDC | 13 of 13 | sign-off r15, electrical | yes |
-| Static IR drop per rail | 3% at 1.25 x full load (2.4% at full load) | 1.65% on VDD and 1.68% on VSS at full load, at the tag macros; 2.10% scaled to 1.25 x | sign-off r15, ir; own check | yes |
-| Clock skew at port registers | 50 ps | 24.4 ps (SS), 0 of 4,222 over | sign-off r15, clocks | yes |
-| Clock slew at registers (TT) | 60 ps | 31.7 ps | sign-off r15, clocks | yes |
-| DRC and LVS | no class beyond a stock block's | drc 3 of 3 (0 violations), lvs 7 of 7 | sign-off r15, drc and lvs | yes |
+| Clock period at SS (0.63 V, 100 C), 5% OCV | 1.0 ns | +40.6 ps worst setup slack | sign-off r16, slack | yes |
+| Hold at FF and SS, every mode | 0 ps | +1.9 ps worst hold slack | sign-off r16, slack | yes |
+| Slew, capacitance and port buffers | Liberty and SDC | 13 of 13 | sign-off r16, electrical | yes |
+| Static IR drop per rail | 3% at 1.25 x full load (2.4% at full load) | 1.65% on VDD and 1.68% on VSS at full load, at the tag macros; 2.10% scaled to 1.25 x | sign-off r16, ir; own check | yes |
+| Clock skew at port registers | 50 ps | 23.3 ps (SS), 0 of 4,222 over | sign-off r16, clocks | yes |
+| Clock slew at registers (TT) | 60 ps | 34.2 ps | sign-off r16, clocks | yes |
+| DRC and LVS | no class beyond a stock block's | drc 3 of 3 (0 violations), lvs 7 of 7 | sign-off r16, drc and lvs | yes |
 | Completions per 1,000 cycles at full load | 1,000 | 1,000 on seeds 1 to 12 | bench workload | yes |
-| Completion to buffer write | 8 cycles | assertion holds on every hit, seeds 1 to 12, at `SLOTS` = 32 | bench | yes |
-| Idle standard-cell power | at most 15% of full load | 2.0% (0.49 of 24.76 mW, TT) | own check, r15 layout | yes |
-| Power at one completion per 8 cycles | at most 35% of full load | 31.2% (7.72 of 24.76 mW, TT) | own check, r15 layout | yes |
-| Flops behind clock gates | at least 92% | 99.8% (17,179 of 17,212) | own check, r15 layout | yes |
-| Flops clocked in idle | about 100 | 33 | own check, r15 layout | yes |
+| Completion to buffer write | 8 cycles | assertion holds on every timed hit, seeds 1 to 12, at `SLOTS` = 32 | bench | yes |
+| Idle standard-cell power | at most 15% of full load | 2.5% (0.61 of 24.69 mW, TT) | own check, r16 layout | yes |
+| Power at one completion per 8 cycles | at most 35% of full load | 31.8% (7.86 of 24.69 mW, TT) | own check, r16 layout | yes |
+| Flops behind clock gates | at least 92% | 99.8% (17,180 of 17,213) | own check, r16 layout | yes |
+| Flops clocked in idle | about 100 | 33 | own check, r16 layout | yes |
 | Macros enabled in the idle run | 0 | 0 | own check and bench | yes |
-| SLVT share of cells | at most 35% | 7.4% | own check, r15 layout | yes |
-| Scan chains shifted | 16 | 16 of 16 clean (15 clk chains of 1,143 flops, one pclk chain of 68) | own check, r15 layout | yes |
-| Control outputs unknown after reset | 0 | 0 on RTL and routed netlist | own check, r15 layout | yes |
-| Lines and branches covered | 90% each | 99.5% and 97.9% | sign-off r15, coverage | yes |
-| Mutants caught | 85% of all, 70% of control | 26 of 30 (86.7%), 18 of 20 (90%) | sign-off r15, mutants | yes |
-| Placed cells | about 50,000 (estimate) | 72,680 placed, 80,889 routed | layout r15 | estimate exceeded |
+| SLVT share of cells | at most 35% | 4.5% | own check, r16 layout | yes |
+| Scan chains shifted | 16 | 16 of 16 clean (14 clk chains of 1,143 flops and one of 1,139, one pclk chain of 68) | own check, r16 layout | yes |
+| Control outputs unknown after reset | 0 | 0 on RTL and routed netlist | own check, r16 layout | yes |
+| Lines and branches covered | 90% each | 99.3% and 97.6% | sign-off r16, coverage | yes |
+| Mutants caught | 85% of all, 70% of control | 27 of 30 (90%), 19 of 20 (95%) | sign-off r16, mutants | yes |
+| Placed cells | about 50,000 (estimate) | 73,158 placed, 80,454 routed | layout r16 | estimate exceeded |
 
-Clock insertion at SS is 128 to 206 ps on `clk` and 85 to 109 ps on `pclk`;
-utilization after the ECO is 57.0% (own checks, r15 layout). The design is
+Clock insertion at SS is 144 to 265 ps on `clk` and 90 to 121 ps on `pclk`;
+utilization after the ECO is 57.0% (own checks, r16 layout). The design is
 one flat level, so flat timing across a hierarchy does not apply.
 
 ## Closed and open
 
 RTL freeze: commit 97884ea. The outline was fixed at that commit's netlist
 (213.192 x 177.660 um) and coverage runs in CI from then on. Later RTL
-changes need a reason from a report, a review or a failing test; none has
-been made, although finding B1 below gives one.
+changes need a reason from a report, a review or a failing test. Two were
+made, each for a failing bench run: a0be8d5 fixes finding B1 and 95de0c6
+finding B2 (`doc/design_review.rst`, section 5).
 
 Closed: the specification, interface, review table and integration notes
 (`doc/`); the protocol models (`make model`); the full RTL at `SLOTS` = 32;
-the bench with twelve runs, passing on seeds 1 to 12; the constraints of both
-modes; synthesis, floorplan, grid, scan, placement, clock tree, routing, ECO,
-GDS and hand-off view stages; the own checks with their failing cases; CI
-with coverage and mutants; partial-load power, which store gates below the
-unit gates brought from 49.7% to about 31% of full load
-(`runs/r10_store_gates.rst`); static IR, which a 2 um mesh on a 50/7 um
-pitch, closer straps over the small macros and bumps placed near the tag
-column brought from 9.0% to 1.7% (`runs/r14_grid_mesh.rst`); port skew,
-which the clock stage's bypass of late single-load buffers keeps under
-the limit (`runs/r14_grid_mesh.rst`, section 4); and the mutant bar, which
-the arm run's expiry-search case reached (`runs/r07_function.rst`).
+the bench with twelve runs, passing on seeds 1 to 12, and at `SLOTS` = 16
+and 48 (`make bench-slots`); the constraints of both modes; synthesis,
+floorplan, grid, scan, placement, clock tree, routing, ECO, GDS and hand-off
+view stages; the own checks with their failing cases; CI with coverage and
+mutants; partial-load power, which store gates below the unit gates brought
+from 49.7% to about 31% of full load (`runs/r10_store_gates.rst`); static
+IR, which a 2 um mesh on a 50/7 um pitch, closer straps over the small
+macros and bumps placed near the tag column brought from 9.0% to 1.7%
+(`runs/r14_grid_mesh.rst`); port skew, which the clock stage's bypass of
+late single-load buffers keeps under the limit (`runs/r14_grid_mesh.rst`,
+section 4); the setup of the paths from `axi_wready` into the data macros,
+which failed by 38.1 ps on layout r16b and passes since each macro is
+clocked through a chain of its own from the root of its clock net
+(`runs/r16_post_freeze_fixes.rst`);
+findings B1 (ingress credit when a blocked port is released) and B2 (event
+credit at a write error), each with a run that failed before its fix; and
+the mutant bar, with mutant 6 now caught by case recent_pair
+(`runs/r07_function.rst`).
 
 Open:
 
-- Finding B1 (`doc/design_review.rst`, section 5; pending row
-  `bench_slots_16`): at `SLOTS` = 16 the
-  backpressure run fails on 8 of 40 seeds with a CQE written 9 to 11 cycles
-  after its handshake. A trace shows the ingress credit overcommitted in the
-  cycle in which a blocked port is released. The path exists at the shipped
-  `SLOTS` = 32 too, though no run has reached it. A trial fix in
-  `cqc_ingress` (`runs/patches/b1_cqc_ingress.patch`) passed the twelve
-  runs at `SLOTS` = 16, 32 and 48; it needs an RTL change after the freeze,
-  synthesis, layout and a whole sign-off run, and is not applied.
-- Mutant survivors 3, 6, 7 and 29 are believed unobservable within what the
-  interface allows (`runs/r07_function.rst`); the bar is met without them.
+- Mutant survivors 3, 7 and 29 over all modules and 91 in control logic
+  (`runs/r07_function.rst`, section 5); the bar is met without them.
+  Mutants 7 and 91 are believed unobservable within what the interface
+  allows. Mutant 3 needs a second timer request within a few cycles of a
+  load that no port shows, and that case was not built. Mutant 29 was
+  left without a case while the RTL broke the hit bound next to its
+  window (finding B2); since the fix, no case has been tried for it.
+- The bench's hit timing holds a port after a dropped CQE (a CQ in error)
+  until a younger CQE of that port is buffered, because the bench cannot
+  see a drop issue. In `berror` this leaves 112 of 4,733 hits untimed over
+  seeds 1 to 12 (`runs/r07_function.rst`, section 6).
+- Hold at FF has 1.9 ps of margin at sign-off, on a scan input path that
+  the flow's timer read at 8.7 ps.
 - No equivalence proof ties the store-gated RTL to the RTL before it: two
   runs ended without an answer (`runs/r10_store_gates.rst`), and sign-off's
-  rtl check rests 2 of 54,176 compare points on random cycles.
+  rtl check rests 4 of 54,179 compare points on random cycles.
 - The IR figures rest on each macro's Liberty power plus the configured
   macro power, which sign-off adds; the macros' views are typical only, so
   macro timing, power and IR are estimates.
 
-The design is larger than the plan's estimates: 17,212 flops and 80,889
+The design is larger than the plan's estimates: 17,213 flops and 80,454
 routed cells against 13,500 and about 50,000. `SLOTS` = 16 would come
 nearest the cell estimate but gives 894 completions per 1,000 cycles against
 the goal of 1,000 (`runs/r03_slots_choice.rst`). Scan therefore uses 15 clk
-chains of 1,143 flops and one pclk chain of 68, where the plan allowed
-900.
+chains of up to 1,143 flops and one pclk chain of 68, where the plan
+allowed 900.
 
 ## Building and testing
 
@@ -121,8 +131,9 @@ packages. It runs the sign-off command's lock, design, bench, coverage and
 mutant checks, synthesis, the flow through global placement, equivalence of the
 placed netlist with the RTL, the early sign-off run on the placed DEF, and the
 layout check with its deliberately broken case. A trial of `.ci/run` in a
-fresh clone with a bare environment passed all 7 steps at commit 26408e1 in
-15 minutes at 8 threads; the later commits change documents only.
+fresh clone with a bare environment and no other folder beside it passed all
+7 steps at commit d117fef in 17 minutes at 4 threads; the later commits
+change documents and records only.
 
 | Target | What it does |
 |---|---|
