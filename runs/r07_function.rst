@@ -297,3 +297,17 @@ conservative: over seeds 1 to 12, ``berror`` times 4,621 hits instead of
 twelve runs pass on seeds 1 to 12 (also the moved case on seed 3), the
 ``berror`` run still fails on the ``cqc_order`` of a0be8d5 on seeds 1 to
 12, and the workload run's log is unchanged.
+
+After the fix of B2 the whole sign-off run of record r16 drew the same
+mutants and left survivors 3, 7 and 29 over all modules and 91 in control
+logic (27 of 30 and 19 of 20 caught). For mutant 29 the reason now reads
+from the RTL as follows; it is not a proof and no case was run for it.
+While the ingress unit is clocked, its readies follow the credits each
+cycle, and the mutated ``ready_goal`` then only keeps the unit clocked
+when the credits are short. The mutant changes a port only if the event
+credit falls while the unit sleeps with both readies high. Every event that
+enters the wait table comes from an operation that the issue credit
+already counts, except a write-error event, and since the fix that event
+takes the entry kept back for it without lowering the credit. So the
+credit can no longer fall while the unit sleeps, and the mutant costs only
+clock power.

@@ -94,9 +94,10 @@ Open:
   (`runs/r07_function.rst`, section 5); the bar is met without them.
   Mutants 7 and 91 are believed unobservable within what the interface
   allows. Mutant 3 needs a second timer request within a few cycles of a
-  load that no port shows, and that case was not built. Mutant 29 was
-  left without a case while the RTL broke the hit bound next to its
-  window (finding B2); since the fix, no case has been tried for it.
+  load that no port shows, and that case was not built. Mutant 29 now
+  only keeps the ingress unit clocked, by a reading of the RTL after the
+  fix of finding B2 (`runs/r07_function.rst`, end of section 6); no case
+  was run for it.
 - The bench's hit timing holds a port after a dropped CQE (a CQ in error)
   until a younger CQE of that port is buffered, because the bench cannot
   see a drop issue. In `berror` this leaves 112 of 4,733 hits untimed over
