@@ -24,5 +24,5 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/aswan_cqc
 
 .PHONY: signoff
 signoff: eco views
-	$(SIGNOFF) run signoff/aswan_cqc.toml -j 4 --out $(SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/aswan_cqc.toml -D build=$(BUILD) -j 4 --out $(SIGNOFF_OUT)
 	$(MAKE) checks CHECKS_REPORT=$(SIGNOFF_OUT)/report.json

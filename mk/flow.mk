@@ -133,7 +133,7 @@ $(ROUTE_RC_DIR)/parasitics.inputs: $(LAYOUT_RESULTS)/6_final.odb FORCE
 	  echo "route_rc: inputs unchanged"; \
 	else \
 	  echo "route_rc: running, log in $(LAYOUT_LOGS)/route_rc.log"; \
-	  $(SIGNOFF) run signoff/aswan_cqc.toml --only parasitics -D layout=final -j 4 \
+	  $(SIGNOFF) run signoff/aswan_cqc.toml --only parasitics -D build=$(BUILD) -D layout=final -j 4 \
 	    --out $(ROUTE_RC_DIR) > $(LAYOUT_LOGS)/route_rc.log 2>&1; \
 	  grep -q '^PASS  parasitics' $(LAYOUT_LOGS)/route_rc.log \
 	    || { tail -5 $(LAYOUT_LOGS)/route_rc.log; exit 1; }; \
