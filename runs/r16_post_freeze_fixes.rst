@@ -147,3 +147,15 @@ for differences between the flow's and sign-off's timing. The bench ran at
 ``SLOTS`` = 32 under sign-off. ``make bench-slots`` passed outside it at
 commit 6c3180a: the twelve runs at 16 and 48, and the backpressure run at 16
 on seeds 1 to 40.
+
+7 Rebuild from a fresh clone
+============================
+
+``make eco views THREADS=8`` with ``BUILD`` set to an empty folder, in a
+fresh clone at commit 819abfd, rebuilt the layout in about 20 minutes. Its
+placed, clock-tree and global-route DEFs, its routed summary, the ECO'd
+DEF and netlist were byte for byte those that the sign-off run read, and
+its GDS differed only in the creation dates of the library and its
+structures. The first try, at fc6131c, stopped at ``route-rc``, which did
+not pass the build folder to the sign-off command (fixed in 819abfd). The
+sign-off command and the own checks were not run again on the rebuild.

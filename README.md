@@ -148,7 +148,9 @@ change documents and records only.
 | `make signoff` | every stage from a clean checkout to GDS, the sign-off command, then the own checks |
 
 `build/` holds every result and is never committed; a stage reruns only when
-the content of its inputs changes.
+the content of its inputs changes. A rebuild of the layout in a fresh clone
+into an empty build folder gave the signed-off DEF and netlist byte for byte
+(`runs/r16_post_freeze_fixes.rst`, section 7).
 
 ## Repository
 
