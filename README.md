@@ -102,8 +102,9 @@ Open:
   until a younger CQE of that port is buffered, because the bench cannot
   see a drop issue. In `berror` this leaves 112 of 4,733 hits untimed over
   seeds 1 to 12 (`runs/r07_function.rst`, section 6).
-- Hold at FF has 1.9 ps of margin at sign-off, on a scan input path that
-  the flow's timer read at 8.7 ps.
+- Hold at FF has 1.9 ps of margin at sign-off, on the path from
+  `scan_in[10]` to a scan input, where the flow's timer read a worst hold
+  of 8.7 ps after the ECO.
 - No equivalence proof ties the store-gated RTL to the RTL before it: two
   runs ended without an answer (`runs/r10_store_gates.rst`), and sign-off's
   rtl check rests 4 of 54,179 compare points on random cycles.
