@@ -157,5 +157,12 @@ placed, clock-tree and global-route DEFs, its routed summary, the ECO'd
 DEF and netlist were byte for byte those that the sign-off run read, and
 its GDS differed only in the creation dates of the library and its
 structures. The first try, at fc6131c, stopped at ``route-rc``, which did
-not pass the build folder to the sign-off command (fixed in 819abfd). The
-sign-off command and the own checks were not run again on the rebuild.
+not pass the build folder to the sign-off command (fixed in 819abfd).
+
+``make signoff THREADS=8`` then ran in the same clone at commit 056e553,
+with no other folder beside it, on that build folder: the sign-off command
+ended ``SIGNOFF PASS aswan_cqc: 28 passed`` in 66 minutes, with lock not
+applicable (no locked limits beside the clone) and record 16 of 16 (the
+figures equal those of ``signoff.csv``). The own checks that followed all
+passed, with partial load at 31.83%, idle at 2.47% and the drop at 1.25
+times full load at 2.10%, as in section 4.

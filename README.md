@@ -150,8 +150,9 @@ change documents and records only.
 
 `build/` holds every result and is never committed; a stage reruns only when
 the content of its inputs changes. A rebuild of the layout in a fresh clone
-into an empty build folder gave the signed-off DEF and netlist byte for byte
-(`runs/r16_post_freeze_fixes.rst`, section 7).
+into an empty build folder gave the signed-off DEF and netlist byte for byte,
+and `make signoff` there ended with `SIGNOFF PASS` and every own check
+passing, at commit 056e553 (`runs/r16_post_freeze_fixes.rst`, section 7).
 
 ## Repository
 
