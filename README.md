@@ -134,8 +134,9 @@ mutant checks, synthesis, the flow through global placement, equivalence of the
 placed netlist with the RTL, the early sign-off run on the placed DEF, and the
 layout check with its deliberately broken case. A trial of `.ci/run` in a
 fresh clone with a bare environment and no other folder beside it passed all
-7 steps at commit d117fef in 17 minutes at 4 threads; the later commits
-change documents and records only.
+7 steps at commit d117fef in 17 minutes at 4 threads. The later commits
+change documents and records, and the build folder that two make rules
+outside CI (`route-rc` and `signoff`) pass to the sign-off command.
 
 | Target | What it does |
 |---|---|
