@@ -311,3 +311,101 @@ already counts, except a write-error event, and since the fix that event
 takes the entry kept back for it without lowering the credit. So the
 credit can no longer fall while the unit sleeps, and the mutant costs only
 clock power.
+
+7 Timer expiry loaded twice
+===========================
+
+Case expiry_reload was added at the end of the ``arm`` run for survivor 3.
+The mutant is drawn for entry 64 (way 1 of set 0) alone. Loading its expiry
+into the request register no longer clears its timed mark, which then stays
+until the stop of its timer operation is applied, six cycles after that
+operation issues. If the operation issues 12 to 15 cycles after the load,
+the search comes back to the entry's group before the stop and loads the
+same expiry again. The second operation fires an event only if the CQ is armed with CQEs
+pending once more when it reaches P4.
+
+The case sets TICK to 200 and AGE to 3. The target CQ takes way 1 of set 0,
+behind a filler in way 0, and a probe CQ takes way 0 of set 48, the group of
+the search just before the target's. Both have a moderation count of 20 and a
+period of two ticks, and their timers start in the same cycle. The probe's
+expiry is found first and holds the request register for one cycle, so the
+target's is found 17 cycles later. The probe's timer event closes its slot,
+and the data burst of that slot leaves 14 cycles after the probe's load,
+which marks the point at the ports. Eleven events of a holder CQ in set 33
+wait for a PI record that the bench holds back, and the probe's event waits
+for its own record. The event credit then stays one short of what a timer
+operation needs while both completion readies are high. The held record is
+released 8 cycles after the probe's burst, so the target's timer operation
+issues 12 cycles after its load, in the cycle in which a CQE of the target
+is taken. An arm doorbell with CI equal to the new PI is taken three cycles
+later. Because a completion issues within two cycles of its handshake, the
+doorbell issues after the CQE in every order that the interface allows, and
+the case runs four such rounds.
+
+The reference model was changed in two places. An arm doorbell on a CQ that
+is already armed no longer restarts the model's timer, because the interface
+(section 5.3) loads the counter only when the CQ becomes armed with CQEs
+pending, and the RTL keeps it running. When the model takes a timer event,
+it also replays the operations handshaked in the issue window before it as
+if they had issued after the timer operation. Where that leaves the CQ armed
+with CQEs pending, one more completion event is allowed, no earlier than the
+replayed arm or CQE plus (mod_period - 1) * TICK. An earlier one fails. On
+the unchanged design the doorbell starts a second timer and its event leaves
+one to two ticks later.
+
+The outcome for mutant 3 is given below. A round is on aim when the target's
+data burst leaves 28 cycles after the probe's.
+
+======================== ====================== ===========================
+RTL                      ``arm`` run            Rounds
+======================== ====================== ===========================
+unchanged                pass on seeds 1 to 12  45 of 48 on aim
+mutant 3                 fail on seeds 1 to 12  4 of 4 on aim and caught,
+                                                on seed 1
+======================== ====================== ===========================
+
+In the three rounds that missed, the search stood at the target's group at
+the tick, so the target's expiry was found first. The mutant run of the
+sign-off command printed these lines for mutant 3 on seed 1.
+
+.. code-block:: text
+
+   expiry_reload round 0: target data burst 28 cycles after the probe's (28 aimed)
+   ERROR cycle 9743: timer event of CQ c0 left 99 cycles before the lower bound of its re-armed timer
+   BENCH FAIL timer event of CQ c0 left 99 cycles before the lower bound of its re-armed timer (4 errors)
+
+The second operation issued after the doorbell, and its event left 30 cycles
+after the first, where the model allowed it only from 200 cycles after the
+doorbell's handshake. The sign-off command's mutant check, run with ``--only
+mutants`` and 4 threads on the working tree with this case, drew the same 30
+and 20 mutants as before and printed these lines.
+
+.. code-block:: text
+
+   all      93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent)
+   control  95 % (at least 70), 19 of 20 caught (3 others proved equivalent)
+
+The figures before and after the case are given below.
+
+==================== =========== =========== ====== =========================
+Draw                 Before      After       Bar    Caught by the case
+==================== =========== =========== ====== =========================
+all modules          27 of 30    28 of 30    26     3, in ``+test=arm``
+control logic        19 of 20    19 of 20    14     none
+==================== =========== =========== ====== =========================
+
+Survivors 7, 29 and 91 stand. The twelve runs pass on seeds 1 to 12 (144 of
+144), the workload run still prints ``FIGURE completions_per_kilocycle
+1000``, and the twelve runs take 3.0 s together on seed 1.
+
+The aim rests on latencies read from the RTL, the 14 cycles from a load to
+the probe's burst and the path from the answered record to the event credit,
+which do not show at the ports. The case prints the distance between the two
+bursts but does not fail when a round misses, so a change of those latencies
+would leave it passing without reaching the window. Only entry 64 and a
+second load 16 cycles after the first are tried. An operation that waits 28
+to 31 cycles would give a second load after 32 cycles, which no case builds.
+The replay in the model covers CQEs, doorbells, timers and evicts but not
+dropped CQEs or the overflow and error states, and the PI of an event allowed
+by the replay is not compared with the PI records. The case was not run on
+the netlists, since gate simulation was not run.

@@ -212,6 +212,7 @@ module aswan_cqc_tb;
   bit          error_on_record = 0;
   int          slow_cqn       = -1;
   int          slow_latency   = 0;
+  int          held_record_cqn = -1;
 
   // context store and events
   int          store_stall    = 0;
@@ -753,6 +754,9 @@ module aswan_cqc_tb;
         if (burst.owner != null && int'(burst.cqn) == slow_cqn) begin
           latency = slow_latency;
         end
+        if (burst.owner != null && burst.record && int'(burst.cqn) == held_record_cqn) begin
+          latency = 1000000;
+        end
         burst.ready_cycle = cycle + latency;
         responses.push_back(burst);
       end
@@ -908,6 +912,16 @@ module aswan_cqc_tb;
     // events
     ev_ready <= !event_hold && !chance(event_stall);
   endtask
+
+  // The held PI records answer from the next cycle on.
+  function automatic void release_records();
+    foreach (responses[index]) begin
+      if (responses[index].owner != null && responses[index].record && responses[index].cqn == held_record_cqn) begin
+        responses[index].ready_cycle = cycle;
+      end
+    end
+    held_record_cqn = -1;
+  endfunction
 
   // One response of any stream whose oldest write is due, so streams reorder.
   task automatic pick_response();

@@ -408,7 +408,8 @@
   endtask
 
   // ---------------------------------------------------------------------------
-  // arm: arm races, moderation count and timer, arm after drain, late expiry
+  // arm: arm races, moderation count and timer, arm after drain, late expiry,
+  // expiry found twice
   // ---------------------------------------------------------------------------
 
   // Case scan_hold: one CQE drains, then an arm doorbell starts a one-tick timer
@@ -454,6 +455,84 @@
       end
     end
     apb_write(REG_TICK, 50);
+  endtask
+
+  // Case expiry_reload: the target CQ sits in way 1 of set 0 (entry 64, the first
+  // of search group 4) and the probe CQ in way 0 of set 48 (group 3). Both timers
+  // expire at the same tick. Unless the search stands at group 4 then, the
+  // probe's expiry is found first and holds the request register for a cycle,
+  // so the target's is found 17 cycles later.
+  // The probe's data burst, closed by its timer event, marks that point at the
+  // ports. Eleven events of a holder CQ wait for a PI record that the bench
+  // holds, and the probe's event for its own, so the target's timer operation
+  // waits for event room until the held record is answered. It then issues 12
+  // cycles after its load, in the cycle in which a CQE of the target is taken.
+  // An arm doorbell with CI equal to the new PI follows three cycles later, so
+  // it surely issues after that CQE. Should the expiry be found again before the
+  // operation's stop applies, its event would fire at once on the re-armed CQ.
+  task automatic check_expiry_reload(input int probe, input int target, input int holder, input int round);
+    longint probe_data;
+    int     waited;
+
+    b_latency_min = 24;
+    b_latency_max = 24;
+
+    // holder events behind a held record
+    held_record_cqn = holder;
+    queue_completion(1, holder);
+    wait_cycles(10);
+    for (int index = 0; index < 11; index++) begin
+      queue_doorbell(holder, queues[holder].state.ci, 1, 8);
+    end
+    wait_cycles(200);
+
+    // both timers start in one cycle
+    queue_doorbell(probe, queues[probe].state.pi, 1);
+    queue_doorbell(target, queues[target].state.pi, 1);
+    wait_cycles(20);
+    data_issued.delete(probe);
+    data_issued.delete(target);
+    queue_completion(0, probe);
+    queue_completion(1, target);
+
+    waited = 0;
+    while (!data_issued.exists(probe) && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!data_issued.exists(probe)) begin
+      fail($sformatf("set-up: the data burst of probe CQ %0h never left", probe));
+      release_records();
+      return;
+    end
+    probe_data = data_issued[probe];
+
+    // The probe's burst leaves 14 cycles after its expiry is found. Answering
+    // the held record 8 cycles after the burst gives event room 12 cycles after
+    // the target's expiry is found.
+    wait_until(probe_data + 8);
+    release_records();
+    wait_until(probe_data + 13);
+    queue_completion(0, target);
+    wait_cycles(3);
+    queue_doorbell(target, queues[target].state.pi, 1);
+
+    waited = 0;
+    while (!data_issued.exists(target) && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (data_issued.exists(target)) begin
+      $display("expiry_reload round %0d: target data burst %0d cycles after the probe's (28 aimed)",
+               round, data_issued[target] - probe_data);
+    end else begin
+      $display("expiry_reload round %0d: no target data burst", round);
+    end
+
+    // room for the target's second timer to expire
+    wait_cycles(600);
+    b_latency_min = 1;
+    b_latency_max = 128;
   endtask
 
   task automatic run_arm();
@@ -589,6 +668,21 @@
     deadline_slack = 0;
 
     check_scan_hold(cqn_in_set(30, 1));
+
+    apb_write(REG_TICK, 200);
+    apb_write(REG_AGE, 3);
+    void'(setup_cq(cqn_in_set(0, 2), 10));
+    void'(setup_cq(cqn_in_set(0, 3), 10, 20, 2));
+    void'(setup_cq(cqn_in_set(48, 3), 10, 20, 2));
+    void'(setup_cq(cqn_in_set(33, 3), 10));
+
+    // way 0 of set 0 first, so the target takes way 1
+    warm('{cqn_in_set(0, 2)});
+    warm('{cqn_in_set(0, 3), cqn_in_set(48, 3), cqn_in_set(33, 3)});
+    for (int round = 0; round < 4; round++) begin
+      check_expiry_reload(cqn_in_set(48, 3), cqn_in_set(0, 3), cqn_in_set(33, 3), round);
+      settle();
+    end
     finish_run();
   endtask
 

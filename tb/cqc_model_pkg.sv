@@ -154,6 +154,10 @@ package cqc_model_pkg;
     longint       timer_start;
     longint       timer_margin;
 
+    // A second timer that runs only if the expiry issued before some recent operations
+    longint       rearm_earliest;
+    longint       rearm_latest;
+
     // An arm doorbell may issue up to a doorbell window after its handshake, so
     // CQEs accepted in that window may land before or after the event it fires.
     longint       race_until;
@@ -184,6 +188,8 @@ package cqc_model_pkg;
       timer_running     = 0;
       timer_start       = 0;
       timer_margin      = 40;
+      rearm_earliest    = -1;
+      rearm_latest      = -1;
       write_error       = dynamic_half.error;
       write_error_cycle = 0;
       outstanding       = 0;
@@ -323,7 +329,9 @@ package cqc_model_pkg;
                 extra.optional = 1;
                 events.push_back(extra);
               end
-            end else begin
+            end else if (!state.armed) begin
+
+              // an arm of an armed CQ leaves the counter running, so only this one loads it
               state.armed   = 1;
               timer_start   = cycle;
               timer_running = state.pending != 0 && layout.mod_period != 0;
@@ -332,12 +340,75 @@ package cqc_model_pkg;
         end
         OP_TIMER, OP_EVICT: begin
           if (state.armed && state.pending != 0 && !state.error && !write_error) begin
+            if (op == OP_TIMER) expect_rearm();
             fire(EV_COMPLETION, op == OP_TIMER ? timer_start + longint'(layout.mod_period - 1) * tick() : cycle);
           end
         end
         default: ;
       endcase
       snapshot(op, ci, arm, when);
+    endfunction
+
+    // The timer operation may have issued before operations handshaked shortly
+    // before its event. Replayed after it, an arm and a CQE can start a second
+    // timer, whose event is then allowed from the earliest such start.
+    function automatic void expect_rearm();
+      longint threshold;
+      longint earliest;
+      threshold = timer_start + longint'(layout.mod_period - 1) * tick() - DOORBELL_WINDOW;
+      if (issue_floor < threshold) threshold = issue_floor;
+      earliest = -1;
+      for (int split = history.size() - 2; split >= 0 && history[split + 1].cycle > threshold; split--) begin
+        ctx_dynamic_t replay;
+        bit           running;
+        longint       start;
+        replay  = history[split].state;
+        if (!replay.armed || replay.pending == 0) continue;
+        replay.armed   = 0;
+        replay.pending = 0;
+        running = 0;
+        start   = 0;
+        for (int later = split + 1; later < history.size(); later++) begin
+          case (history[later].op)
+            OP_ACCEPTED: begin
+              if (replay.pending == 0 && replay.armed) begin
+                running = layout.mod_period != 0;
+                start   = history[later].cycle;
+              end
+              replay.pi = replay.pi + 1;
+              if (replay.pending != 6'd63) replay.pending = replay.pending + 1;
+              if (replay.armed && (replay.pending >= layout.mod_count || layout.mod_count <= 1)) begin
+                replay.armed   = 0;
+                replay.pending = 0;
+                running        = 0;
+              end
+            end
+            OP_DOORBELL: begin
+              replay.ci = history[later].ci;
+              if (history[later].arm && replay.pi != replay.ci) begin
+                replay.armed   = 0;
+                replay.pending = 0;
+                running        = 0;
+              end else if (history[later].arm && !replay.armed) begin
+                replay.armed = 1;
+                running      = replay.pending != 0 && layout.mod_period != 0;
+                start        = history[later].cycle;
+              end
+            end
+            OP_TIMER, OP_EVICT: begin
+              replay.armed   = 0;
+              replay.pending = 0;
+              running        = 0;
+            end
+            default: ;
+          endcase
+        end
+        if (running && (earliest < 0 || start < earliest)) earliest = start;
+      end
+      if (earliest >= 0) begin
+        rearm_earliest = earliest + longint'(layout.mod_period - 1) * tick();
+        rearm_latest   = earliest + longint'(layout.mod_period) * tick() + EVENT_LIMIT;
+      end
     endfunction
 
     function automatic bit cached_now();
@@ -607,6 +678,14 @@ package cqc_model_pkg;
           match = -2;
         end
       end
+    end
+    if (match == -1 && kind == EV_COMPLETION && model.rearm_earliest >= 0) begin
+      if (cycle < model.rearm_earliest) begin
+        fail($sformatf("timer event of CQ %0h left %0d cycles before the lower bound of its re-armed timer",
+                       cqn, model.rearm_earliest - cycle));
+      end
+      model.rearm_earliest = -1;
+      return;
     end
     if (match == -1) begin
       fail($sformatf("unexpected event kind %0d for CQ %0h", kind, cqn));
@@ -973,6 +1052,9 @@ package cqc_model_pkg;
       model = queues[key];
       if (model.timer_running) begin
         model.timer_step();
+      end
+      if (model.rearm_earliest >= 0 && cycle > model.rearm_latest) begin
+        model.rearm_earliest = -1;
       end
       if (model.reissue_clear >= 0 && cycle > model.reissue_clear) begin
         model.reissue_from  = -1;
