@@ -1,0 +1,305 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# run_proofs.py
+# Runs the clock gating proofs and checks every verdict
+# ==============================================================================
+
+import argparse
+import concurrent.futures
+import json
+import os
+import re
+import subprocess
+import sys
+import time
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(os.path.dirname(HERE))
+
+STORE_GATES = {
+    "cqc_coalesce": ["u_gate_slot_store"],
+    "cqc_order": ["u_gate_stream_store", "u_gate_wait_store"],
+    "cqc_drain": ["u_gate_rings"],
+    "cqc_lookup": ["u_gate_recent"],
+}
+SLOTS_UNITS = {"cqc_coalesce", "cqc_order", "cqc_drain"}
+ENABLE_MODULES = {
+    "cqc_coalesce": "coalesce_unit_enable",
+    "cqc_order": "order_unit_enable",
+    "cqc_drain": "drain_unit_enable",
+    "cqc_lookup": "lookup_unit_enable",
+}
+
+# The failing case: the ring gate of the drain loses its PI record term, so
+# a record job taken while nothing else opens the gate is never written.
+BAD_UNIT = "cqc_drain"
+BAD_FROM = "assign ring_enable = reset | close_valid | burst_valid | record_valid | (address_count != 3'd0);"
+BAD_TO = "assign ring_enable = reset | close_valid | burst_valid | (address_count != 3'd0);"
+
+VERDICTS = [
+    (re.compile(r"Networks are equivalent"), "equivalent"),
+    (re.compile(r"Networks are NOT EQUIVALENT"), "not equivalent"),
+    (re.compile(r"Networks are UNDECIDED"), "undecided"),
+    (re.compile(r"Property proved"), "equivalent"),
+    (re.compile(r"Output \d+ of miter .* was asserted in frame"), "not equivalent"),
+]
+
+# ------------------------------------------------------------------------------
+# Proof list
+# ------------------------------------------------------------------------------
+
+
+def proofs(names):
+    table = []
+    for unit in STORE_GATES:
+        table.append({"name": f"store_{unit[4:]}", "unit": unit, "mode": "store",
+                      "open": STORE_GATES[unit], "expect": "equivalent", "bad": False})
+    table.append({"name": "bad_store_drain", "unit": BAD_UNIT, "mode": "store",
+                  "open": STORE_GATES[BAD_UNIT], "expect": "not equivalent", "bad": True})
+    for unit in STORE_GATES:
+        table.append({"name": f"unit_{unit[4:]}", "unit": unit, "mode": "unit",
+                      "open": ["u_gate_unit"] + STORE_GATES[unit], "expect": "equivalent", "bad": False})
+    known = {proof["name"] for proof in table}
+    for name in names:
+        if name not in known:
+            sys.exit(f"error: no proof called {name} (known: {', '.join(sorted(known))})")
+    return [proof for proof in table if proof["name"] in names]
+
+
+def sources(unit):
+    return [os.path.join(ROOT, "rtl", name) for name in
+            ("cqc_pkg.sv", f"{unit}.sv", "cqc_clock_gate.sv", "cqc_sram_data.sv",
+             "cqc_sram_slot_addr.sv", "cqc_sram_tag.sv")]
+
+
+def macro_sources():
+    folder = os.path.join(ROOT, "tb", "macros")
+    return [os.path.join(folder, "macro_trace_pkg.sv")] + sorted(
+        os.path.join(folder, name) for name in os.listdir(folder) if name.startswith("fake"))
+
+
+def variant(work, unit):
+    """Copy of the unit's RTL with the failing case put in."""
+    text = open(os.path.join(ROOT, "rtl", f"{unit}.sv")).read()
+    if text.count(BAD_FROM) != 1:
+        raise RuntimeError(f"the line to change is not in rtl/{unit}.sv exactly once")
+    path = os.path.join(work, f"{unit}.sv")
+    with open(path, "w") as handle:
+        handle.write(text.replace(BAD_FROM, BAD_TO))
+    return path
+
+
+# ------------------------------------------------------------------------------
+# One proof
+# ------------------------------------------------------------------------------
+
+
+# Retiming is turned off (-r -m) where the copies pair register for register,
+# which took the coalescer's proof from 128 s to 1 s. The tracker's proof
+# needs the retimed run, whose induction took 1,300 to 1,700 s.
+RETIMED = {"cqc_order"}
+
+
+def abc_script(work, unit, seconds):
+    options = "" if unit in RETIMED else " -r -m"
+    return (f"read_aiger {work}/miter.aig; print_stats; "
+            f"dprove -v{options} -T {seconds}; write_cex -n {work}/cex.txt")
+
+
+def run_one(proof, build, limits):
+    work = os.path.join(build, proof["name"])
+    os.makedirs(work, exist_ok=True)
+    for stale in ("miter.aig", "cex.txt", "verdict.json"):
+        if os.path.exists(os.path.join(work, stale)):
+            os.remove(os.path.join(work, stale))
+    gold = sources(proof["unit"])
+    gate = list(gold)
+    if proof["bad"]:
+        gate[1] = variant(work, proof["unit"])
+    job = {
+        "top": proof["unit"],
+        "mode": proof["mode"],
+        "parameters": {"SLOTS": 32} if proof["unit"] in SLOTS_UNITS else {},
+        "sources": gold,
+        "variant_sources": gate,
+        "open_gates": proof["open"],
+        "enable_module": ENABLE_MODULES[proof["unit"]],
+        "macro_sources": macro_sources(),
+        "models": os.path.join(HERE, "proof_models.sv"),
+        "package": os.path.join(ROOT, "rtl", "cqc_pkg.sv"),
+        "work": work,
+        "stat": os.path.join(work, "miter.stat"),
+        "aiger": os.path.join(work, "miter.aig"),
+        "report": os.path.join(work, "model.json"),
+    }
+    with open(os.path.join(work, "job.json"), "w") as handle:
+        json.dump(job, handle, indent=2)
+
+    result = {"name": proof["name"], "expect": proof["expect"], "verdict": "no answer", "detail": ""}
+    start = time.time()
+    environment = dict(os.environ, GATING_PROOF_JOB=os.path.join(work, "job.json"), TMPDIR="/tmp")
+    try:
+        model = subprocess.run(["yosys", "-q", "-l", os.path.join(work, "model.log"), "-y",
+                                os.path.join(HERE, "gating_model.py")],
+                               env=environment, capture_output=True, text=True, timeout=limits["model"],
+                               cwd=work)
+    except subprocess.TimeoutExpired:
+        result["detail"] = f"model build ran past its {limits['model']} s"
+        return finish(result, work, start, 0)
+    if model.returncode != 0 or not os.path.exists(job["aiger"]):
+        errors = [line for line in (model.stdout + model.stderr).splitlines()
+                  if line.startswith(("error", "ERROR"))]
+        result["detail"] = "model build failed: " + (errors[-1] if errors else f"exit {model.returncode}")
+        return finish(result, work, start, 0)
+    built = time.time()
+
+    try:
+        check = subprocess.run(["yosys-abc", "-c", abc_script(work, proof["unit"], limits["pdr"])],
+                               capture_output=True, text=True, timeout=limits["proof"], env=environment,
+                               cwd=work)
+        output = check.stdout + check.stderr
+    except subprocess.TimeoutExpired as expired:
+        output = (expired.stdout or b"").decode() if isinstance(expired.stdout, bytes) else (expired.stdout or "")
+        result["detail"] = f"proof ran past its {limits['proof']} s"
+    with open(os.path.join(work, "abc.log"), "w") as handle:
+        handle.write(output)
+    for pattern, verdict in VERDICTS:
+        lines = [line.strip() for line in output.splitlines() if pattern.search(line)]
+        if lines:
+            result["verdict"] = verdict
+            result["line"] = lines[-1]
+            break
+    if result["verdict"] == "not equivalent":
+        result["counterexample"] = counterexample(work)
+        if not result["counterexample"]:
+            result["detail"] = "no counterexample written"
+        else:
+            result["differing_outputs"] = differing_outputs(job, work, environment, limits,
+                                                            result["counterexample"]["frames"])
+    return finish(result, work, start, built - start)
+
+
+def differing_outputs(job, work, environment, limits, frames):
+    """First unit output found to differ within the counterexample's length."""
+    job = dict(job, per_output=True, aiger=os.path.join(work, "outputs.aig"),
+               stat=os.path.join(work, "outputs.stat"), report=os.path.join(work, "outputs.json"))
+    with open(os.path.join(work, "outputs_job.json"), "w") as handle:
+        json.dump(job, handle, indent=2)
+    environment = dict(environment, GATING_PROOF_JOB=os.path.join(work, "outputs_job.json"))
+    try:
+        subprocess.run(["yosys", "-q", "-l", os.path.join(work, "outputs.log"), "-y",
+                        os.path.join(HERE, "gating_model.py")], env=environment, capture_output=True,
+                       timeout=limits["model"], cwd=work, check=True)
+    except (subprocess.TimeoutExpired, subprocess.CalledProcessError):
+        return []
+    names = {}
+    for line in open(job["aiger"] + ".map"):
+        fields = line.split()
+        if fields[0] == "output":
+            names[int(fields[1])] = fields[3].replace("differs_", "", 1)
+
+    # A bounded search stops at the first output that differs
+    try:
+        search = subprocess.run(["yosys-abc", "-c", f"read_aiger {job['aiger']}; bmc3 -F {frames + 1}"],
+                                capture_output=True, text=True, timeout=limits["proof"], cwd=work)
+    except subprocess.TimeoutExpired:
+        return []
+    with open(os.path.join(work, "outputs_bmc.log"), "w") as handle:
+        handle.write(search.stdout)
+    found = {}
+    hit = re.search(r"Output +(\d+) .*asserted in frame +(\d+)", search.stdout)
+    if hit:
+        found[names.get(int(hit.group(1)), hit.group(1))] = int(hit.group(2))
+    return sorted(f"{name} (frame {frame})" for name, frame in found.items())
+
+
+def counterexample(work):
+    """Frame count and the inputs set in each frame of the failing trace."""
+    path = os.path.join(work, "cex.txt")
+    if not os.path.exists(path):
+        return None
+    inputs = {}
+    for line in open(os.path.join(work, "miter.aig.map")):
+        fields = line.split()
+        if fields[0] == "input":
+            inputs[int(fields[1])] = f"{fields[3]}[{fields[2]}]"
+    length = 0
+    high = {}
+    for line in open(path):
+        found = re.match(r"# COUNTEREXAMPLE LENGTH: (\d+)", line)
+        if found:
+            length = int(found.group(1))
+        found = re.match(r"pi(\d+)@(\d+)=1", line)
+        if found:
+            high.setdefault(int(found.group(2)), []).append(inputs[int(found.group(1))])
+    if not length:
+        return None
+    trace = []
+    for frame in range(length):
+        names = sorted(set(high.get(frame, [])))
+        trace.append({"frame": frame,
+                      "inputs_high": [name for name in names if not name.startswith("in_start.")],
+                      "power_up_bits_high": sum(name.startswith("in_start.") for name in names)})
+    return {"frames": length, "trace": trace}
+
+
+def finish(result, work, start, model_seconds):
+    result["model_s"] = round(model_seconds, 1)
+    result["total_s"] = round(time.time() - start, 1)
+    result["passed"] = result["verdict"] == result["expect"] and not result["detail"]
+    with open(os.path.join(work, "verdict.json"), "w") as handle:
+        json.dump(result, handle, indent=2)
+    return result
+
+
+# ------------------------------------------------------------------------------
+# All proofs
+# ------------------------------------------------------------------------------
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--proofs", nargs="+",
+                        default=["store_coalesce", "store_order", "store_drain", "store_lookup",
+                                 "bad_store_drain"])
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--model-timeout", type=int, default=900)
+    parser.add_argument("--proof-timeout", type=int, default=1800)
+    parser.add_argument("--pdr-seconds", type=int, default=1200)
+    arguments = parser.parse_args()
+
+    # Each tool runs in its case's folder, so the paths it is given must not be relative
+    arguments.build = os.path.abspath(arguments.build)
+
+    limits = {"model": arguments.model_timeout, "proof": arguments.proof_timeout,
+              "pdr": arguments.pdr_seconds}
+    os.makedirs(arguments.build, exist_ok=True)
+    chosen = proofs(arguments.proofs)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        results = list(pool.map(lambda proof: run_one(proof, arguments.build, limits), chosen))
+
+    failed = 0
+    for result in results:
+        state = "pass" if result["passed"] else "FAIL"
+        failed += not result["passed"]
+        print(f"{state}  {result['name']:16s} {result['verdict']:15s} (expected {result['expect']}) "
+              f"model {result['model_s']:.0f} s, total {result['total_s']:.0f} s")
+        if result.get("line"):
+            print(f"      {result['line']}")
+        if result.get("detail"):
+            print(f"      {result['detail']}")
+        if result.get("counterexample"):
+            print(f"      counterexample of {result['counterexample']['frames']} frames in "
+                  f"{os.path.join(arguments.build, result['name'], 'cex.txt')}")
+            for frame in result["counterexample"]["trace"][-4:]:
+                print(f"      frame {frame['frame']}: inputs high {', '.join(frame['inputs_high']) or 'none'}")
+            print(f"      first output that differs: {', '.join(result.get('differing_outputs') or ['not found'])}")
+    with open(os.path.join(arguments.build, "summary.json"), "w") as handle:
+        json.dump(results, handle, indent=2)
+    print(f"{len(results) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,18 @@
+# ==============================================================================
+# proof.mk
+# Clock gating proofs with Yosys and ABC, run outside CI
+# ==============================================================================
+
+PROOF_DIR     ?= $(BUILD)/gating_proof
+PROOF_JOBS    ?= 3
+PROOF_TIMEOUT ?= 3600
+
+# Every proof must end "equivalent", and the drain variant with a weakened
+# ring gate must end "not equivalent" with a counterexample.
+PROOF_NAMES   ?= store_coalesce store_order store_drain store_lookup bad_store_drain
+
+.PHONY: gating-proof
+gating-proof:
+	@mkdir -p $(PROOF_DIR)
+	TMPDIR=/tmp python3 checks/gating_proof/run_proofs.py --build $(PROOF_DIR) \
+	  --proofs $(PROOF_NAMES) --jobs $(PROOF_JOBS) --proof-timeout $(PROOF_TIMEOUT)
