@@ -30,6 +30,7 @@ r15   97884ea   ECO, sign-off   +27.5     0          +5.5   0         0     80,8
 r16a  a0be8d5   ECO             +6.6      0          +7.0   0         0     80,538  56.9      r16_post_freeze_fixes.rst (B1 only)
 r16b  95de0c6   ECO             -38.1     -0.49      +9.2   0         0     81,388  57.2      r16_post_freeze_fixes.rst (one-buffer macro clocks)
 r16   95de0c6   ECO, sign-off   +40.6     0          +1.9   0         0     80,454  57.0      r16_post_freeze_fixes.rst
+r18   95de0c6   sign-off        +40.6     0          +1.9   0         0     80,454  57.0      r18_signoff.rst (layout r16, bench ef4dd5f)
 ===== ========= =============== ========= ========== ====== ========= ===== ======= ========= =====================================
 
 In a row whose stage names sign-off, the slack and hold are sign-off's own
@@ -37,3 +38,8 @@ figures over every mode and corner, and the DRC column is sign-off's drc
 check. The pictures of the placed and routed layouts are in ``pictures/``,
 and ``signoff.csv`` holds the main figures of the last whole run, which the
 sign-off command writes with ``--record``.
+
+Records that made no layout are these: ``r07_function.rst`` for the bench,
+coverage and mutants with the cases added for survivors and findings, and
+``r17_gating_proof.rst`` for the proofs that the store gates keep each
+unit's function.

@@ -18,41 +18,43 @@ in the south row, and the 25 x 25 um keep-out of the process and voltage
 monitor in the north-east corner. M8 (horizontal) and M9 (vertical) carry the
 power mesh under the bumps; the picture leaves them out.
 
-**Status: signed off (`SIGNOFF PASS aswan_cqc: 28 passed`).** The whole
-sign-off run of record r16 read the RTL of commit 95de0c6 laid out by the
-flow of commit d117fef, with the configuration of that commit, and passed
-every check that applies; the own checks on the same layout pass too. The
-RTL was frozen at commit 97884ea; two faults found after the freeze by
-failing bench runs (findings B1 and B2) were fixed in a0be8d5 and 95de0c6.
+**Status: signed off (`SIGNOFF PASS aswan_cqc: 28 passed`).** The last
+whole sign-off run, record r18, read the RTL of commit 95de0c6 laid out by
+the flow of commit d117fef (layout r16) with the bench and configuration of
+commit ef4dd5f, and passed every check that applies; the own checks on the
+same layout pass too. The RTL was frozen at commit 97884ea; two faults
+found after the freeze by failing bench runs (findings B1 and B2) were
+fixed in a0be8d5 and 95de0c6.
 
 ## Targets and results
 
 The figures come from the RTL of 95de0c6 laid out by the flow of commit
-d117fef (run r16 in `runs/`), the whole sign-off run of that layout (record
-r16), the own checks on its routed netlist, and the bench and mutant runs
-named in each row.
+d117fef (run r16 in `runs/`), the whole sign-off run of that layout with
+the bench of ef4dd5f (record r18), the own checks on its routed netlist,
+and the bench runs named in each row. Record r16 gave the same figures
+except the mutants (27 of 30).
 
 | Target | Limit | Measured | Source | Met |
 |---|---|---|---|---|
-| Clock period at SS (0.63 V, 100 C), 5% OCV | 1.0 ns | +40.6 ps worst setup slack | sign-off r16, slack | yes |
-| Hold at FF and SS, every mode | 0 ps | +1.9 ps worst hold slack | sign-off r16, slack | yes |
-| Slew, capacitance and port buffers | Liberty and SDC | 13 of 13 | sign-off r16, electrical | yes |
-| Static IR drop per rail | 3% at 1.25 x full load (2.4% at full load) | 1.65% on VDD and 1.68% on VSS at full load, at the tag macros; 2.10% scaled to 1.25 x | sign-off r16, ir; own check | yes |
-| Clock skew at port registers | 50 ps | 23.3 ps (SS), 0 of 4,222 over | sign-off r16, clocks | yes |
-| Clock slew at registers (TT) | 60 ps | 34.2 ps | sign-off r16, clocks | yes |
-| DRC and LVS | no class beyond a stock block's | drc 3 of 3 (0 violations), lvs 7 of 7 | sign-off r16, drc and lvs | yes |
-| Completions per 1,000 cycles at full load | 1,000 | 1,000 on seeds 1 to 12 | bench workload | yes |
-| Completion to buffer write | 8 cycles | assertion holds on every timed hit, seeds 1 to 12, at `SLOTS` = 32 | bench | yes |
-| Idle standard-cell power | at most 15% of full load | 2.5% (0.61 of 24.69 mW, TT) | own check, r16 layout | yes |
-| Power at one completion per 8 cycles | at most 35% of full load | 31.8% (7.86 of 24.69 mW, TT) | own check, r16 layout | yes |
-| Flops behind clock gates | at least 92% | 99.8% (17,180 of 17,213) | own check, r16 layout | yes |
-| Flops clocked in idle | about 100 | 33 | own check, r16 layout | yes |
+| Clock period at SS (0.63 V, 100 C), 5% OCV | 1.0 ns | +40.6 ps worst setup slack | sign-off r18, slack | yes |
+| Hold at FF and SS, every mode | 0 ps | +1.9 ps worst hold slack | sign-off r18, slack | yes |
+| Slew, capacitance and port buffers | Liberty and SDC | 13 of 13 | sign-off r18, electrical | yes |
+| Static IR drop per rail | 3% at 1.25 x full load (2.4% at full load) | 1.65% on VDD and 1.68% on VSS at full load, at the tag macros; 2.10% scaled to 1.25 x | sign-off r18, ir; own check | yes |
+| Clock skew at port registers | 50 ps | 23.3 ps (SS), 0 of 4,222 over | sign-off r18, clocks | yes |
+| Clock slew at registers (TT) | 60 ps | 34.2 ps | sign-off r18, clocks | yes |
+| DRC and LVS | no class beyond a stock block's | drc 3 of 3 (0 violations), lvs 7 of 7 | sign-off r18, drc and lvs | yes |
+| Completions per 1,000 cycles at full load | 1,000 | 1,000 on seeds 1 to 16 | bench workload | yes |
+| Completion to buffer write | 8 cycles | assertion holds on every timed hit, seeds 1 to 16, at `SLOTS` = 32 | bench | yes |
+| Idle standard-cell power | at most 15% of full load | 2.5% (0.61 of 24.69 mW, TT) | own check, r18 on layout r16 | yes |
+| Power at one completion per 8 cycles | at most 35% of full load | 31.8% (7.86 of 24.69 mW, TT) | own check, r18 on layout r16 | yes |
+| Flops behind clock gates | at least 92% | 99.8% (17,180 of 17,213) | own check, r18 on layout r16 | yes |
+| Flops clocked in idle | about 100 | 33 | own check, r18 on layout r16 | yes |
 | Macros enabled in the idle run | 0 | 0 | own check and bench | yes |
-| SLVT share of cells | at most 35% | 4.5% | own check, r16 layout | yes |
-| Scan chains shifted | 16 | 16 of 16 clean (14 clk chains of 1,143 flops and one of 1,139, one pclk chain of 68) | own check, r16 layout | yes |
-| Control outputs unknown after reset | 0 | 0 on RTL and routed netlist | own check, r16 layout | yes |
-| Lines and branches covered | 90% each | 99.3% and 97.6% | sign-off r16, coverage | yes |
-| Mutants caught | 85% of all, 70% of control | 27 of 30 (90%), 19 of 20 (95%) | sign-off r16, mutants | yes |
+| SLVT share of cells | at most 35% | 4.5% | own check, r18 on layout r16 | yes |
+| Scan chains shifted | 16 | 16 of 16 clean (14 clk chains of 1,143 flops and one of 1,139, one pclk chain of 68) | own check, r18 on layout r16 | yes |
+| Control outputs unknown after reset | 0 | 0 on RTL and routed netlist | own check, r18 on layout r16 | yes |
+| Lines and branches covered | 90% each | 99.3% and 97.6% | sign-off r18, coverage | yes |
+| Mutants caught | 85% of all, 70% of control | 28 of 30 (93%), 19 of 20 (95%) | sign-off r18, mutants | yes |
 | Placed cells | about 50,000 (estimate) | 73,158 placed, 80,454 routed | layout r16 | estimate exceeded |
 
 Clock insertion at SS is 144 to 265 ps on `clk` and 90 to 121 ps on `pclk`;
@@ -85,19 +87,23 @@ clocked through a chain of its own from the root of its clock net
 (`runs/r16_post_freeze_fixes.rst`);
 findings B1 (ingress credit when a blocked port is released) and B2 (event
 credit at a write error), each with a run that failed before its fix; and
-the mutant bar, with mutant 6 now caught by case recent_pair
-(`runs/r07_function.rst`).
+the mutant bar, with mutant 6 caught by case recent_pair and mutant 3 by
+case expiry_reload (`runs/r07_function.rst`, sections 5 and 7); and the
+store gates, which a proof from reset shows to keep the function of each
+of the four units that hold them (`make gating-proof`,
+`runs/r17_gating_proof.rst`).
 
 Open:
 
-- Mutant survivors 3, 7 and 29 over all modules and 91 in control logic
-  (`runs/r07_function.rst`, section 5); the bar is met without them.
+- Mutant survivors 7 and 29 over all modules and 91 in control logic
+  (`runs/r07_function.rst`, sections 5 and 6); the bar is met without them.
   Mutants 7 and 91 are believed unobservable within what the interface
-  allows. Mutant 3 needs a second timer request within a few cycles of a
-  load that no port shows, and that case was not built. Mutant 29 now
-  only keeps the ingress unit clocked, by a reading of the RTL after the
-  fix of finding B2 (`runs/r07_function.rst`, end of section 6); no case
-  was run for it.
+  allows. Mutant 29 only keeps the ingress unit clocked, by a reading of
+  the RTL after the fix of finding B2; clock activity shows at no port, and
+  the bench may not reach inside the design, so no bench case can catch it.
+- Case expiry_reload aims at a one-cycle window from latencies that show at
+  no port. It prints whether each round was on aim but does not fail when
+  none is (60 of 64 rounds on aim over seeds 1 to 16).
 - The bench's hit timing holds a port after a dropped CQE (a CQ in error)
   until a younger CQE of that port is buffered, because the bench cannot
   see a drop issue. In `berror` this leaves 112 of 4,733 hits untimed over
@@ -105,9 +111,12 @@ Open:
 - Hold at FF has 1.9 ps of margin at sign-off, on the path from
   `scan_in[10]` to a scan input, where the flow's timer read a worst hold
   of 8.7 ps after the ECO.
-- No equivalence proof ties the store-gated RTL to the RTL before it: two
-  runs ended without an answer (`runs/r10_store_gates.rst`), and sign-off's
-  rtl check rests 4 of 54,179 compare points on random cycles.
+- Of the unit clock gates, only the drain's is proved to keep its unit's
+  function. The lookup's and the tracker's proofs fail on inputs that the
+  top does not give them (P2 fields read without their valid, an idle
+  input falling while the gate is closed) and hold only under assumptions
+  that are not proved; the coalescer's gave no answer; the other units'
+  gates were not tried (`runs/r17_gating_proof.rst`, sections 3 and 4).
 - The IR figures rest on each macro's Liberty power plus the configured
   macro power, which sign-off adds; the macros' views are typical only, so
   macro timing, power and IR are estimates.
@@ -147,6 +156,7 @@ outside CI (`route-rc` and `signoff`) pass to the sign-off command.
 | `make eco` | sign-off's extraction of the routed database (`make route-rc`), then the ECO stage on it and its GDS |
 | `make views` | hand-off views: LEF, Liberty per corner, netlist, SPEF and SDC |
 | `make checks` | the own checks: scan shift, X after reset, power, gating, IR |
+| `make gating-proof` | proofs from reset that the store gates keep each unit's function (outside CI, about 35 minutes) |
 | `make signoff` | every stage from a clean checkout to GDS, the sign-off command, then the own checks |
 
 `build/` holds every result and is never committed; a stage reruns only when
