@@ -401,8 +401,14 @@ Survivors 7, 29 and 91 stand. The twelve runs pass on seeds 1 to 12 (144 of
 The aim rests on latencies read from the RTL, the 14 cycles from a load to
 the probe's burst and the path from the answered record to the event credit,
 which do not show at the ports. The case prints the distance between the two
-bursts but does not fail when a round misses, so a change of those latencies
-would leave it passing without reaching the window. Only entry 64 and a
+bursts, and the ``arm`` run fails when none of its four rounds is on aim.
+That check was seen to fail once: with the held record answered 20 cycles
+after the probe's burst instead of 8, the bursts left 36 to 40 cycles apart
+and the run ended ``BENCH FAIL expiry_reload: no round reached its window``
+on seed 1. Over seeds 1 to 16 each run had three or four rounds on aim. The
+distance shows only when the target's first timer operation issued. The
+CQE and the doorbell are offered at fixed cycles after the probe's burst,
+and no port shows whether the second load fell between them. Only entry 64 and a
 second load 16 cycles after the first are tried. An operation that waits 28
 to 31 cycles would give a second load after 32 cycles, which no case builds.
 The replay in the model covers CQEs, doorbells, timers and evicts but not

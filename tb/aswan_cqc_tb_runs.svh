@@ -470,7 +470,8 @@
   // An arm doorbell with CI equal to the new PI follows three cycles later, so
   // it surely issues after that CQE. Should the expiry be found again before the
   // operation's stop applies, its event would fire at once on the re-armed CQ.
-  task automatic check_expiry_reload(input int probe, input int target, input int holder, input int round);
+  task automatic check_expiry_reload(input int probe, input int target, input int holder, input int round,
+                                     inout int on_aim);
     longint probe_data;
     int     waited;
 
@@ -525,6 +526,7 @@
     if (data_issued.exists(target)) begin
       $display("expiry_reload round %0d: target data burst %0d cycles after the probe's (28 aimed)",
                round, data_issued[target] - probe_data);
+      if (data_issued[target] - probe_data == 28) on_aim++;
     end else begin
       $display("expiry_reload round %0d: no target data burst", round);
     end
@@ -538,6 +540,7 @@
   task automatic run_arm();
     int timed[$];
     int busy[$];
+    int reload_on_aim = 0;
     int single;
     int counted;
     int drained;
@@ -680,9 +683,12 @@
     warm('{cqn_in_set(0, 2)});
     warm('{cqn_in_set(0, 3), cqn_in_set(48, 3), cqn_in_set(33, 3)});
     for (int round = 0; round < 4; round++) begin
-      check_expiry_reload(cqn_in_set(48, 3), cqn_in_set(0, 3), cqn_in_set(33, 3), round);
+      check_expiry_reload(cqn_in_set(48, 3), cqn_in_set(0, 3), cqn_in_set(33, 3), round, reload_on_aim);
       settle();
     end
+
+    // A case that never reaches its window has checked nothing
+    if (reload_on_aim == 0) fail("expiry_reload: no round reached its window");
     finish_run();
   endtask
 

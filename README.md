@@ -102,8 +102,10 @@ Open:
   the RTL after the fix of finding B2; clock activity shows at no port, and
   the bench may not reach inside the design, so no bench case can catch it.
 - Case expiry_reload aims at a one-cycle window from latencies that show at
-  no port. It prints whether each round was on aim but does not fail when
-  none is (60 of 64 rounds on aim over seeds 1 to 16).
+  no port. The `arm` run fails when none of its four rounds issues the
+  first timer operation on aim (60 of 64 rounds were on aim over seeds 1
+  to 16), but whether the second load fell between the CQE and the
+  doorbell shows at no port.
 - The bench's hit timing holds a port after a dropped CQE (a CQ in error)
   until a younger CQE of that port is buffered, because the bench cannot
   see a drop issue. In `berror` this leaves 112 of 4,733 hits untimed over
