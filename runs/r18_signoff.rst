@@ -64,3 +64,16 @@ The bench runs at other ``SLOTS`` values are not part of the sign-off run.
 ``make bench-slots`` passed with the new case at commit ef4dd5f: the twelve
 runs at 16 and 48, and the backpressure run at 16 on seeds 1 to 40. The
 twelve runs at ``SLOTS`` = 32 passed on seeds 1 to 16 outside the command.
+
+4 Function checks after commit 870ef94
+======================================
+
+Commit 870ef94 made the ``arm`` run fail when case expiry_reload never
+reaches its window, after this run. The sign-off command's function checks
+(``--only bench,gatesim,coverage,mutants``, 4 threads) then ran on that
+bench and passed: bench 16 of 16, gate simulation 24 of 24, coverage 3 of
+3, and mutants with 28 of 30 and 19 of 20 caught and the same survivors, in
+19 minutes. That run is no sign-off. ``.ci/run`` in a fresh clone at the
+same commit, with an empty ``HOME`` and no other folder beside it, passed
+all 7 steps in 15 minutes.
+
