@@ -476,6 +476,9 @@ module cqc_context
     end
   end
 
-  assign active = reset | p2_valid | p3_valid | p4_valid | p5_valid | wb1_writes | wb2_writes;
+  // An event operation stays counted for a cycle after P5, so the count must
+  // be clocked once more to clear it
+  assign active = reset | p2_valid | p3_valid | p4_valid | p5_valid | wb1_writes | wb2_writes |
+                  (inflight_events != 3'd0);
 
 endmodule
