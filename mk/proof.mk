@@ -8,8 +8,10 @@ PROOF_JOBS    ?= 3
 PROOF_TIMEOUT ?= 3600
 
 # Every proof must end "equivalent", and the drain variant with a weakened
-# ring gate must end "not equivalent" with a counterexample.
-PROOF_NAMES   ?= store_coalesce store_order store_drain store_lookup bad_store_drain
+# ring gate must end "not equivalent" with a counterexample. The unit_ cases
+# are the unit gates that the proofs settle; the others are listed in r17.
+PROOF_NAMES   ?= store_coalesce store_order store_drain store_lookup bad_store_drain \
+                 unit_drain unit_event unit_pipeline unit_apb
 
 .PHONY: gating-proof
 gating-proof:

@@ -16,6 +16,7 @@ from pyosys import libyosys as ys
 GATE_CELL = "\\ICGx1_ASAP7_75t_R"
 FLOP = "$dff"
 STARTED = "proof_started"
+TICK = "proof_tick."
 
 # Macro pins: clock, enable, pins that count only while the enable is high
 # and pins that count only while the second enable is high as well.
@@ -189,7 +190,6 @@ def proof_ports(design, module, job):
     if "\\clk" not in names:
         add_input(module, "clk")
     clock = ys.SigSpec(wire_of(module, "clk"))
-    gated = ys.SigSpec(make_internal(module, "clk_gated"))
 
     # Reset is forced high in the first cycle. The flag starts at zero.
     reset = make_internal(module, "reset")
@@ -198,6 +198,14 @@ def proof_ports(design, module, job):
     module.addDff(ident(STARTED + "_flop"), clock, one(), started)
     module.connect(ys.SigSpec(reset), netlist.or_(reset_in, netlist.not_(started)))
 
+    for name in job.get("ticks", []):
+        add_input(module, TICK + name)
+
+    # A group carries its own unit gates
+    if job["mode"] == "group":
+        return
+
+    gated = ys.SigSpec(make_internal(module, "clk_gated"))
     if job["mode"] == "store":
         module.connect(gated, clock)
         return
@@ -233,8 +241,15 @@ def proof_ports(design, module, job):
 # when the enable is high and holds Q otherwise, which is a clock enable on
 # the ungated clock. Nested gates multiply their enables.
 
-def gate_form(module, open_gates, report):
+# With more than one clock, every clock becomes a free tick on the proof's
+# clock, and a flop loads only in cycles in which its own clock ticks.
+
+def gate_form(module, open_gates, report, ticks):
     netlist = Netlist(module)
+    # Every clock ticks in the first cycle, so that the reset reaches every flop
+    first = netlist.not_(ys.SigSpec(wire_of(module, STARTED)))
+    tick_of = {netlist.canon(sig_bits(ys.SigSpec(wire_of(module, name)))[0]):
+               netlist.or_(ys.SigSpec(wire_of(module, TICK + name)), first) for name in ticks}
     gates = {}
     for cell in cells(module):
         if cell.type.str() != GATE_CELL:
@@ -243,7 +258,8 @@ def gate_form(module, open_gates, report):
         output = sig_bits(port(cell, "GCLK"))
         if len(output) != 1:
             raise ModelError(f"gate {name} has a GCLK of {len(output)} bits")
-        if any(name == "\\" + gate or name.startswith("\\" + gate + ".") for gate in open_gates):
+        if "*" in open_gates or any(name == "\\" + gate or name.startswith("\\" + gate + ".")
+                                    for gate in open_gates):
             enable = one()
         else:
             enable = netlist.or_(port(cell, "ENA"), port(cell, "SE"))
@@ -274,10 +290,14 @@ def gate_form(module, open_gates, report):
         if kind == GATE_CELL:
             continue
         if kind == FLOP:
+            if cell.name.str() == "\\" + STARTED + "_flop":
+                continue
             if cell.getParam(ident("CLK_POLARITY")).as_int() != 1:
                 raise ModelError(f"{cell.name.str()} is clocked on the falling edge")
             root, enables, names = clock_of(netlist.canon(sig_bits(port(cell, "CLK"))[0]))
             roots.add(root)
+            if root in tick_of:
+                enables = [tick_of[root]] + enables
             if enables:
                 data = port(cell, "D")
                 cell.setPort(ident("D"), netlist.mux(port(cell, "Q"), data, all_high(enables)))
@@ -289,6 +309,8 @@ def gate_form(module, open_gates, report):
             for clock_pin, _, _, _, _ in MACROS[kind]:
                 root, enables, names = clock_of(netlist.canon(sig_bits(port(cell, clock_pin))[0]))
                 roots.add(root)
+                if root in tick_of:
+                    enables = [tick_of[root]] + enables
                 macro_clock_enables[(cell.name.str(), clock_pin)] = all_high(enables)
                 for name in names:
                     report["gates"][name]["macro_clocks"] += 1
@@ -400,14 +422,15 @@ def read_copy(design, job, sources, name, open_gates):
     run(design, "opt_clean")
 
     report = {"gates": {}, "macros": []}
-    roots, macro_clock_enables = gate_form(module, open_gates, report)
+    roots, macro_clock_enables = gate_form(module, open_gates, report, job.get("ticks", []))
     cut_macros(module, macro_clock_enables, report)
     run(design, "opt_clean")
     report["free_start_bits"] = free_start(module)
 
-    clock = ("\\clk", 0)
-    if roots - {clock}:
-        raise ModelError(f"{name}: flops or macros on clocks other than clk: {sorted(roots - {clock})}")
+    clocks = {("\\clk", 0)} | {("\\" + tick, 0) for tick in job.get("ticks", [])}
+    if roots - clocks:
+        raise ModelError(f"{name}: flops or macros on clocks other than {sorted(clocks)}: "
+                         f"{sorted(roots - clocks)}")
     leftover = [cell.name.str() for cell in cells(module)
                 if cell.type.str() == GATE_CELL or cell.type.str() in MACROS]
     if leftover:
@@ -441,6 +464,18 @@ def main():
     design = ys.Design()
     run(design, f"read_rtlil {job['work']}/gold.il")
     run(design, f"read_rtlil {job['work']}/gate.il")
+
+    # A flop that only feeds a unit gate's enable is removed from the copy with
+    # the gates open, so that copy is given its power-up input unused
+    copies = [design.module(ident("gold")), design.module(ident("gate"))]
+    inputs = [{wire.name.str(): wire.width for wire in copy.wires_.values() if wire.port_input}
+              for copy in copies]
+    for copy, own, other in ((copies[0], inputs[0], inputs[1]), (copies[1], inputs[1], inputs[0])):
+        for name, width in other.items():
+            if name not in own:
+                if not name.startswith("\\start."):
+                    raise ModelError(f"input {name} is missing from one copy")
+                add_input(copy, name, width)
 
     # Flops start at zero, but the logic sees the power-up inputs in the first
     # cycle. Undriven nets are tied to zero in both copies alike.

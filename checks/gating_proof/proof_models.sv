@@ -69,3 +69,43 @@ module lookup_unit_enable (
 );
   assign enable = active | outside_wake;
 endmodule
+
+module ingress_unit_enable (
+  input  logic active,
+  output logic enable
+);
+  assign enable = active;
+endmodule
+
+module fill_unit_enable (
+  input  logic active,
+  output logic enable
+);
+  assign enable = active;
+endmodule
+
+module timer_unit_enable (
+  input  logic active,
+  output logic enable
+);
+  assign enable = active;
+endmodule
+
+// The regs gate also clocks the bridge's core side, whose activity is a free
+// input here.
+module regs_unit_enable (
+  input  logic active,
+  input  logic outside_wake,
+  output logic enable
+);
+  assign enable = active | outside_wake;
+endmodule
+
+module event_unit_enable (
+  input  logic active,
+  input  logic reset,
+  input  logic push_valid,
+  output logic enable
+);
+  assign enable = active | reset | push_valid;
+endmodule

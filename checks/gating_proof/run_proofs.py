@@ -22,12 +22,26 @@ STORE_GATES = {
     "cqc_drain": ["u_gate_rings"],
     "cqc_lookup": ["u_gate_recent"],
 }
-SLOTS_UNITS = {"cqc_coalesce", "cqc_order", "cqc_drain"}
+SLOTS_UNITS = {"cqc_coalesce", "cqc_order", "cqc_drain", "cqc_regs"}
 ENABLE_MODULES = {
     "cqc_coalesce": "coalesce_unit_enable",
     "cqc_order": "order_unit_enable",
     "cqc_drain": "drain_unit_enable",
     "cqc_lookup": "lookup_unit_enable",
+    "cqc_ingress": "ingress_unit_enable",
+    "cqc_fill": "fill_unit_enable",
+    "cqc_timer": "timer_unit_enable",
+    "cqc_regs": "regs_unit_enable",
+    "cqc_event": "event_unit_enable",
+}
+
+# Units that share a gate or feed another's gate, wired as in the top by the
+# modules of proof_groups.sv
+GROUPS = {
+    "unit_pipeline": {"top": "proof_pipeline", "units": ["cqc_lookup", "cqc_context"]},
+    "unit_back": {"top": "proof_back", "units": ["cqc_coalesce", "cqc_drain", "cqc_order"]},
+    "unit_order_drain": {"top": "proof_order_drain", "units": ["cqc_drain", "cqc_order"]},
+    "unit_apb": {"top": "proof_apb", "units": ["cqc_apb", "cqc_sync"], "ticks": ["clk", "pclk"]},
 }
 
 # The failing case: the ring gate of the drain loses its PI record term, so
@@ -56,9 +70,13 @@ def proofs(names):
                       "open": STORE_GATES[unit], "expect": "equivalent", "bad": False})
     table.append({"name": "bad_store_drain", "unit": BAD_UNIT, "mode": "store",
                   "open": STORE_GATES[BAD_UNIT], "expect": "not equivalent", "bad": True})
-    for unit in STORE_GATES:
+    for unit in ENABLE_MODULES:
         table.append({"name": f"unit_{unit[4:]}", "unit": unit, "mode": "unit",
-                      "open": ["u_gate_unit"] + STORE_GATES[unit], "expect": "equivalent", "bad": False})
+                      "open": ["u_gate_unit"] + STORE_GATES.get(unit, []), "expect": "equivalent",
+                      "bad": False})
+    for name, group in GROUPS.items():
+        table.append({"name": name, "unit": group["top"], "mode": "group", "open": ["*"],
+                      "expect": "equivalent", "bad": False, "group": group})
     known = {proof["name"] for proof in table}
     for name in names:
         if name not in known:
@@ -66,10 +84,11 @@ def proofs(names):
     return [proof for proof in table if proof["name"] in names]
 
 
-def sources(unit):
+def sources(units):
     return [os.path.join(ROOT, "rtl", name) for name in
-            ("cqc_pkg.sv", f"{unit}.sv", "cqc_clock_gate.sv", "cqc_sram_data.sv",
-             "cqc_sram_slot_addr.sv", "cqc_sram_tag.sv")]
+            ["cqc_pkg.sv"] + [f"{unit}.sv" for unit in units] +
+            ["cqc_clock_gate.sv", "cqc_sram_data.sv", "cqc_sram_slot_addr.sv", "cqc_sram_tag.sv",
+             "cqc_sram_static.sv", "cqc_sram_dynamic.sv"]]
 
 
 def macro_sources():
@@ -100,8 +119,9 @@ def variant(work, unit):
 RETIMED = {"cqc_order"}
 
 
-def abc_script(work, unit, seconds):
-    options = "" if unit in RETIMED else " -r -m"
+def abc_script(work, proof, seconds):
+    units = proof["group"]["units"] if "group" in proof else [proof["unit"]]
+    options = "" if RETIMED & set(units) else " -r -m"
     return (f"read_aiger {work}/miter.aig; print_stats; "
             f"dprove -v{options} -T {seconds}; write_cex -n {work}/cex.txt")
 
@@ -112,18 +132,23 @@ def run_one(proof, build, limits):
     for stale in ("miter.aig", "cex.txt", "verdict.json"):
         if os.path.exists(os.path.join(work, stale)):
             os.remove(os.path.join(work, stale))
-    gold = sources(proof["unit"])
+    group = proof.get("group")
+    units = group["units"] if group else [proof["unit"]]
+    gold = sources(units)
+    if group:
+        gold.append(os.path.join(HERE, "proof_groups.sv"))
     gate = list(gold)
     if proof["bad"]:
         gate[1] = variant(work, proof["unit"])
     job = {
         "top": proof["unit"],
         "mode": proof["mode"],
-        "parameters": {"SLOTS": 32} if proof["unit"] in SLOTS_UNITS else {},
+        "parameters": {"SLOTS": 32} if SLOTS_UNITS & set(units) else {},
+        "ticks": group.get("ticks", []) if group else [],
         "sources": gold,
         "variant_sources": gate,
         "open_gates": proof["open"],
-        "enable_module": ENABLE_MODULES[proof["unit"]],
+        "enable_module": ENABLE_MODULES.get(proof["unit"]),
         "macro_sources": macro_sources(),
         "models": os.path.join(HERE, "proof_models.sv"),
         "package": os.path.join(ROOT, "rtl", "cqc_pkg.sv"),
@@ -154,7 +179,7 @@ def run_one(proof, build, limits):
     built = time.time()
 
     try:
-        check = subprocess.run(["yosys-abc", "-c", abc_script(work, proof["unit"], limits["pdr"])],
+        check = subprocess.run(["yosys-abc", "-c", abc_script(work, proof, limits["pdr"])],
                                capture_output=True, text=True, timeout=limits["proof"], env=environment,
                                cwd=work)
         output = check.stdout + check.stderr
