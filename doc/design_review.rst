@@ -275,12 +275,13 @@ that the power check measures.
 5 Findings after RTL freeze
 ===========================
 
-Two faults were found in the frozen RTL after its sign-off: B1 by the bench
-at other ``SLOTS`` values (``make bench-slots``), and B2 by a probe written
+Three faults were found in the frozen RTL after its sign-off: B1 by the
+bench at other ``SLOTS`` values (``make bench-slots``), B2 by a probe written
 while looking for a test for a surviving mutant (``runs/r07_function.rst``,
-section 6). Their failing runs are the reasons for the RTL changes after the
-freeze. Synthesis, layout and the whole sign-off run were made again on the
-changed RTL (run r16).
+section 6), and B3 by the proof of the pipeline's unit gate
+(``runs/r17_gating_proof.rst``, section 5). Their failing runs are the
+reasons for the RTL changes after the freeze. Synthesis, layout and the
+whole sign-off run were made again on the changed RTL (runs r16 and r19).
 
 .. list-table::
    :header-rows: 1
@@ -328,3 +329,20 @@ changed RTL (run r16).
        left (specification, sections 8.3 and 8.4). The case fails on the
        RTL before the fix and passes after it.
      - ``error_credit`` in ``+test=berror``
+   * - B3
+     - An event operation that writes nothing back (a completion or doorbell
+       that misses, an evict, or a timer or invalidate operation on a CQ no
+       longer cached) leaves P5 while the pipeline holds nothing else. The
+       count of event operations in flight holds it for the cycle after P5,
+       as section 5.3 of the specification says, but the pipeline's gate
+       closes in that cycle, so the count stays at one until the next
+       operation enters P1. Meanwhile the ports see one event credit less.
+       Near a full wait table a completion port can hold its ready low
+       where the credit would allow it. The credit is never overrun.
+     - low
+     - Fixed in ``cqc_context``: the unit stays active while the count is
+       not zero. The proof compares the lookup and context units behind
+       the pipeline's gate against the same units clocked in every cycle.
+       Before the fix it fails in frame 71 on the count alone, and every
+       other output is equal. After it, the proof ends equivalent.
+     - ``unit_pipeline`` in ``make gating-proof``

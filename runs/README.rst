@@ -1,6 +1,6 @@
-=============
+==============
 Aswan-CQC runs
-=============
+==============
 
 1 Run table
 ===========
@@ -31,6 +31,7 @@ r16a  a0be8d5   ECO             +6.6      0          +7.0   0         0     80,5
 r16b  95de0c6   ECO             -38.1     -0.49      +9.2   0         0     81,388  57.2      r16_post_freeze_fixes.rst (one-buffer macro clocks)
 r16   95de0c6   ECO, sign-off   +40.6     0          +1.9   0         0     80,454  57.0      r16_post_freeze_fixes.rst
 r18   95de0c6   sign-off        +40.6     0          +1.9   0         0     80,454  57.0      r18_signoff.rst (layout r16, bench ef4dd5f)
+r19   cd8fc49   ECO, sign-off   +14.4     0          +9.9   0         0     79,831  56.9      r19_b3_fix.rst
 ===== ========= =============== ========= ========== ====== ========= ===== ======= ========= =====================================
 
 In a row whose stage names sign-off, the slack and hold are sign-off's own

@@ -1,6 +1,6 @@
-===================================================
+====================================================
 r07 Bench, coverage and mutants of the trial netlist
-===================================================
+====================================================
 
 1 Bench
 =======

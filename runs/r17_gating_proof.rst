@@ -124,12 +124,69 @@ unproved, and PDR gave no answer in its 900 s.
 4 Not checked
 =============
 
-- The coalescer's unit gate (undecided) and the lookup's and tracker's unit
-  gates under the assumptions named in section 3 are not proved.
-- The whole top with its macros cut was not attempted, so the unit gates of
-  the ingress, fill, timer, register, APB and event units are not covered.
+- The coalescer's unit gate (undecided) and the gates of the ingress,
+  fill, timer, register and tracker units are not proved (section 5).
+- The whole top with its macros cut was not attempted.
 - Only ``SLOTS`` = 32 was proved, in mode ``func``. Scan mode and the enable
   timing to the gate's latch, on which the clock-enable form rests, are
   left to the timing checks.
 - Undriven nets are tied to zero in both copies, and a macro is taken to do
   nothing at an edge without its enable.
+- The enables of the unit gates are copied from ``aswan_cqc.sv`` into
+  ``proof_models.sv`` and ``proof_groups.sv``, and a change of the top is
+  not followed there.
+
+5 Unit gates
+============
+
+The scripts were then extended to the unit gates at the scope at which the
+top relies on them. A case builds each unit behind its unit gate, with the
+enable that ``aswan_cqc.sv`` gives it, and compares it with the same units
+clocked in every cycle with every gate open. Units that share a gate, or
+whose outputs feed another unit's enable, are wrapped together as in the
+top (``proof_groups.sv``). A term of an enable that comes from outside the
+case is a free input. Two clocks, as in the APB bridge, are free ticks.
+
+The pipeline case (lookup and context behind one gate) ended not
+equivalent in frame 71 on the RTL of 95de0c6. After a completion that
+misses has left P5, the count of event operations in flight holds it for
+one more cycle, as section 5.3 of the specification says, but the gate
+closed in that cycle and the count stayed at one. Compared without that
+output, the case ended equivalent. This is finding B3 of the design review
+(section 5 there), fixed in ``cqc_context`` at commit cd8fc49, after which
+the case ends equivalent.
+
+The table gives each case on the fixed RTL, with the model and ABC times.
+The cases that end equivalent were added to ``make gating-proof``.
+
+=================================== ================ ============= ==============================================
+Case                                Verdict          Time (s)      First difference and what it needs
+=================================== ================ ============= ==============================================
+Drain                               equivalent       6 / 0.7       none
+Event                               equivalent       1 / 0.05      none
+APB bridge and synchronizers        equivalent       0.4 / 0.01    none
+Lookup and context (pipeline gate)  equivalent       47 / 5.3      none, after the fix of B3
+Registers                           not equivalent   1 / 0.04      frame 4, ``command_req_valid``, after a
+                                                                   ``command_done`` with no grant before it,
+                                                                   which the top never gives
+Fill                                not equivalent   6 / 0.06      frame 2, ``active``; not analysed
+Ingress                             not equivalent   13 / 0.25     frame 2, ``active``, with credit inputs
+                                                                   changing while the gate is closed; not
+                                                                   analysed
+Timer                               not equivalent   631 / 28      by frame 5, ``request_valid``; not analysed
+Tracker and drain                   not equivalent   324 / 0.55    frame 3, ``back_idle``, after ``close_valid``
+                                                                   while ``slots_idle`` is high, which the top
+                                                                   never gives
+Coalescer                           undecided        138 / 1,079   PDR stopped at 900 s
+Coalescer, drain and tracker        not run
+=================================== ================ ============= ==============================================
+
+``make gating-proof`` with the four store-gate cases, the failing variant
+and the four unit-gate cases that end equivalent passed on the RTL of
+commit cd8fc49 in 30 minutes, three cases at a time, the tracker's store
+case taking 1,480 s in ABC.
+
+The registers and tracker cases fail on inputs that the top does not give,
+by a reading of the RTL named in the table. Each needs an assumption that
+is not proved. The fill, ingress and timer traces were not analysed, so a
+fault behind them is not ruled out.

@@ -1,15 +1,15 @@
 name,figure,value
 aswan_cqc,bench_completions_per_kilocycle,1000
-aswan_cqc,cell_area_um2,13019.5
+aswan_cqc,cell_area_um2,12964.7
 aswan_cqc,core_area_um2,37036.1
 aswan_cqc,die_area_um2,37875.7
-aswan_cqc,excepted_endpoints,9726
+aswan_cqc,excepted_endpoints,9728
 aswan_cqc,exceptions,9
-aswan_cqc,hold_slack_ns,0.00189
+aswan_cqc,hold_slack_ns,0.009856
 aswan_cqc,max_delays_ns,11
 aswan_cqc,period_ns,1
-aswan_cqc,power_mw,82.6971
-aswan_cqc,setup_slack_ns,0.040569
-aswan_cqc,synth_cells,66747
-aswan_cqc,timed_endpoints,77737
-aswan_cqc,wire_length_um,755904
+aswan_cqc,power_mw,82.4021
+aswan_cqc,setup_slack_ns,0.014356
+aswan_cqc,synth_cells,67006
+aswan_cqc,timed_endpoints,77738
+aswan_cqc,wire_length_um,762601

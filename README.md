@@ -10,7 +10,7 @@ events leave only after the record that covers them. The block is one flat
 level, `aswan_cqc`, in ASAP7 at 1.0 GHz with twelve SRAM macros; the NIC
 carries two instances.
 
-![Routed layout](runs/pictures/r16_routed.png)
+![Routed layout](runs/pictures/r19_routed.png)
 
 The routed layout is 213.192 x 177.660 um: tag, static, dynamic and slot
 address macros in the north-west, the four data macros as two mirrored pairs
@@ -18,57 +18,56 @@ in the south row, and the 25 x 25 um keep-out of the process and voltage
 monitor in the north-east corner. M8 (horizontal) and M9 (vertical) carry the
 power mesh under the bumps; the picture leaves them out.
 
-**Status: signed off (`SIGNOFF PASS aswan_cqc: 28 passed`).** The last
-whole sign-off run, record r18, read the RTL of commit 95de0c6 laid out by
-the flow of commit d117fef (layout r16) with the bench and configuration of
-commit ef4dd5f, and passed every check that applies; the own checks on the
-same layout pass too. The bench was tightened after that run (870ef94), and
-the command's function checks passed on it (record r18, section 4). The RTL was frozen at commit 97884ea; two faults
-found after the freeze by failing bench runs (findings B1 and B2) were
-fixed in a0be8d5 and 95de0c6.
+**Status: signed off (`SIGNOFF PASS aswan_cqc: 27 passed`, lock passed
+on its own).** The last whole sign-off run, record r19, read the RTL of
+commit cd8fc49 laid out by the flow of commit d117fef (layout r19), with the
+bench and configuration of commit 870ef94, and passed every check that
+applies; the own checks on the same layout pass too. The RTL was frozen at
+commit 97884ea; three faults found after the freeze (findings B1, B2 and
+B3) were fixed in a0be8d5, 95de0c6 and cd8fc49.
 
 ## Targets and results
 
-The figures come from the RTL of 95de0c6 laid out by the flow of commit
-d117fef (run r16 in `runs/`), the whole sign-off run of that layout with
-the bench of ef4dd5f (record r18), the own checks on its routed netlist,
-and the bench runs named in each row. Record r16 gave the same figures
-except the mutants (27 of 30).
+The figures come from the RTL of cd8fc49 laid out by the flow of commit
+d117fef (run r19 in `runs/`), the whole sign-off run of that layout (record
+r19), the own checks on its routed netlist, and the bench runs named in
+each row.
 
 | Target | Limit | Measured | Source | Met |
 |---|---|---|---|---|
-| Clock period at SS (0.63 V, 100 C), 5% OCV | 1.0 ns | +40.6 ps worst setup slack | sign-off r18, slack | yes |
-| Hold at FF and SS, every mode | 0 ps | +1.9 ps worst hold slack | sign-off r18, slack | yes |
-| Slew, capacitance and port buffers | Liberty and SDC | 13 of 13 | sign-off r18, electrical | yes |
-| Static IR drop per rail | 3% at 1.25 x full load (2.4% at full load) | 1.65% on VDD and 1.68% on VSS at full load, at the tag macros; 2.10% scaled to 1.25 x | sign-off r18, ir; own check | yes |
-| Clock skew at port registers | 50 ps | 23.3 ps (SS), 0 of 4,222 over | sign-off r18, clocks | yes |
-| Clock slew at registers (TT) | 60 ps | 34.2 ps | sign-off r18, clocks | yes |
-| DRC and LVS | no class beyond a stock block's | drc 3 of 3 (0 violations), lvs 7 of 7 | sign-off r18, drc and lvs | yes |
+| Clock period at SS (0.63 V, 100 C), 5% OCV | 1.0 ns | +14.4 ps worst setup slack | sign-off r19, slack | yes |
+| Hold at FF and SS, every mode | 0 ps | +9.9 ps worst hold slack | sign-off r19, slack | yes |
+| Slew, capacitance and port buffers | Liberty and SDC | 13 of 13 | sign-off r19, electrical | yes |
+| Static IR drop per rail | 3% at 1.25 x full load (2.4% at full load) | 1.64% on VDD and 1.68% on VSS at full load, at the tag macros; 2.10% scaled to 1.25 x | sign-off r19, ir; own check | yes |
+| Clock skew at port registers | 50 ps | 18.4 ps (SS), 0 of 4,220 over | sign-off r19, clocks | yes |
+| Clock slew at registers (TT) | 60 ps | 32.4 ps | sign-off r19, clocks | yes |
+| DRC and LVS | no class beyond a stock block's | drc 3 of 3 (0 violations), lvs 7 of 7 | sign-off r19, drc and lvs | yes |
 | Completions per 1,000 cycles at full load | 1,000 | 1,000 on seeds 1 to 16 | bench workload | yes |
 | Completion to buffer write | 8 cycles | assertion holds on every timed hit, seeds 1 to 16, at `SLOTS` = 32 | bench | yes |
-| Idle standard-cell power | at most 15% of full load | 2.5% (0.61 of 24.69 mW, TT) | own check, r18 on layout r16 | yes |
-| Power at one completion per 8 cycles | at most 35% of full load | 31.8% (7.86 of 24.69 mW, TT) | own check, r18 on layout r16 | yes |
-| Flops behind clock gates | at least 92% | 99.8% (17,180 of 17,213) | own check, r18 on layout r16 | yes |
-| Flops clocked in idle | about 100 | 33 | own check, r18 on layout r16 | yes |
+| Idle standard-cell power | at most 15% of full load | 2.5% (0.60 of 24.36 mW, TT) | own check, r19 layout | yes |
+| Power at one completion per 8 cycles | at most 35% of full load | 31.9% (7.78 of 24.36 mW, TT) | own check, r19 layout | yes |
+| Flops behind clock gates | at least 92% | 99.8% (17,180 of 17,213) | own check, r19 layout | yes |
+| Flops clocked in idle | about 100 | 33 | own check, r19 layout | yes |
 | Macros enabled in the idle run | 0 | 0 | own check and bench | yes |
-| SLVT share of cells | at most 35% | 4.5% | own check, r18 on layout r16 | yes |
-| Scan chains shifted | 16 | 16 of 16 clean (14 clk chains of 1,143 flops and one of 1,139, one pclk chain of 68) | own check, r18 on layout r16 | yes |
-| Control outputs unknown after reset | 0 | 0 on RTL and routed netlist | own check, r18 on layout r16 | yes |
-| Lines and branches covered | 90% each | 99.3% and 97.6% | sign-off r18, coverage | yes |
-| Mutants caught | 85% of all, 70% of control | 28 of 30 (93%), 19 of 20 (95%) | sign-off r18, mutants | yes |
-| Placed cells | about 50,000 (estimate) | 73,158 placed, 80,454 routed | layout r16 | estimate exceeded |
+| SLVT share of cells | at most 35% | 7.6% | own check, r19 layout | yes |
+| Scan chains shifted | 16 | 16 of 16 clean (14 clk chains of 1,143 flops and one of 1,139, one pclk chain of 68) | own check, r19 layout | yes |
+| Control outputs unknown after reset | 0 | 0 on RTL and routed netlist | own check, r19 layout | yes |
+| Lines and branches covered | 90% each | 99.3% and 97.6% | sign-off r19, coverage | yes |
+| Mutants caught | 85% of all, 70% of control | 28 of 30 (93%), 19 of 20 (95%) | sign-off r19, mutants | yes |
+| Placed cells | about 50,000 (estimate) | 72,752 placed, 79,831 routed | layout r19 | estimate exceeded |
 
-Clock insertion at SS is 144 to 265 ps on `clk` and 90 to 121 ps on `pclk`;
-utilization after the ECO is 57.0% (own checks, r16 layout). The design is
+Clock insertion at SS is 126 to 248 ps on `clk` and 72 to 91 ps on `pclk`;
+utilization after the ECO is 56.9% (own checks, r19 layout). The design is
 one flat level, so flat timing across a hierarchy does not apply.
 
 ## Closed and open
 
 RTL freeze: commit 97884ea. The outline was fixed at that commit's netlist
 (213.192 x 177.660 um) and coverage runs in CI from then on. Later RTL
-changes need a reason from a report, a review or a failing test. Two were
-made, each for a failing bench run: a0be8d5 fixes finding B1 and 95de0c6
-finding B2 (`doc/design_review.rst`, section 5).
+changes need a reason from a report, a review or a failing test. Three
+were made: a0be8d5 fixes finding B1 and 95de0c6 finding B2, each found by a
+failing bench run, and cd8fc49 finding B3, found by a failing proof of the
+pipeline's clock gate (`doc/design_review.rst`, section 5).
 
 Closed: the specification, interface, review table and integration notes
 (`doc/`); the protocol models (`make model`); the full RTL at `SLOTS` = 32;
@@ -86,12 +85,15 @@ section 4); the setup of the paths from `axi_wready` into the data macros,
 which failed by 38.1 ps on layout r16b and passes since each macro is
 clocked through a chain of its own from the root of its clock net
 (`runs/r16_post_freeze_fixes.rst`);
-findings B1 (ingress credit when a blocked port is released) and B2 (event
-credit at a write error), each with a run that failed before its fix; and
+findings B1 (ingress credit when a blocked port is released), B2 (event
+credit at a write error) and B3 (a count of event operations kept stale by
+the pipeline's clock gate), each with a run or proof that failed before its
+fix (`runs/r19_b3_fix.rst` for B3); and
 the mutant bar, with mutant 6 caught by case recent_pair and mutant 3 by
 case expiry_reload (`runs/r07_function.rst`, sections 5 and 7); and the
 store gates, which a proof from reset shows to keep the function of each
-of the four units that hold them (`make gating-proof`,
+of the four units that hold them, and the unit gates of the drain, event,
+APB and pipeline units, proved the same way (`make gating-proof`,
 `runs/r17_gating_proof.rst`).
 
 Open:
@@ -111,15 +113,12 @@ Open:
   until a younger CQE of that port is buffered, because the bench cannot
   see a drop issue. In `berror` this leaves 112 of 4,733 hits untimed over
   seeds 1 to 12 (`runs/r07_function.rst`, section 6).
-- Hold at FF has 1.9 ps of margin at sign-off, on the path from
-  `scan_in[10]` to a scan input, where the flow's timer read a worst hold
-  of 8.7 ps after the ECO.
-- Of the unit clock gates, only the drain's is proved to keep its unit's
-  function. The lookup's and the tracker's proofs fail on inputs that the
-  top does not give them (P2 fields read without their valid, an idle
-  input falling while the gate is closed) and hold only under assumptions
-  that are not proved; the coalescer's gave no answer; the other units'
-  gates were not tried (`runs/r17_gating_proof.rst`, sections 3 and 4).
+- The unit gates of the registers and the tracker fail their proofs on
+  inputs that the top does not give them, by a reading of the RTL, and
+  hold only under assumptions that are not proved. The fill, ingress and
+  timer cases also fail, and their traces were not analysed, so a fault
+  behind them is not ruled out. The coalescer's case gave no answer
+  (`runs/r17_gating_proof.rst`, section 5).
 - The IR figures rest on each macro's Liberty power plus the configured
   macro power, which sign-off adds; the macros' views are typical only, so
   macro timing, power and IR are estimates.
@@ -157,7 +156,7 @@ fresh clone with a bare environment and no other folder beside it passed all
 | `make eco` | sign-off's extraction of the routed database (`make route-rc`), then the ECO stage on it and its GDS |
 | `make views` | hand-off views: LEF, Liberty per corner, netlist, SPEF and SDC |
 | `make checks` | the own checks: scan shift, X after reset, power, gating, IR |
-| `make gating-proof` | proofs from reset that the store gates keep each unit's function (outside CI, about 35 minutes) |
+| `make gating-proof` | proofs from reset that the store gates and four unit gates keep the function (outside CI, about 30 minutes) |
 | `make signoff` | every stage from a clean checkout to GDS, the sign-off command, then the own checks |
 
 `build/` holds every result and is never committed; a stage reruns only when
@@ -165,6 +164,8 @@ the content of its inputs changes. A rebuild of the layout in a fresh clone
 into an empty build folder gave the signed-off DEF and netlist byte for byte,
 and `make signoff` there ended with `SIGNOFF PASS` and every own check
 passing, at commit 056e553 (`runs/r16_post_freeze_fixes.rst`, section 7).
+Layout r19 was built the same way, in a second checkout into an empty build
+folder.
 
 ## Repository
 
