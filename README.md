@@ -145,7 +145,7 @@ mutant checks, synthesis, the flow through global placement, equivalence of the
 placed netlist with the RTL, the early sign-off run on the placed DEF, and the
 layout check with its deliberately broken case. A trial of `.ci/run` in a
 fresh clone with a bare environment and no other folder beside it passed all
-7 steps at commit 870ef94 in 15 minutes at 4 threads.
+7 steps at commit a574b43 in 13 minutes at 4 threads.
 
 | Target | What it does |
 |---|---|
