@@ -710,7 +710,9 @@ module cqc_ingress
 
   // An idle unit keeps both completion readies high only while the credits
   // allow two completions. Otherwise it stays clocked and the readies follow
-  // the credits that the back returns.
+  // the credits that the back returns. With credit for one completion the
+  // readies alternate between the ports, so a short credit alone keeps the
+  // clock on (design review, finding B4).
   logic ready_goal;
 
   assign ready_goal = accept_enable & slot_at_least[2] & event_at_least[2];
@@ -721,6 +723,7 @@ module cqc_ingress
                 | (db_write != db_commit) | error_valid | (|blocked)
                 | fill_req_valid | evict_req_valid | timer_req_valid | command_req_valid
                 | decision_valid
+                | (accept_enable & ~ready_goal)
                 | (cpl_tx_ready != ready_goal) | (cpl_rx_ready != ready_goal)
                 | (db_ready != accept_enable);
 
