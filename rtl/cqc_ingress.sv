@@ -714,6 +714,17 @@ module cqc_ingress
   // readies alternate between the ports, so a short credit alone keeps the
   // clock on (design review, finding B4).
   logic ready_goal;
+  logic waits_counted;
+
+  // A wait count clears in the cycle after its request is withdrawn without
+  // a grant (a timer request cancelled by its CQ's update), which needs the
+  // clock (design review, finding B5).
+  always_comb begin
+    waits_counted = 1'b0;
+    for (int index = 0; index < REQUESTERS; index++) begin
+      waits_counted |= other_wait[index] != '0;
+    end
+  end
 
   assign ready_goal = accept_enable & slot_at_least[2] & event_at_least[2];
 
@@ -723,7 +734,7 @@ module cqc_ingress
                 | (db_write != db_commit) | error_valid | (|blocked)
                 | fill_req_valid | evict_req_valid | timer_req_valid | command_req_valid
                 | decision_valid
-                | (accept_enable & ~ready_goal)
+                | (accept_enable & ~ready_goal) | waits_counted
                 | (cpl_tx_ready != ready_goal) | (cpl_rx_ready != ready_goal)
                 | (db_ready != accept_enable);
 
