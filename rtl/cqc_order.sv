@@ -930,9 +930,21 @@ module cqc_order
     end
   end
 
-  assign active = reset | request_valid | line_valid | burst_valid | issue_valid | record_valid |
-                  (|stream_valid) | (|wait_valid) | error_request_valid | (b_count != 2'd0) |
-                  ~back_idle;
+  // The credit and status registers follow the unit's state a cycle late, so
+  // the gate stays open for one cycle after the unit falls idle (design
+  // review, finding B6).
+  logic busy;
+  logic busy_last;
+
+  assign busy = reset | request_valid | line_valid | burst_valid | issue_valid | record_valid |
+                (|stream_valid) | (|wait_valid) | error_request_valid | (b_count != 2'd0) |
+                ~back_idle;
+
+  always_ff @(posedge clk_gated) begin
+    busy_last <= busy;
+  end
+
+  assign active = busy | busy_last;
 
   // ---------------------------------------------------------------------------
   // Checks
