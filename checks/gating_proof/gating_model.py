@@ -244,7 +244,11 @@ def proof_ports(design, module, job):
 # With more than one clock, every clock becomes a free tick on the proof's
 # clock, and a flop loads only in cycles in which its own clock ticks.
 
-def gate_form(module, open_gates, report, ticks):
+# A register named in keep stays behind its real gates in the copy whose gates
+# are open, for state that the specification lets advance only while the unit
+# is clocked (the timer's expiry search).
+
+def gate_form(module, open_gates, report, ticks, keep=()):
     netlist = Netlist(module)
     # Every clock ticks in the first cycle, so that the reset reaches every flop
     first = netlist.not_(ys.SigSpec(wire_of(module, STARTED)))
@@ -258,22 +262,27 @@ def gate_form(module, open_gates, report, ticks):
         output = sig_bits(port(cell, "GCLK"))
         if len(output) != 1:
             raise ModelError(f"gate {name} has a GCLK of {len(output)} bits")
+        real = netlist.or_(port(cell, "ENA"), port(cell, "SE"))
         if "*" in open_gates or any(name == "\\" + gate or name.startswith("\\" + gate + ".")
                                     for gate in open_gates):
             enable = one()
         else:
-            enable = netlist.or_(port(cell, "ENA"), port(cell, "SE"))
-        gates[netlist.canon(output[0])] = (cell, enable)
+            enable = real
+        gates[netlist.canon(output[0])] = (cell, enable, real)
         report["gates"][name.lstrip("\\")] = {"open": enable.is_fully_ones(), "flops": 0, "macro_clocks": 0}
 
-    def clock_of(key, depth=0):
+    def clock_of(key, depth=0, kept=False):
         if depth > 8:
             raise ModelError("gate chain deeper than 8")
         if key not in gates:
             return key, [], []
-        cell, enable = gates[key]
-        root, enables, names = clock_of(netlist.canon(sig_bits(port(cell, "CLK"))[0]), depth + 1)
-        return root, enables + [enable], names + [cell.name.str().lstrip("\\")]
+        cell, enable, real = gates[key]
+        root, enables, names = clock_of(netlist.canon(sig_bits(port(cell, "CLK"))[0]), depth + 1, kept)
+        return root, enables + [real if kept else enable], names + [cell.name.str().lstrip("\\")]
+
+    def is_kept(cell):
+        names = {bit.wire.name.str().lstrip("\\") for bit in sig_bits(port(cell, "Q")) if bit.wire}
+        return any(name == register or name.endswith("." + register) for name in names for register in keep)
 
     def all_high(enables):
         result = one()
@@ -294,7 +303,10 @@ def gate_form(module, open_gates, report, ticks):
                 continue
             if cell.getParam(ident("CLK_POLARITY")).as_int() != 1:
                 raise ModelError(f"{cell.name.str()} is clocked on the falling edge")
-            root, enables, names = clock_of(netlist.canon(sig_bits(port(cell, "CLK"))[0]))
+            kept = is_kept(cell)
+            root, enables, names = clock_of(netlist.canon(sig_bits(port(cell, "CLK"))[0]), kept=kept)
+            if kept:
+                report.setdefault("kept", []).append(cell.name.str().lstrip("\\"))
             roots.add(root)
             if root in tick_of:
                 enables = [tick_of[root]] + enables
@@ -325,7 +337,7 @@ def gate_form(module, open_gates, report, ticks):
         if wire.port_output and any(netlist.canon(bit) in gates for bit in sig_bits(ys.SigSpec(wire))):
             raise ModelError(f"gated clock reaches output {wire.name.str()}")
 
-    for key, (cell, _) in gates.items():
+    for key, (cell, _, _) in gates.items():
         module.remove(cell)
     return roots, macro_clock_enables
 
@@ -422,7 +434,10 @@ def read_copy(design, job, sources, name, open_gates):
     run(design, "opt_clean")
 
     report = {"gates": {}, "macros": []}
-    roots, macro_clock_enables = gate_form(module, open_gates, report, job.get("ticks", []))
+    keep = job.get("keep_gated", []) if open_gates else []
+    roots, macro_clock_enables = gate_form(module, open_gates, report, job.get("ticks", []), keep)
+    if keep and len(report.get("kept", [])) == 0:
+        raise ModelError(f"{name}: no register matches {keep}")
     cut_macros(module, macro_clock_enables, report)
     run(design, "opt_clean")
     report["free_start_bits"] = free_start(module)

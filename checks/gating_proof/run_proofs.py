@@ -35,6 +35,13 @@ ENABLE_MODULES = {
     "cqc_event": "event_unit_enable",
 }
 
+# Registers that keep their gate in the copy with the gates open. The timer's
+# expiry search advances only in cycles in which the unit is clocked
+# (specification, section 9), so it is part of the function.
+KEEP_GATED = {
+    "cqc_timer": ["scan_group"],
+}
+
 # Units that share a gate or feed another's gate, wired as in the top by the
 # modules of proof_groups.sv
 GROUPS = {
@@ -42,7 +49,40 @@ GROUPS = {
     "unit_back": {"top": "proof_back", "units": ["cqc_coalesce", "cqc_drain", "cqc_order"]},
     "unit_order_drain": {"top": "proof_order_drain", "units": ["cqc_drain", "cqc_order"]},
     "unit_apb": {"top": "proof_apb", "units": ["cqc_apb", "cqc_sync"], "ticks": ["clk", "pclk"]},
+    "front_ingress": {"top": "proof_ingress", "units": ["cqc_ingress"], "file": "proof_front.sv"},
+    "front_fill": {"top": "proof_fill", "units": ["cqc_fill"], "file": "proof_front.sv"},
 }
+
+# Back units whose free inputs are masked by a monitor of the unit's own ports,
+# wired in proof_back_env.sv
+#
+# One-step signal correspondence proves every register pair of the coalescer
+# but the lightest pair, which follows the open slots a cycle late. Two-step
+# induction on what is left proves it. A network left with latches fails the
+# combinational check.
+COALESCE_STEPS = "scorr; print_stats; scorr -F 2 -C 100000; print_stats; &get; &cec -m"
+
+BACK_GROUPS = {
+    "unit_regs_command": {"top": "proof_regs_command", "units": ["cqc_regs"],
+                          "extra": ["proof_back_env.sv"]},
+    "unit_order_drain_closes": {"top": "proof_order_drain_closes", "units": ["cqc_drain", "cqc_order"],
+                                "extra": ["proof_back_env.sv"]},
+    "unit_coalesce_two_frame": {"top": "proof_coalesce", "units": ["cqc_coalesce"],
+                                "extra": ["proof_back_env.sv"], "abc": COALESCE_STEPS},
+}
+GROUPS.update(BACK_GROUPS)
+
+# Mutant survivors of the sign-off command's mutant check, compared with the
+# design as written, both behind the same gates. Survivor 91 holds under the
+# operations that the context unit gives the coalescer, and the same mutant
+# fed any operation must fail.
+SURVIVORS = {
+    "survivor_91": {"top": "proof_coalesce_p4", "expect": "equivalent"},
+    "survivor_91_free": {"top": "proof_coalesce_free", "expect": "not equivalent"},
+}
+SURVIVOR_UNIT = "cqc_coalesce"
+SURVIVOR_FROM = "discard_request = p5_op.valid & (p5_op.discard | (p5_op.op == OP_ERROR));"
+SURVIVOR_TO = "discard_request = 1'b1 & (p5_op.discard | (p5_op.op == OP_ERROR));"
 
 # The failing case: the ring gate of the drain loses its PI record term, so
 # a record job taken while nothing else opens the gate is never written.
@@ -73,10 +113,16 @@ def proofs(names):
     for unit in ENABLE_MODULES:
         table.append({"name": f"unit_{unit[4:]}", "unit": unit, "mode": "unit",
                       "open": ["u_gate_unit"] + STORE_GATES.get(unit, []), "expect": "equivalent",
-                      "bad": False})
+                      "bad": False, "keep": KEEP_GATED.get(unit, [])})
     for name, group in GROUPS.items():
         table.append({"name": name, "unit": group["top"], "mode": "group", "open": ["*"],
                       "expect": "equivalent", "bad": False, "group": group})
+    for name, survivor in SURVIVORS.items():
+        table.append({"name": name, "unit": survivor["top"], "mode": "group", "open": [],
+                      "expect": survivor["expect"], "bad": True,
+                      "change": (SURVIVOR_UNIT, SURVIVOR_FROM, SURVIVOR_TO),
+                      "group": {"top": survivor["top"], "units": [SURVIVOR_UNIT],
+                                "file": "proof_survivors.sv"}})
     known = {proof["name"] for proof in table}
     for name in names:
         if name not in known:
@@ -97,14 +143,14 @@ def macro_sources():
         os.path.join(folder, name) for name in os.listdir(folder) if name.startswith("fake"))
 
 
-def variant(work, unit):
-    """Copy of the unit's RTL with the failing case put in."""
+def variant(work, unit, old=BAD_FROM, new=BAD_TO):
+    """Copy of the unit's RTL with the failing case or a mutant put in."""
     text = open(os.path.join(ROOT, "rtl", f"{unit}.sv")).read()
-    if text.count(BAD_FROM) != 1:
+    if text.count(old) != 1:
         raise RuntimeError(f"the line to change is not in rtl/{unit}.sv exactly once")
     path = os.path.join(work, f"{unit}.sv")
     with open(path, "w") as handle:
-        handle.write(text.replace(BAD_FROM, BAD_TO))
+        handle.write(text.replace(old, new))
     return path
 
 
@@ -120,6 +166,9 @@ RETIMED = {"cqc_order"}
 
 
 def abc_script(work, proof, seconds):
+    if proof.get("group", {}).get("abc"):
+        return (f"read_aiger {work}/miter.aig; print_stats; {proof['group']['abc']}; "
+                f"write_cex -n {work}/cex.txt")
     units = proof["group"]["units"] if "group" in proof else [proof["unit"]]
     options = "" if RETIMED & set(units) else " -r -m"
     return (f"read_aiger {work}/miter.aig; print_stats; "
@@ -136,10 +185,13 @@ def run_one(proof, build, limits):
     units = group["units"] if group else [proof["unit"]]
     gold = sources(units)
     if group:
-        gold.append(os.path.join(HERE, "proof_groups.sv"))
+        gold.append(os.path.join(HERE, group.get("file", "proof_groups.sv")))
+        gold += [os.path.join(HERE, name) for name in group.get("extra", [])]
     gate = list(gold)
     if proof["bad"]:
-        gate[1] = variant(work, proof["unit"])
+        unit, old, new = proof.get("change", (proof["unit"], BAD_FROM, BAD_TO))
+        index = gate.index(os.path.join(ROOT, "rtl", f"{unit}.sv"))
+        gate[index] = variant(work, unit, old, new)
     job = {
         "top": proof["unit"],
         "mode": proof["mode"],
@@ -148,6 +200,7 @@ def run_one(proof, build, limits):
         "sources": gold,
         "variant_sources": gate,
         "open_gates": proof["open"],
+        "keep_gated": proof.get("keep", []),
         "enable_module": ENABLE_MODULES.get(proof["unit"]),
         "macro_sources": macro_sources(),
         "models": os.path.join(HERE, "proof_models.sv"),

@@ -1,0 +1,316 @@
+// =============================================================================
+// proof_back_env.sv
+// Register and tracker cases with input monitors
+// =============================================================================
+
+// -----------------------------------------------------------------------------
+// Registers, command done after its grant
+// -----------------------------------------------------------------------------
+
+// A command's done comes from the operation that its grant put in P1, so it
+// can only follow the grant, once. The monitor passes a done only while a
+// granted command is owed one and drops any other.
+module proof_regs_command
+  import cqc_pkg::*;
+#(
+  parameter int SLOTS = 32
+) (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+  input  logic        core_ready,
+  input  logic        bridge_active,
+
+  // Access from the bridge
+  input  logic        access_valid,
+  input  logic        access_write,
+  input  logic [11:0] access_address,
+  input  logic [31:0] access_wdata,
+  output logic [31:0] access_rdata,
+  output logic        access_error,
+
+  // Settings
+  output logic        enable,
+  output logic [15:0] tick_interval,
+  output logic [1:0]  age_limit,
+
+  // Commands
+  output logic        command_req_valid,
+  output logic        command_req_inval,
+  output logic [15:0] command_req_cqn,
+  input  logic        command_grant,
+  input  logic        command_done_free,
+
+  // Status and counted events
+  input  logic        back_idle,
+  input  logic [6:0]  free_slots,
+  input  logic [5:0]  outstanding,
+  input  logic [1:0]  completion_count,
+  input  logic        event_pulse,
+  input  logic        overflow_pulse,
+  input  logic        miss_pulse,
+  input  logic        werr_pulse
+);
+
+  logic regs_active, regs_clk;
+  logic command_owed, command_done;
+
+  // Done monitor
+  assign command_done = command_done_free & command_owed;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      command_owed <= 1'b0;
+    end else if (command_grant & command_req_valid) begin
+      command_owed <= 1'b1;
+    end else if (command_done) begin
+      command_owed <= 1'b0;
+    end
+  end
+
+  // Unit gate
+  cqc_clock_gate u_gate_regs (
+    .clk       (clk),
+    .enable    (regs_active | bridge_active),
+    .scan_en   (scan_en),
+    .gated_clk (regs_clk)
+  );
+
+  cqc_regs #(
+    .SLOTS (SLOTS)
+  ) u_regs (
+    .clk_gated (regs_clk),
+    .active    (regs_active),
+    .*
+  );
+
+endmodule
+
+// -----------------------------------------------------------------------------
+// Drain and tracker, a slot closes only while allocated
+// -----------------------------------------------------------------------------
+
+// The coalescer closes only an open slot, which holds its credit until the
+// drain sends or drops it after the close, so slots_idle is low with every
+// close_valid. The monitor drops a close while slots_idle is high. The slot
+// count model is the one of proof_order_drain.
+module proof_order_drain_closes
+  import cqc_pkg::*;
+#(
+  parameter int SLOTS = 32
+) (
+  input  logic                       clk,
+  input  logic                       reset,
+  input  logic                       scan_en,
+  input  logic                       test_mode,
+  input  logic                       sweep_done,
+
+  // From the coalescer
+  input  logic                       slots_idle_free,
+  input  logic                       write_valid,
+  input  logic [$clog2(SLOTS)-1:0]   write_slot,
+  input  logic [2:0]                 write_offset,
+  input  logic [CQE_W-1:0]           write_cqe,
+  input  logic                       line_valid,
+  input  logic [$clog2(SLOTS)-1:0]   line_slot,
+  input  logic [LINE_W-1:0]          line_address,
+  input  logic                       close_valid_free,
+  input  logic [$clog2(SLOTS)-1:0]   close_slot,
+  input  logic [CQN_W-1:0]           info_cqn,
+  input  logic [EQN_W-1:0]           info_eqn,
+  input  logic [IDX_W-1:0]           info_pi,
+  input  logic [7:0]                 info_present,
+  input  logic [4:0]                 info_log2_size,
+  input  logic [SLOTS-1:0]           slot_discard,
+  input  logic                       request_valid,
+  input  logic [CQN_W-1:0]           request_cqn,
+  input  logic [EQN_W-1:0]           request_eqn,
+  input  logic                       request_event,
+  input  logic [1:0]                 request_kind,
+  input  logic [IDX_W-1:0]           request_pi,
+  input  logic                       request_on_slot,
+  input  logic [$clog2(SLOTS)-1:0]   request_slot,
+  input  logic                       request_error_op,
+
+  // To the coalescer
+  output logic [$clog2(SLOTS)-1:0]   info_slot,
+  output logic                       sent_valid,
+  output logic [$clog2(SLOTS)-1:0]   sent_slot,
+  output logic                       dropped_valid,
+  output logic [$clog2(SLOTS)-1:0]   dropped_slot,
+
+  // AXI write
+  output logic                       axi_awvalid,
+  input  logic                       axi_awready,
+  output logic [4:0]                 axi_awid,
+  output logic [PA_W-1:0]            axi_awaddr,
+  output logic [7:0]                 axi_awlen,
+  output logic                       axi_wvalid,
+  input  logic                       axi_wready,
+  output logic [511:0]               axi_wdata,
+  output logic [63:0]                axi_wstrb,
+  output logic                       axi_wlast,
+  input  logic                       axi_bvalid,
+  output logic                       axi_bready,
+  input  logic [4:0]                 axi_bid,
+  input  logic [1:0]                 axi_bresp,
+
+  // To the ingress, the events and the registers
+  output logic                       error_req_valid,
+  input  logic                       error_req_ready,
+  output logic [CQN_W-1:0]           error_req_cqn,
+  output logic                       event_valid,
+  input  logic                       event_ready,
+  output logic [EQN_W-1:0]           event_eqn,
+  output logic [CQN_W-1:0]           event_cqn,
+  output logic [1:0]                 event_kind,
+  output logic [3:0]                 event_credit,
+  output logic [5:0]                 outstanding,
+  output logic                       werr_pulse,
+  output logic                       back_idle
+);
+
+  localparam int SLOT_W = $clog2(SLOTS);
+
+  logic              drain_active, order_active;
+  logic              drain_clk, order_clk;
+  logic              response_ready;
+  logic              slots_idle, slots_idle_last, drain_idle;
+  logic              close_valid;
+  logic              burst_valid, burst_discard;
+  logic [SLOT_W-1:0] burst_slot;
+  logic [CQN_W-1:0]  burst_cqn;
+  logic [EQN_W-1:0]  burst_eqn;
+  logic [IDX_W-1:0]  burst_end_pi;
+  logic [LINE_W-1:0] burst_record_line;
+  logic              grant_valid, grant_drop;
+  logic [4:0]        grant_stream;
+  logic [5:0]        grant_entry;
+  logic              record_valid, record_ready;
+  logic [4:0]        record_stream;
+  logic [5:0]        record_entry;
+  logic [LINE_W-1:0] record_line;
+  logic [IDX_W-1:0]  record_pi;
+  logic              issue_valid;
+  logic [4:0]        issue_stream;
+  logic [5:0]        issue_entry;
+
+  // Slot count
+  always_ff @(posedge clk) begin
+    slots_idle_last <= slots_idle;
+  end
+
+  assign slots_idle = slots_idle_free | (slots_idle_last & ~line_valid);
+
+  // Close monitor
+  assign close_valid = close_valid_free & ~slots_idle;
+
+  // Unit gates
+  cqc_clock_gate u_gate_drain (
+    .clk       (clk),
+    .enable    (drain_active | reset | write_valid | line_valid | close_valid | grant_valid
+                | record_valid),
+    .scan_en   (scan_en),
+    .gated_clk (drain_clk)
+  );
+
+  cqc_clock_gate u_gate_order (
+    .clk       (clk),
+    .enable    (order_active | reset | request_valid | line_valid | burst_valid | issue_valid
+                | axi_bvalid | werr_pulse),
+    .scan_en   (scan_en),
+    .gated_clk (order_clk)
+  );
+
+  // Units
+  cqc_drain #(
+    .SLOTS (SLOTS)
+  ) u_drain (
+    .clk_gated (drain_clk),
+    .active    (drain_active),
+    .*
+  );
+
+  cqc_order #(
+    .SLOTS (SLOTS)
+  ) u_order (
+    .clk_gated  (order_clk),
+    .active     (order_active),
+    .axi_bvalid (axi_bvalid & sweep_done),
+    .axi_bready (response_ready),
+    .*
+  );
+
+  assign axi_bready = response_ready & sweep_done;
+
+endmodule
+
+// -----------------------------------------------------------------------------
+// Coalescer behind its unit gate
+// -----------------------------------------------------------------------------
+
+// The same unit as the unit_coalesce case, as a group so that its proof can
+// take its own ABC script
+module proof_coalesce
+  import cqc_pkg::*;
+#(
+  parameter int SLOTS = 32
+) (
+  input  logic                       clk,
+  input  logic                       reset,
+  input  logic                       scan_en,
+  input  p4_op_t                     p4_op,
+  input  logic [CQE_W-1:0]           p4_cqe,
+  input  logic                       tick,
+  input  logic [1:0]                 age_limit,
+  output logic [6:0]                 free_slots,
+  output logic                       slots_idle,
+  output logic                       write_valid,
+  output logic [$clog2(SLOTS)-1:0]   write_slot,
+  output logic [2:0]                 write_offset,
+  output logic [CQE_W-1:0]           write_cqe,
+  output logic                       line_valid,
+  output logic [$clog2(SLOTS)-1:0]   line_slot,
+  output logic [LINE_W-1:0]          line_address,
+  output logic                       close_valid,
+  output logic [$clog2(SLOTS)-1:0]   close_slot,
+  input  logic [$clog2(SLOTS)-1:0]   info_slot,
+  output logic [CQN_W-1:0]           info_cqn,
+  output logic [EQN_W-1:0]           info_eqn,
+  output logic [IDX_W-1:0]           info_pi,
+  output logic [7:0]                 info_present,
+  output logic [4:0]                 info_log2_size,
+  output logic [SLOTS-1:0]           slot_discard,
+  input  logic                       sent_valid,
+  input  logic [$clog2(SLOTS)-1:0]   sent_slot,
+  input  logic                       dropped_valid,
+  input  logic [$clog2(SLOTS)-1:0]   dropped_slot,
+  output logic                       request_valid,
+  output logic [CQN_W-1:0]           request_cqn,
+  output logic [EQN_W-1:0]           request_eqn,
+  output logic                       request_event,
+  output logic [1:0]                 request_kind,
+  output logic [IDX_W-1:0]           request_pi,
+  output logic                       request_on_slot,
+  output logic [$clog2(SLOTS)-1:0]   request_slot,
+  output logic                       request_error_op
+);
+
+  logic coalesce_active, coalesce_clk;
+
+  cqc_clock_gate u_gate_coalesce (
+    .clk       (clk),
+    .enable    (coalesce_active | reset | p4_op.valid | sent_valid | dropped_valid),
+    .scan_en   (scan_en),
+    .gated_clk (coalesce_clk)
+  );
+
+  cqc_coalesce #(
+    .SLOTS (SLOTS)
+  ) u_coalesce (
+    .clk_gated (coalesce_clk),
+    .active    (coalesce_active),
+    .*
+  );
+
+endmodule
