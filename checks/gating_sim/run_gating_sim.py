@@ -31,6 +31,7 @@ PROBES = {
     "b3": ("rtl/cqc_context.sv", "cd8fc49"),
     "b4": ("rtl/cqc_ingress.sv", "29b1f8a"),
     "b5": ("rtl/cqc_ingress.sv", "d44d966"),
+    "b6": ("rtl/cqc_order.sv", "47217c1"),
 }
 
 # Differences printed per case; summary.json holds them all
