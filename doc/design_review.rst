@@ -275,13 +275,18 @@ that the power check measures.
 5 Findings after RTL freeze
 ===========================
 
-Three faults were found in the frozen RTL after its sign-off: B1 by the
+Six faults were found in the frozen RTL after its sign-off: B1 by the
 bench at other ``SLOTS`` values (``make bench-slots``), B2 by a probe written
 while looking for a test for a surviving mutant (``runs/r07_function.rst``,
-section 6), and B3 by the proof of the pipeline's unit gate
-(``runs/r17_gating_proof.rst``, section 5). Their failing runs are the
-reasons for the RTL changes after the freeze. Synthesis, layout and the
-whole sign-off run were made again on the changed RTL (runs r16 and r19).
+section 6), B3 by the proof of the pipeline's unit gate
+(``runs/r17_gating_proof.rst``, section 5), B4 by the bench run with every
+clock gate open and compared port by port with the gated design
+(``make gating-sim``, ``runs/r20_gating_sim.rst``), B5 by the proof of the
+ingress gate (``runs/r17_gating_proof.rst``, section 6), and B6 by the proof
+of the tracker's gate (``runs/r17_gating_proof.rst``, section 7). Their
+failing runs are the reasons for the RTL changes after the freeze.
+Synthesis, layout and the whole sign-off run were made again on the changed
+RTL (runs r16, r19 and r21).
 
 .. list-table::
    :header-rows: 1
@@ -346,3 +351,50 @@ whole sign-off run were made again on the changed RTL (runs r16 and r19).
        Before the fix it fails in frame 71 on the count alone, and every
        other output is equal. After it, the proof ends equivalent.
      - ``unit_pipeline`` in ``make gating-proof``
+   * - B4
+     - The ingress is idle with both completion readies low and credit for
+       exactly one completion (event or slot credit at one), as in the
+       berror and many_cqs runs. Clocked, the unit raises the ready of one
+       port, alternating between the ports each cycle. Its gate closes
+       instead, because the enable compares the readies only with the
+       goal for two completions, which is low. A port then holds ready
+       low until the credit reaches two or a completion is offered, and
+       the tie order of the ports changes. The credit is never overrun.
+     - low
+     - Fixed in ``cqc_ingress``: the unit stays active while the ports are
+       enabled and the credit covers fewer than two completions. Before
+       the fix, the bench with every gate open differed from the gated
+       design in ``cpl_rx_ready`` on the berror and many_cqs runs of seeds
+       1 to 4. After it, all 48 runs are equal at every output port.
+     - ``make gating-sim``, and ``front_ingress`` in ``make gating-proof``
+   * - B5
+     - A timer or evict request stands while the ingress grants other
+       sources, so its wait count rises. The request is withdrawn without
+       a grant (a timer request cancelled by an update of its CQ), and the
+       ingress goes idle in the next cycle. Its gate closes before the
+       count clears, so the next request of that source expires early and
+       holds the completion readies low sooner than the ungated design.
+     - low
+     - Fixed in ``cqc_ingress``: the unit stays active while any wait count
+       is not zero. The proof of the ingress gate with the pipeline's
+       answers modelled fails in seven cycles before the fix and ends
+       equivalent after it. No bench run reaches the case.
+     - ``front_ingress`` in ``make gating-proof``
+   * - B6
+     - An event request that needs no stream (a doorbell that fires an
+       event on a CQ with no open slot) enters the idle tracker and leaves
+       in the next cycle. In that cycle ``event_credit`` loads the free
+       count of the waiting table, which still holds the entry. The
+       tracker then has nothing to do and its gate closes, so the credit
+       stays one low until the next request, allocation, burst, issue or
+       B response clocks the unit.
+     - low
+     - Fixed in ``cqc_order``: the unit stays active for one cycle after
+       its last busy cycle. Before the fix the gate proofs of the tracker
+       with the drain, and with the coalescer and the drain, fail in 5 and
+       7 cycles on ``event_credit``. After it neither proof gives a
+       verdict within 3,600 s, and a bounded search finds no difference
+       within 7 cycles of reset. No bench run reaches the case.
+     - ``unit_order_drain_closes`` and ``unit_back`` in
+       ``run_proofs.py`` (``runs/r17_gating_proof.rst``, sections 7.2 and
+       7.5), and the B6 probe of ``make gating-sim``

@@ -124,8 +124,13 @@ unproved, and PDR gave no answer in its 900 s.
 4 Not checked
 =============
 
-- The coalescer's unit gate (undecided) and the gates of the ingress,
-  fill, timer, register and tracker units are not proved (section 5).
+- The unit-gate proofs of sections 6 and 7 rest on what they assume of
+  the units around them: the fill and ingress cases on the wrappers of
+  section 6, the register case on R1 and the tracker cases on T1 and T2
+  (section 7.4). R1, T1 and T2 held as assertions on the bench's twelve
+  runs at seeds 1 to 4 (``make assumption-sim``, section 7.4), which is
+  evidence, not a proof. The wrappers of section 6 were not checked in
+  simulation.
 - The whole top with its macros cut was not attempted.
 - Only ``SLOTS`` = 32 was proved, in mode ``func``. Scan mode and the enable
   timing to the gate's latch, on which the clock-enable form rests, are
@@ -188,5 +193,295 @@ case taking 1,480 s in ABC.
 
 The registers and tracker cases fail on inputs that the top does not give,
 by a reading of the RTL named in the table. Each needs an assumption that
-is not proved. The fill, ingress and timer traces were not analysed, so a
-fault behind them is not ruled out.
+is not proved. The fill, ingress and timer traces are read in section 6,
+where the ingress case led to findings B4 and B5.
+
+6 Front units
+=============
+
+The traces of the fill, ingress and timer cases of section 5 were read
+against the RTL, and each case was then settled at the scope at which the
+top relies on it. A wrapper in ``proof_front.sv`` gives the unit the answers
+of the units around it, with the top's unit gate above it, and the copy
+with every gate open carries the same wrapper, so its monitors agree with
+the gated copy's until an output differs. The table gives each case on the
+RTL of commit d44d966.
+
+================= ================ ============= =================================================
+Case              Verdict          Time (s)      What the case assumes
+================= ================ ============= =================================================
+``unit_timer``    equivalent       597 / 0.8     nothing beyond section 2; the expiry search
+                                                 keeps its gate in the open copy
+``front_fill``    equivalent       5 / 0.7       grants only for standing requests; a fill done
+                                                 only for an MSHR granted and not yet done, one
+                                                 at a time, either MSHR first
+``front_ingress`` equivalent       13 / 861      a commit or a rewind in the cycle after every
+                                                 completion, doorbell or error operation in P1,
+                                                 and at no other time; fill and command requests
+                                                 held until their grant
+================= ================ ============= =================================================
+
+Timer. The shortest trace (5 frames) shows the expiry search of the gated
+copy holding its group while the unit is idle and that of the open copy
+moving on, so an expired counter is found in another cycle and
+``request_valid`` differs. Section 9 of the specification makes the search
+advance only in cycles in which the unit is clocked, and the bench's case
+scan_hold checks it, so the open copy is not the reference for that
+register. The model keeps ``scan_group`` behind its real gate in the open
+copy (``KEEP_GATED`` in ``run_proofs.py``) and opens every other flop. The
+case then ends equivalent.
+
+Fill. In the shortest trace ``mshr_done`` of an idle MSHR sets a kept way
+in the open copy only. In the top ``mshr_done`` comes from an OP_FILL in P5
+(``cqc_context``), which the ingress issues only on a grant of a request
+from an MSHR in state READY (``cqc_fill``, ``fill_req_valid``), and that
+grant makes the MSHR busy, which holds the gate open until its fill is
+done. ``proof_fill`` gives the unit exactly such grants and dones.
+
+Ingress. On the RTL of cd8fc49 the trace showed the event credit falling
+to one completion while the readies were low, which is finding B4, also
+found by the bench with every gate open (record r20). After its fix the
+shortest trace was a commit with nothing issued, which the lookup never
+gives (``p2_commit`` follows ``p1_enter`` by one cycle). ``proof_ingress``
+answers every operation that can commit with a commit or a rewind in the
+next cycle, drops it when a rewind of the same source kills it in P1, as
+``cqc_lookup`` does, and holds the fill and command requests until their
+grant, as ``cqc_fill`` and ``cqc_regs`` do. The timer and evict requests
+stay free to drop. On the RTL of 29b1f8a this case ended not equivalent in
+7 frames after 260 s of ABC: a timer request and an evict request were
+withdrawn without a grant and left their wait counts standing behind the
+closed gate, which is finding B5 (record r20, section 4). After its fix the
+case ended equivalent in 861 s. A run of the same RTL with the fill and
+command requests free found no difference within 28 frames and gave no
+answer in 1,200 s of PDR.
+
+A group of the ingress, lookup, context and fill units, each behind its
+own gate, was also tried on the RTL of cd8fc49. It ended not equivalent in
+1,248 s on a command request withdrawn without a grant, which the
+registers never do, and was not kept.
+
+The assumptions of ``front_fill`` and ``front_ingress`` rest on the reading
+of the RTL given above and are not proved.
+
+7 Back units
+============
+
+The register, tracker and coalescer cases of section 5 were taken up again
+on the RTL of commit cd8fc49, with Yosys 0.69, ABC 1.01 and Verilator 5.046.
+Each shortest trace was found with ABC's ``bmc3``, which tries one frame
+after another. The new cases follow the existing groups in
+``run_proofs.py``, and their wrappers are in ``proof_back_env.sv``. Both
+copies of a miter carry the same wrapper, so a monitor in it sees the same
+ports in both until an output differs. The table gives every case run, with
+the model and ABC times.
+
+=============================== ================ ============= ==============================================
+Case                            Verdict          Time (s)      First difference
+=============================== ================ ============= ==============================================
+``unit_regs``                   not equivalent   1 / 0.03      frame 4, ``command_req_valid``
+``unit_regs_command``           equivalent       1 / 0.7       none, with assumption R1
+``unit_order_drain``            not equivalent   276 / 0.5     frame 3, ``back_idle``
+``unit_order_drain_closes``     not equivalent   323 / 5       frame 4, ``event_credit``, with T1 and T2
+``unit_back``                   not equivalent   453 / 109     frame 6, ``event_credit``, by ``bmc3``
+``unit_coalesce``               no answer        127 / 185     stopped early, section 5 has the full run
+``unit_coalesce_two_frame``     equivalent       147 / 160     none
+=============================== ================ ============= ==============================================
+
+7.1 Registers
+-------------
+
+The trace has five frames. Frame 0 is the reset. In frame 1 a write of 2 to
+bits 31:30 of ``REG_CMD`` starts an invalidate, so ``command_busy`` and
+``command_req_valid`` rise (``cqc_regs.sv`` lines 150 to 167). In frame 2
+``command_done`` is high with no grant, so ``command_busy`` falls and the
+request stays up. In frame 3 ``command_grant`` is high while nothing holds
+the gate open, because ``active`` counts ``command_busy`` but not the
+request (line 220). The ungated copy drops the request and the gated copy
+keeps it, so ``command_req_valid`` differs in frame 4.
+
+The top never gives a done before its grant. The grant is the arbiter's
+pick of the command request, which needs ``command_req_valid``
+(``cqc_ingress.sv`` lines 454 and 549), and it puts an ``OP_INVAL`` or
+``OP_FLUSH`` into P1 (lines 589 to 591). The done at the top is the OR of
+two sources (``aswan_cqc.sv`` line 272), and each comes from that operation
+alone. A flush is done in P5 (``cqc_context.sv`` line 442). An invalidate is
+done in P3 if it misses or its entry is held (``cqc_fill.sv`` line 265), and
+otherwise when the store request of the evict that it leaves is sent
+(lines 298, 477 and 500). Commands and evicts are never rewound
+(``cqc_lookup.sv`` line 231), so one grant gives one done, at least two
+cycles later. A new command can start only after that done, because a
+write of ``REG_CMD`` fails while the unit is busy (``cqc_regs.sv`` lines
+112 to 114).
+
+``unit_regs_command`` wraps the unit behind its gate with the top's enable,
+``bridge_active`` being a free input as before. A monitor sets a flag when
+``command_grant`` meets ``command_req_valid`` and passes ``command_done``
+only while the flag is set, clearing it with the done that it passes. The
+case ended equivalent::
+
+    unit_regs_command  Networks are equivalent.  Time =     0.66 sec
+
+7.2 Tracker and drain
+---------------------
+
+The trace of ``unit_order_drain`` has four frames, and ``bmc3`` found none
+shorter. In frame 1, right after the reset, ``close_valid`` is high while
+``slots_idle`` is high. The drain counts the closed slot (``cqc_drain.sv``
+line 120), so ``drain_idle`` is low in frame 2 (line 693). The tracker
+sampled both idle inputs high in frame 1, so ``back_idle`` is high in
+frame 2, no wake term is high and its gate is closed. The ungated copy
+samples the low ``drain_idle`` (``cqc_order.sv`` line 928), and
+``back_idle`` differs in frame 3.
+
+The top never gives a close while every slot is free. ``close_valid`` is
+``slot_closing`` a cycle late (``cqc_coalesce.sv`` lines 479 to 485), and a
+slot starts closing only while it is open or being allocated (line 371). A
+slot stays busy until the drain sends or drops it (line 364), which the
+drain does only after it has taken the close. The free count follows the
+allocations and releases (lines 432 to 438), so ``slots_idle`` (line 441) is
+low with every ``close_valid``.
+
+``unit_order_drain_closes`` is the case of section 5 with one more
+monitor, which drops ``close_valid`` while ``slots_idle`` is high. Its
+``dprove`` gave no answer in 1,800 s, because its bounded search stopped at
+three frames. ``bmc3`` found a trace of five frames in 5 s, on
+``event_credit``.
+
+- In frame 1 an event request arrives that is not on a slot, for a CQ with
+  no stream, so its waiting entry is ready at once (``cqc_order.sv`` lines
+  460 to 464 and 798 to 800).
+- In frame 2 the event leaves with ``event_ready`` high. ``event_credit`` is
+  loaded from a free count that still holds the entry (lines 909 and 924).
+- In frame 3 no wake term is high, the waiting table is empty and
+  ``back_idle`` is high, so the gate is closed (lines 933 to 935). The
+  ungated copy loads ``event_credit`` from the full count.
+
+The top can give this sequence. A doorbell that fires an event on a CQ with
+no open slot and no stream reaches the tracker as such a request
+(``cqc_coalesce.sv`` lines 524 and 535), and no term of the tracker's enable
+(``aswan_cqc.sv`` lines 837 and 838) follows the event's departure. In an
+otherwise idle back end, ``event_credit`` then stays one below the ungated
+design's (13 against 14, or 14 against 15 while a write-error entry is
+kept back) until a request, an allocation, a burst, an issue or a B
+response clocks the tracker. The lower credit cannot overfill the waiting
+table. It goes only to the ingress, where by a reading of lines 405 to 444
+it changes a decision only through ``credit_event_other``, when the events
+in flight, the unissued completions and the port readies add up to exactly
+13. That needs at least six unissued completions. Whether the top reaches
+that state, and so whether a port of ``aswan_cqc`` differs, was not shown.
+
+``unit_back`` wires the coalescer to the drain and the tracker, so that
+``slots_idle`` and ``close_valid`` come from their producer. Its ``dprove``
+gave no answer in 1,800 s. ``bmc3`` then found a trace of seven frames in
+109 s, and the search per output named ``event_credit`` in frame 6. An
+event request from the coalescer leaves the tracker in frame 4, and nothing
+clocks the tracker in frame 5. It is the same difference, with the
+coalescer as the producer.
+
+No assumption was added to hide the credit, because the top gives it.
+The stale credit is finding B6 (design review, section 5). Commit 47217c1
+keeps the tracker clocked for one cycle after it falls idle, and section
+7.5 gives the cases on that RTL.
+
+7.3 Coalescer
+-------------
+
+One-step signal correspondence (``scorr``) merges every register of the two
+copies but one. Of the 1,269 latches left, 1,268 belong to the ungated
+copy, which stands for both, and one is the gated copy's ``lightest_pair``,
+the pair of data macros with the fewest open slots (``cqc_coalesce.sv``
+lines 195 to 216). The register is loaded from ``slot_open`` in every
+clocked cycle, so it follows the open slots a cycle late. In the gated copy
+it is right only because a change of ``slot_open`` is always followed by a
+clocked cycle, a fact over two cycles that one-step induction cannot use.
+It is not data held behind a valid bit, so no comparison was masked.
+Two-step correspondence (``scorr -F 2``) on what is left proves the pair and
+empties the network in 18 s, once its conflict limit per node is raised
+from 1,000 to 100,000. PDR with a longer limit and SymbiYosys were not run.
+
+``unit_coalesce_two_frame`` builds the same unit behind the same enable as
+``unit_coalesce``, as a group so that it can carry its own ABC script
+(``scorr``, ``scorr -F 2 -C 100000``, then ``&cec -m``). A network that
+keeps any latch fails the last step. The case ended equivalent::
+
+    i/o = 3712/    1  lat = 6608  and = 105984  lev =160
+    i/o = 3712/    1  lat = 1269  and =  22120  lev =102
+    i/o = 3712/    1  lat =    0  and =      0  lev =  0
+    Networks are equivalent.  Time =     0.00 sec
+
+Two altered copies of the coalescer were run through the same script. With
+``busy_last`` taken out of ``active`` the case still ended equivalent, since
+a change of ``slot_open`` is always followed by a cycle with ``line_valid``
+or ``slot_closing`` high. With an age tick of open slots no longer keeping
+the unit busy, the script left 5,812 latches and ended not equivalent,
+although ``bmc3`` found no trace within eight frames in 300 s.
+
+7.4 Assumptions and target
+--------------------------
+
+The assumptions of the new cases are listed below. Each is written as an
+assertion in ``assumptions_back.sv``, bound into ``cqc_regs`` or
+``aswan_cqc``. ``make assumption-sim`` (``run_assumption_sim.py``) builds
+the bench with the file bound into the design and runs the twelve runs on
+seeds 1 to 4; a run passes only when it ends ``BENCH PASS`` and no
+assertion fired. Its failing case is a copy of the top whose command done
+also follows any waiting command request, and its ``config`` run must stop
+on R1. On the RTL of commit 47217c1 all 48 runs passed and the failing case
+stopped on R1 at 4,909 ns. This is evidence over the bench's stimulus, not
+a proof of the assumptions.
+
+- R1: ``command_done`` of ``cqc_regs`` is high only after a grant of a
+  waiting command, and once per grant (``regs_command_assumption``).
+- T1: ``close_valid`` is never high while ``slots_idle`` is high
+  (``back_slots_assumption``).
+- T2: ``slots_idle`` falls only in a cycle with ``line_valid`` high, as
+  already taken in section 5 (``back_slots_assumption``).
+
+``unit_regs_command`` and ``unit_coalesce_two_frame`` were added to
+``PROOF_NAMES``. ``make gating-proof`` with its 16 cases passed on the RTL
+of commit 47217c1 in about 50 minutes, three cases at a time beside the
+whole sign-off run of record r21. The tracker's store case took 2,978 s and
+the ingress case 1,326 s; every other case ended within 900 s.
+
+7.5 Tracker after the fix of B6
+-------------------------------
+
+The two tracker cases were run again on the RTL of commit 47217c1, each
+with its default ``dprove`` and a limit of 3,600 s, and then with ``bmc3``
+and with two-step signal correspondence on the same miters. None of them
+ended with a verdict.
+
+=============================== ======================== ======================== ==========================
+Case                            ``dprove``               ``bmc3``                 ``scorr``, ``scorr -F 2``
+=============================== ======================== ======================== ==========================
+``unit_order_drain_closes``     no answer in 3,600 s     no output asserted in    first ``scorr`` unfinished
+                                (model 498 s)            7 frames, 1,200 s        after 3,000 s
+``unit_back``                   no answer in 3,600 s     no output asserted in    first ``scorr`` unfinished
+                                (model 707 s)            7 frames, 1,200 s        after 3,000 s
+=============================== ======================== ======================== ==========================
+
+Before the fix ``bmc3`` found the traces of section 7.2 in 5 frames (5 s)
+and 7 frames (109 s). After it, no trace exists within 7 frames of reset.
+That is a bounded result and no proof: the tracker's gate stays unsettled,
+and the two cases are not in ``PROOF_NAMES``. The tracker's store case
+takes 1,500 to 3,000 s of the same retimed ``dprove`` alone. A longer limit
+or a smaller scope for the unit cases was not tried.
+
+8 Survivor 91
+=============
+
+Mutant 91 of the sign-off command's mutant check (record r07, section 5)
+lets a stale error operation in the coalescer's idle P5 keep marking the
+slots of its CQ as discarded. ``survivor_91`` compares the coalescer with
+that mutant against the coalescer as written, both behind the top's unit
+gate and their store gates, from reset, with the macros cut as in section 2.
+The wrapper ``proof_coalesce_p4`` (``proof_survivors.sv``) gives the unit
+only P4 operations of the form that ``cqc_context`` builds, in which a CQE
+write comes only with OP_CPL and a discard with every OP_ERROR and only
+with it. The case ended equivalent (model 128 s, ABC 25 s), so the mutant
+cannot show at the coalescer's outputs under any such operations.
+
+Fed any operation (``survivor_91_free``, wrapper ``proof_coalesce_free``),
+the same mutant ends not equivalent in 7 frames on ``slot_discard``, after
+an operation that both writes a CQE and discards, which the context unit
+never builds. That case is required to fail and is part of the target.
