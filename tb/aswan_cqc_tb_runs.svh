@@ -211,6 +211,9 @@
     int hot;
     int late;
     int quiet_cq;
+    int sent_cq;
+    int received_cq;
+    int early_ready;
     int serial;
     int waited;
     longint quiet_evict;
@@ -219,6 +222,40 @@
     longint busy_evict;
     longint busy_fill;
     longint busy_doorbell;
+
+    // Case own_fill: a send miss that waits for its own fill keeps the send
+    // port held while the receive miss ahead of it fills and frees the other
+    // miss status register
+    sent_cq     = cqn_in_set(60, 0);
+    received_cq = cqn_in_set(61, 0);
+    void'(setup_cq(sent_cq, 10));
+    void'(setup_cq(received_cq, 10));
+    fill_latency_min = 40;
+    fill_latency_max = 40;
+    queue_completion(1, received_cq);
+    wait_cycles(20);
+    queue_completion(0, sent_cq);
+    waited      = 0;
+    early_ready = 0;
+    while (!fill_offered.exists(sent_cq) && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    while (fill_offered.exists(sent_cq) && !fill_answered.exists(sent_cq) && waited < 400) begin
+      @(negedge clk);
+      if (cpl_tx_ready) early_ready++;
+      waited++;
+    end
+    if (early_ready > 0) begin
+      fail($sformatf("send port ready for %0d cycles while its miss on CQ %0h waited for the fill",
+                     early_ready, sent_cq));
+    end
+    if (!fill_answered.exists(sent_cq)) begin
+      fail($sformatf("set-up: the fill of CQ %0h never returned", sent_cq));
+    end
+    wait_cycles(50);
+    fill_latency_min = 1;
+    fill_latency_max = 64;
 
     // Case victim_order: a hit marks its way in its own set only, so after four
     // fills and hits on ways 0 and 1 the next miss in the set evicts way 2,
