@@ -19,7 +19,7 @@ with open(arguments.report) as handle:
     report = json.load(handle)
 
 print(f"# Items of the checks {', '.join(arguments.checks)} from report.json")
-print(f"# of the whole sign-off run of record {arguments.record}, written by scripts/report_excerpt.py")
+print(f"# of the sign-off run of record {arguments.record}, written by scripts/report_excerpt.py")
 
 # A check that is missing from the report fails the excerpt
 missing = [name for name in arguments.checks if name not in report["checks"]]
