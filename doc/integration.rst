@@ -114,7 +114,7 @@ directions, 12 VSS and 16 VDD bumps in all. The block's supply pins are its
 M9 straps, 2 um wide on a pitch of 50 / 7 um per net. At these positions
 each bump lands on a strap of its own net, so the chip's bump map must keep
 them. The block's static drop is within 3% per rail at 1.25 times its
-full-load power, measured inside the block (2.1% in record r19). The drop
+full-load power, measured inside the block (2.1% in record r21). The drop
 in the chip's grid above the bumps adds to it.
 
 9 Hand-off views

@@ -32,6 +32,7 @@ r16b  95de0c6   ECO             -38.1     -0.49      +9.2   0         0     81,3
 r16   95de0c6   ECO, sign-off   +40.6     0          +1.9   0         0     80,454  57.0      r16_post_freeze_fixes.rst
 r18   95de0c6   sign-off        +40.6     0          +1.9   0         0     80,454  57.0      r18_signoff.rst (layout r16, bench ef4dd5f)
 r19   cd8fc49   ECO, sign-off   +14.4     0          +9.9   0         0     79,831  56.9      r19_b3_fix.rst
+r21   47217c1   ECO, sign-off   +25.0     0          +7.3   0         0     79,333  56.8      r21_b4_b6_fix.rst
 ===== ========= =============== ========= ========== ====== ========= ===== ======= ========= =====================================
 
 In a row whose stage names sign-off, the slack and hold are sign-off's own
@@ -42,5 +43,6 @@ sign-off command writes with ``--record``.
 
 Records that made no layout are these: ``r07_function.rst`` for the bench,
 coverage and mutants with the cases added for survivors and findings, and
-``r17_gating_proof.rst`` for the proofs that the store gates keep each
-unit's function.
+``r17_gating_proof.rst`` for the proofs that the store gates and unit gates
+keep each unit's function, and ``r20_gating_sim.rst`` for the bench with
+every clock gate open.
