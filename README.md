@@ -10,7 +10,7 @@ events leave only after the record that covers them. The block is one flat
 level, `aswan_cqc`, in ASAP7 at 1.0 GHz with twelve SRAM macros; the NIC
 carries two instances.
 
-![Routed layout](runs/pictures/r19_routed.png)
+![Routed layout](runs/pictures/r21_routed.png)
 
 The routed layout is 213.192 x 177.660 um: tag, static, dynamic and slot
 address macros in the north-west, the four data macros as two mirrored pairs
@@ -18,56 +18,59 @@ in the south row, and the 25 x 25 um keep-out of the process and voltage
 monitor in the north-east corner. M8 (horizontal) and M9 (vertical) carry the
 power mesh under the bumps; the picture leaves them out.
 
-**Status: signed off (`SIGNOFF PASS aswan_cqc: 27 passed`, lock passed
-on its own).** The last whole sign-off run, record r19, read the RTL of
-commit cd8fc49 laid out by the flow of commit d117fef (layout r19), with the
-bench and configuration of commit 870ef94, and passed every check that
-applies; the own checks on the same layout pass too. The RTL was frozen at
-commit 97884ea; three faults found after the freeze (findings B1, B2 and
-B3) were fixed in a0be8d5, 95de0c6 and cd8fc49.
+**Status: signed off (`SIGNOFF PASS aswan_cqc: 28 passed`).** The last
+whole sign-off run, record r21, read the RTL of commit 47217c1 laid out by
+the flow of the same commit (layout r21), with the bench and configuration
+of that commit, and passed every check that applies, the lock check
+included; the own checks on the same layout pass too. Case own_fill was
+then added to the bench for surviving mutant 112 (commit 91d0980), and the
+lock, design, bench, coverage and mutant checks passed again on it. The RTL was frozen
+at commit 97884ea; six faults found after the freeze (findings B1 to B6)
+were fixed in a0be8d5, 95de0c6, cd8fc49, 29b1f8a, d44d966 and 47217c1.
 
 ## Targets and results
 
-The figures come from the RTL of cd8fc49 laid out by the flow of commit
-d117fef (run r19 in `runs/`), the whole sign-off run of that layout (record
-r19), the own checks on its routed netlist, and the bench runs named in
-each row.
+The figures come from the RTL and flow of commit 47217c1 (run r21 in
+`runs/`), the whole sign-off run of that layout (record r21), the own
+checks on its routed netlist, and the bench runs named in each row.
 
 | Target | Limit | Measured | Source | Met |
 |---|---|---|---|---|
-| Clock period at SS (0.63 V, 100 C), 5% OCV | 1.0 ns | +14.4 ps worst setup slack | sign-off r19, slack | yes |
-| Hold at FF and SS, every mode | 0 ps | +9.9 ps worst hold slack | sign-off r19, slack | yes |
-| Slew, capacitance and port buffers | Liberty and SDC | 13 of 13 | sign-off r19, electrical | yes |
-| Static IR drop per rail | 3% at 1.25 x full load (2.4% at full load) | 1.64% on VDD and 1.68% on VSS at full load, at the tag macros; 2.10% scaled to 1.25 x | sign-off r19, ir; own check | yes |
-| Clock skew at port registers | 50 ps | 18.4 ps (SS), 0 of 4,220 over | sign-off r19, clocks | yes |
-| Clock slew at registers (TT) | 60 ps | 32.4 ps | sign-off r19, clocks | yes |
-| DRC and LVS | no class beyond a stock block's | drc 3 of 3 (0 violations), lvs 7 of 7 | sign-off r19, drc and lvs | yes |
+| Clock period at SS (0.63 V, 100 C), 5% OCV | 1.0 ns | +25.0 ps worst setup slack | sign-off r21, slack | yes |
+| Hold at FF and SS, every mode | 0 ps | +7.3 ps worst hold slack | sign-off r21, slack | yes |
+| Slew, capacitance and port buffers | Liberty and SDC | 13 of 13 | sign-off r21, electrical | yes |
+| Static IR drop per rail | 3% at 1.25 x full load (2.4% at full load) | 1.65% on VDD and 1.68% on VSS at full load, at the tag macros; 2.10% scaled to 1.25 x | sign-off r21, ir; own check | yes |
+| Clock skew at port registers | 50 ps | 16.9 ps (SS), 0 of 4,222 over | sign-off r21, clocks | yes |
+| Clock slew at registers (TT) | 60 ps | 31.3 ps | sign-off r21, clocks | yes |
+| DRC and LVS | no class beyond a stock block's | drc 3 of 3 (0 violations), lvs 7 of 7 | sign-off r21, drc and lvs | yes |
 | Completions per 1,000 cycles at full load | 1,000 | 1,000 on seeds 1 to 16 | bench workload | yes |
 | Completion to buffer write | 8 cycles | assertion holds on every timed hit, seeds 1 to 16, at `SLOTS` = 32 | bench | yes |
-| Idle standard-cell power | at most 15% of full load | 2.5% (0.60 of 24.36 mW, TT) | own check, r19 layout | yes |
-| Power at one completion per 8 cycles | at most 35% of full load | 31.9% (7.78 of 24.36 mW, TT) | own check, r19 layout | yes |
-| Flops behind clock gates | at least 92% | 99.8% (17,180 of 17,213) | own check, r19 layout | yes |
-| Flops clocked in idle | about 100 | 33 | own check, r19 layout | yes |
+| Idle standard-cell power | at most 15% of full load | 2.6% (0.64 of 24.49 mW, TT) | own check, r21 layout | yes |
+| Power at one completion per 8 cycles | at most 35% of full load | 32.4% (7.93 of 24.49 mW, TT) | own check, r21 layout | yes |
+| Flops behind clock gates | at least 92% | 99.8% (17,181 of 17,214) | own check, r21 layout | yes |
+| Flops clocked in idle | about 100 | 33 | own check, r21 layout | yes |
 | Macros enabled in the idle run | 0 | 0 | own check and bench | yes |
-| SLVT share of cells | at most 35% | 7.6% | own check, r19 layout | yes |
-| Scan chains shifted | 16 | 16 of 16 clean (14 clk chains of 1,143 flops and one of 1,139, one pclk chain of 68) | own check, r19 layout | yes |
-| Control outputs unknown after reset | 0 | 0 on RTL and routed netlist | own check, r19 layout | yes |
-| Lines and branches covered | 90% each | 99.3% and 97.6% | sign-off r19, coverage | yes |
-| Mutants caught | 85% of all, 70% of control | 28 of 30 (93%), 19 of 20 (95%) | sign-off r19, mutants | yes |
-| Placed cells | about 50,000 (estimate) | 72,752 placed, 79,831 routed | layout r19 | estimate exceeded |
+| SLVT share of cells | at most 35% | 6.9% | own check, r21 layout | yes |
+| Scan chains shifted | 16 | 16 of 16 clean (14 clk chains of 1,143 flops and one of 1,140, one pclk chain of 68) | own check, r21 layout | yes |
+| Control outputs unknown after reset | 0 | 0 on RTL and routed netlist | own check, r21 layout | yes |
+| Lines and branches covered | 90% each | 99.3% and 97.6% | sign-off r21, coverage | yes |
+| Mutants caught | 85% of all, 70% of control | 27 of 30 (90%), 19 of 20 (95%) | sign-off r21 with case own_fill (`--only`, commit 91d0980), mutants | yes |
+| Placed cells | about 50,000 (estimate) | 72,437 placed, 79,333 routed | layout r21 | estimate exceeded |
 
-Clock insertion at SS is 126 to 248 ps on `clk` and 72 to 91 ps on `pclk`;
-utilization after the ECO is 56.9% (own checks, r19 layout). The design is
+Clock insertion at SS is 144 to 265 ps on `clk` and 83 to 121 ps on
+`pclk`; utilization after the ECO is 56.8% (own checks, r21 layout). The design is
 one flat level, so flat timing across a hierarchy does not apply.
 
 ## Closed and open
 
 RTL freeze: commit 97884ea. The outline was fixed at that commit's netlist
 (213.192 x 177.660 um) and coverage runs in CI from then on. Later RTL
-changes need a reason from a report, a review or a failing test. Three
-were made: a0be8d5 fixes finding B1 and 95de0c6 finding B2, each found by a
-failing bench run, and cd8fc49 finding B3, found by a failing proof of the
-pipeline's clock gate (`doc/design_review.rst`, section 5).
+changes need a reason from a report, a review or a failing test. Six
+were made (`doc/design_review.rst`, section 5): a0be8d5 fixes finding B1
+and 95de0c6 finding B2, each found by a failing bench run; cd8fc49 (B3),
+d44d966 (B5) and 47217c1 (B6) fix unit clock gates that closed a cycle
+early, each found by a failing proof of that gate; and 29b1f8a (B4) fixes
+one found by the bench run with every gate open (`make gating-sim`).
 
 Closed: the specification, interface, review table and integration notes
 (`doc/`); the protocol models (`make model`); the full RTL at `SLOTS` = 32;
@@ -85,25 +88,33 @@ section 4); the setup of the paths from `axi_wready` into the data macros,
 which failed by 38.1 ps on layout r16b and passes since each macro is
 clocked through a chain of its own from the root of its clock net
 (`runs/r16_post_freeze_fixes.rst`);
-findings B1 (ingress credit when a blocked port is released), B2 (event
-credit at a write error) and B3 (a count of event operations kept stale by
-the pipeline's clock gate), each with a run or proof that failed before its
-fix (`runs/r19_b3_fix.rst` for B3); and
-the mutant bar, with mutant 6 caught by case recent_pair and mutant 3 by
-case expiry_reload (`runs/r07_function.rst`, sections 5 and 7); and the
-store gates, which a proof from reset shows to keep the function of each
-of the four units that hold them, and the unit gates of the drain, event,
-APB and pipeline units, proved the same way (`make gating-proof`,
-`runs/r17_gating_proof.rst`).
+findings B1 to B6, each with a run or proof that failed before its fix
+(`runs/r19_b3_fix.rst` for B3, `runs/r21_b4_b6_fix.rst` for B4 to B6);
+the mutant bar, with mutant 6 caught by case recent_pair, mutant 3 by
+case expiry_reload (`runs/r07_function.rst`, sections 5 and 7) and mutant
+112 by case own_fill (`runs/r21_b4_b6_fix.rst`, section 3);
+the store gates, which a proof from reset shows to keep the function of
+each of the four units that hold them, and the unit gates of the drain,
+event, APB, pipeline and timer units, proved the same way, with those of
+the fill, ingress, register and coalescer units proved under stated
+assumptions (`make gating-proof`, `runs/r17_gating_proof.rst`); the bench
+with every clock gate open, equal port by port with the gated design on
+48 runs (`make gating-sim`, `runs/r20_gating_sim.rst`); and survivor 91,
+proved unobservable at the coalescer's outputs under the operations that
+the context unit builds (`runs/r17_gating_proof.rst`, section 8).
 
 Open:
 
-- Mutant survivors 7 and 29 over all modules and 91 in control logic
-  (`runs/r07_function.rst`, sections 5 and 6); the bar is met without them.
-  Mutants 7 and 91 are believed unobservable within what the interface
-  allows. Mutant 29 only keeps the ingress unit clocked, by a reading of
-  the RTL after the fix of finding B2; clock activity shows at no port, and
-  the bench may not reach inside the design, so no bench case can catch it.
+- Mutant survivors 7, 28 and 29 over all modules and 91 in control logic
+  (`runs/r07_function.rst`, sections 5 and 6, and `runs/r21_b4_b6_fix.rst`,
+  section 3); the bar is met without them. Mutants 7 and 28 are believed
+  unobservable at the ports by a reading of the RTL, which no proof backs.
+  Mutant 91 is proved unobservable at the coalescer's outputs only under
+  the operations that the context unit builds. Mutant 29 changes the
+  ingress's ready goal, which feeds its clock enable. The reading by which
+  no bench case can catch it (`runs/r07_function.rst`, section 5) was made
+  before the fixes of B4 and B5, which added that goal to the enable, and
+  was not repeated.
 - Case expiry_reload aims at a one-cycle window from latencies that show at
   no port. The `arm` run fails when none of its four rounds issues the
   first timer operation on aim (60 of 64 rounds were on aim over seeds 1
@@ -113,17 +124,20 @@ Open:
   until a younger CQE of that port is buffered, because the bench cannot
   see a drop issue. In `berror` this leaves 112 of 4,733 hits untimed over
   seeds 1 to 12 (`runs/r07_function.rst`, section 6).
-- The unit gates of the registers and the tracker fail their proofs on
-  inputs that the top does not give them, by a reading of the RTL, and
-  hold only under assumptions that are not proved. The fill, ingress and
-  timer cases also fail, and their traces were not analysed, so a fault
-  behind them is not ruled out. The coalescer's case gave no answer
-  (`runs/r17_gating_proof.rst`, section 5).
+- The tracker's unit gate is not proved. After the fix of B6 its two
+  cases gave no verdict in 3,600 s, and a bounded search found no
+  difference within 7 cycles of reset (`runs/r17_gating_proof.rst`,
+  section 7.5).
+- The proofs of the fill, ingress and register gates rest on wrappers and
+  on assumption R1 that are not proved. R1 and the tracker's T1 and T2
+  hold as assertions on the bench's runs (`make assumption-sim`), which is
+  evidence, not a proof. `make gating-sim` is evidence too: no bench run
+  reaches B3, B5 or B6, so a gate fault of that kind can pass it.
 - The IR figures rest on each macro's Liberty power plus the configured
   macro power, which sign-off adds; the macros' views are typical only, so
   macro timing, power and IR are estimates.
 
-The design is larger than the plan's estimates: 17,213 flops and 79,831
+The design is larger than the plan's estimates: 17,214 flops and 79,333
 routed cells against 13,500 and about 50,000. `SLOTS` = 16 would come
 nearest the cell estimate but gives 894 completions per 1,000 cycles against
 the goal of 1,000 (`runs/r03_slots_choice.rst`). Scan therefore uses 15 clk
@@ -145,7 +159,8 @@ mutant checks, synthesis, the flow through global placement, equivalence of the
 placed netlist with the RTL, the early sign-off run on the placed DEF, and the
 layout check with its deliberately broken case. A trial of `.ci/run` in a
 fresh clone with a bare environment and no other folder beside it passed all
-7 steps at commit a574b43 in 13 minutes at 4 threads.
+7 steps at commit 264c1a1 in 25 minutes at 4 threads, beside a sign-off run
+(13 minutes alone at commit a574b43).
 
 | Target | What it does |
 |---|---|
@@ -156,7 +171,9 @@ fresh clone with a bare environment and no other folder beside it passed all
 | `make eco` | sign-off's extraction of the routed database (`make route-rc`), then the ECO stage on it and its GDS |
 | `make views` | hand-off views: LEF, Liberty per corner, netlist, SPEF and SDC |
 | `make checks` | the own checks: scan shift, X after reset, power, gating, IR |
-| `make gating-proof` | proofs from reset that the store gates and four unit gates keep the function (outside CI, about 30 minutes) |
+| `make gating-proof` | proofs from reset that the store gates and the unit gates of every unit but the tracker keep the function, some under stated assumptions, with the failing cases (outside CI, about 50 minutes) |
+| `make gating-sim` | the bench with every clock gate open, compared port by port with the gated design (outside CI, about 10 minutes) |
+| `make assumption-sim` | the bench with the gate proofs' assumptions bound as assertions (outside CI, about 10 minutes) |
 | `make signoff` | every stage from a clean checkout to GDS, the sign-off command, then the own checks |
 
 `build/` holds every result and is never committed; a stage reruns only when
@@ -165,7 +182,7 @@ into an empty build folder gave the signed-off DEF and netlist byte for byte,
 and `make signoff` there ended with `SIGNOFF PASS` and every own check
 passing, at commit 056e553 (`runs/r16_post_freeze_fixes.rst`, section 7).
 Layout r19 was built the same way, in a second checkout into an empty build
-folder.
+folder, and layout r21 from an empty build folder in the main checkout.
 
 ## Repository
 
