@@ -138,6 +138,23 @@ lock,design,bench,coverage,mutants`` at commit 91d0980 and passed
 
 Mutant 112 is caught by the ``miss`` run, and the coverage is unchanged.
 
+Mutant 29 drops the event term from the ingress's ready goal
+(``cqc_ingress.sv`` line 729), which only the unit's clock enable reads.
+The gate can then close with both readies high while the event credit
+covers fewer than two completions. A probe in the ``berror`` run, built
+against the mutated netlist and not kept, showed the one case found: in
+the cycle in which a write-error event leaves the tracker, the kept-back
+count returns one cycle before the freed entry counts as free, so
+``event_credit`` dips by one for that cycle (``cqc_order.sv`` lines 909,
+910 and 924). Five cycles later the design drops ``cpl_rx_ready`` for one
+cycle and the mutant keeps both readies high. The events, AXI traffic,
+CQE data and order were the same, the issue and write bounds held, and no
+more completions were taken than the event room covered. The interface
+lets a ready be low in any cycle (section 2.1), so no check from the
+specification can fail the mutant, and no case was added. The twelve
+runs traced every handshake and every cycle with a ready low identically
+for the mutant and the design on seeds 1 to 3.
+
 4 Own checks
 ============
 
@@ -191,9 +208,13 @@ CI trial (``.ci/run``)        7 of 7 steps pass at commit 264c1a1 in a    this r
   cases gave no verdict in 3,600 s, and a bounded search found no
   difference within 7 cycles of reset (record r17, section 7.5).
 - Mutant 28 is a new survivor, unobservable by a reading of the RTL and
-  the netlist (section 3), which no proof backs. Mutant 29 sits in the
-  ready goal that the fix of B4 added to the ingress's enable, and its
-  reading in record r07 was not repeated on the changed RTL.
+  the netlist (section 3), which no proof backs. Mutant 29 shows only as
+  ready timing that the interface leaves free, by one probe (section 3).
+- The tracker's event credit dips by one for a cycle when a write-error
+  event leaves, and the ingress then holds ``cpl_rx_ready`` low for one
+  cycle more than the credit needs. This was found by the probe for
+  mutant 29 and read in the RTL. It is within the interface and was not
+  changed.
 - The whole run read the bench of 47217c1. Case own_fill came after it,
   and only lock, design, bench, coverage and mutants ran on it.
 - The placement figure of -470 ps was not traced back to synthesis

@@ -110,11 +110,13 @@ Open:
   section 3); the bar is met without them. Mutants 7 and 28 are believed
   unobservable at the ports by a reading of the RTL, which no proof backs.
   Mutant 91 is proved unobservable at the coalescer's outputs only under
-  the operations that the context unit builds. Mutant 29 changes the
-  ingress's ready goal, which feeds its clock enable. The reading by which
-  no bench case can catch it (`runs/r07_function.rst`, section 5) was made
-  before the fixes of B4 and B5, which added that goal to the enable, and
-  was not repeated.
+  the operations that the context unit builds. Mutant 29 shows at the
+  ports only as ready timing that the interface leaves free, by a probe
+  that was not kept (`runs/r21_b4_b6_fix.rst`, section 3).
+- The same probe showed that the tracker's event credit dips by one for a
+  cycle when a write-error event leaves, so the ingress holds
+  `cpl_rx_ready` low one cycle longer than needed. It is within the
+  interface and was left as it is.
 - Case expiry_reload aims at a one-cycle window from latencies that show at
   no port. The `arm` run fails when none of its four rounds issues the
   first timer operation on aim (60 of 64 rounds were on aim over seeds 1
