@@ -196,9 +196,10 @@ Target                        Result                                      Record
 ``make bench-slots``          pass at ``SLOTS`` = 16 and 48, and the      r07
                               backpressure run at 16 on seeds 1 to 40
 Bench, seeds 1 to 16          192 of 192 runs pass                        this record
-CI trial (``.ci/run``)        7 of 7 steps pass at commit 264c1a1 in a    this record
-                              fresh clone with an empty ``HOME``, in 25
-                              min beside the sign-off run
+CI trial (``.ci/run``)        7 of 7 steps pass at commits 264c1a1 and    this record
+                              458e83e (case own_fill), each in a fresh
+                              clone with an empty ``HOME``, in 24 to 25
+                              min beside other runs
 ============================= =========================================== ==========
 
 5 Not checked

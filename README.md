@@ -161,8 +161,8 @@ mutant checks, synthesis, the flow through global placement, equivalence of the
 placed netlist with the RTL, the early sign-off run on the placed DEF, and the
 layout check with its deliberately broken case. A trial of `.ci/run` in a
 fresh clone with a bare environment and no other folder beside it passed all
-7 steps at commit 264c1a1 in 25 minutes at 4 threads, beside a sign-off run
-(13 minutes alone at commit a574b43).
+7 steps at commit 458e83e in 24 minutes at 4 threads, with bench probes
+running beside it (13 minutes alone at commit a574b43).
 
 | Target | What it does |
 |---|---|
