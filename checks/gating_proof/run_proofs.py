@@ -80,6 +80,16 @@ SURVIVORS = {
     "survivor_91": {"top": "proof_coalesce_p4", "expect": "equivalent"},
     "survivor_91_free": {"top": "proof_coalesce_free", "expect": "not equivalent"},
 }
+
+# Survivor 28 resets row 3 of the tracker's age matrix in place of row 2, so
+# row 2 keeps its start value through the reset. The tracker alone behind its
+# unit gate, with every input free, is compared with it. The copies pair
+# register for register but for that row, so ABC's retiming is left out.
+SURVIVORS["survivor_28"] = {
+    "top": "cqc_order", "expect": "equivalent", "unit": "cqc_order", "mode": "unit",
+    "from": "wait_older[i] <= '0;", "to": "wait_older[(i == 2) ? 3 : i] <= '0;",
+    "abc": "dprove -v -r -m -T 3000",
+}
 SURVIVOR_UNIT = "cqc_coalesce"
 SURVIVOR_FROM = "discard_request = p5_op.valid & (p5_op.discard | (p5_op.op == OP_ERROR));"
 SURVIVOR_TO = "discard_request = 1'b1 & (p5_op.discard | (p5_op.op == OP_ERROR));"
@@ -118,11 +128,14 @@ def proofs(names):
         table.append({"name": name, "unit": group["top"], "mode": "group", "open": ["*"],
                       "expect": "equivalent", "bad": False, "group": group})
     for name, survivor in SURVIVORS.items():
-        table.append({"name": name, "unit": survivor["top"], "mode": "group", "open": [],
-                      "expect": survivor["expect"], "bad": True,
-                      "change": (SURVIVOR_UNIT, SURVIVOR_FROM, SURVIVOR_TO),
-                      "group": {"top": survivor["top"], "units": [SURVIVOR_UNIT],
-                                "file": "proof_survivors.sv"}})
+        unit = survivor.get("unit", SURVIVOR_UNIT)
+        change = (unit, survivor.get("from", SURVIVOR_FROM), survivor.get("to", SURVIVOR_TO))
+        entry = {"name": name, "unit": survivor["top"], "mode": survivor.get("mode", "group"),
+                 "open": [], "expect": survivor["expect"], "bad": True, "change": change,
+                 "abc": survivor.get("abc")}
+        if entry["mode"] == "group":
+            entry["group"] = {"top": survivor["top"], "units": [unit], "file": "proof_survivors.sv"}
+        table.append(entry)
     known = {proof["name"] for proof in table}
     for name in names:
         if name not in known:
@@ -166,8 +179,9 @@ RETIMED = {"cqc_order"}
 
 
 def abc_script(work, proof, seconds):
-    if proof.get("group", {}).get("abc"):
-        return (f"read_aiger {work}/miter.aig; print_stats; {proof['group']['abc']}; "
+    script = proof.get("abc") or proof.get("group", {}).get("abc")
+    if script:
+        return (f"read_aiger {work}/miter.aig; print_stats; {script}; "
                 f"write_cex -n {work}/cex.txt")
     units = proof["group"]["units"] if "group" in proof else [proof["unit"]]
     options = "" if RETIMED & set(units) else " -r -m"
