@@ -485,3 +485,13 @@ Fed any operation (``survivor_91_free``, wrapper ``proof_coalesce_free``),
 the same mutant ends not equivalent in 7 frames on ``slot_discard``, after
 an operation that both writes a CQE and discards, which the context unit
 never builds. That case is required to fail and is part of the target.
+
+Survivor 28 of the run of record r21 (section 3 there) resets row 3 of the
+tracker's age matrix in place of row 2. ``survivor_28`` compares the
+tracker behind its unit gate, with every input free, with that mutant,
+written as ``wait_older[(i == 2) ? 3 : i] <= '0;`` in the reset loop. On the
+RTL of commit 47217c1 its ``dprove`` without retiming gave no answer within
+3,600 s (model 488 s), so the case is a listed miss and is not in
+``PROOF_NAMES``. The reading by which the mutant cannot show at a port
+(record r21, section 3) is therefore not backed by a proof.
+

@@ -107,7 +107,9 @@ entry 2, which ``wait_valid[2]`` masks, and by its own clear path, and the
 allocation of entry 2 writes every bit of the row (lines 854 to 858). By
 that reading of the RTL and of the mutated netlist, the mutant and the
 design hold the same state at every port from the first reset on. No
-bench case can catch it, and no proof of that was run.
+bench case can catch it. The proof case ``survivor_28`` (record r17,
+section 8) compares the tracker with the mutant and gave no answer within
+3,600 s.
 
 Mutant 112 forces, for the send port only, the ingress's release of a
 missed source by the fill of either miss status register
@@ -209,7 +211,7 @@ CI trial (``.ci/run``)        7 of 7 steps pass at commits 264c1a1 and    this r
   cases gave no verdict in 3,600 s, and a bounded search found no
   difference within 7 cycles of reset (record r17, section 7.5).
 - Mutant 28 is a new survivor, unobservable by a reading of the RTL and
-  the netlist (section 3), which no proof backs. Mutant 29 shows only as
+  the netlist (section 3). Its proof case gave no answer in 3,600 s. Mutant 29 shows only as
   ready timing that the interface leaves free, by one probe (section 3).
 - The tracker's event credit dips by one for a cycle when a write-error
   event leaves, and the ingress then holds ``cpl_rx_ready`` low for one
