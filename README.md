@@ -108,7 +108,8 @@ Open:
 - Mutant survivors 7, 28 and 29 over all modules and 91 in control logic
   (`runs/r07_function.rst`, sections 5 and 6, and `runs/r21_b4_b6_fix.rst`,
   section 3); the bar is met without them. Mutants 7 and 28 are believed
-  unobservable at the ports by a reading of the RTL, which no proof backs.
+  unobservable at the ports by a reading of the RTL, which no proof backs
+  (the proof case of mutant 28 gave no answer in 3,600 s).
   Mutant 91 is proved unobservable at the coalescer's outputs only under
   the operations that the context unit builds. Mutant 29 shows at the
   ports only as ready timing that the interface leaves free, by a probe
