@@ -1,13 +1,14 @@
 # ==============================================================================
 # assumption_sim.mk
-# Bench runs with the assumptions of the back gating proofs as assertions
+# Bench runs with the gating proofs' assumptions as assertions
 # ==============================================================================
 
 ASSUMPTION_SIM_DIR   ?= $(BUILD)/assumption_sim
 ASSUMPTION_SIM_SEEDS ?= 1 2 3 4
 ASSUMPTION_SIM_JOBS  ?= 4
 
-# Two builds side by side on one core each, at -O0 as in gating-sim.
+# The design and the two failing cases build side by side on one core each,
+# at -O0 as in gating-sim.
 assumption-sim: BENCH_THREADS = 1
 assumption-sim: BENCH_CFLAGS = -O0
 

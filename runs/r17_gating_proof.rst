@@ -129,8 +129,9 @@ unproved, and PDR gave no answer in its 900 s.
   section 6, the register case on R1 and the tracker cases on T1 and T2
   (section 7.4). R1, T1 and T2 held as assertions on the bench's twelve
   runs at seeds 1 to 4 (``make assumption-sim``, section 7.4), which is
-  evidence, not a proof. The wrappers of section 6 were not checked in
-  simulation.
+  evidence, not a proof. The models of the wrappers of section 6 held on
+  the same runs as F1 to F10 (section 7.6), but F8 was never put to the
+  test there.
 - The whole top with its macros cut was not attempted.
 - Only ``SLOTS`` = 32 was proved, in mode ``func``. Scan mode and the enable
   timing to the gate's latch, on which the clock-enable form rests, are
@@ -261,7 +262,8 @@ own gate, was also tried on the RTL of cd8fc49. It ended not equivalent in
 registers never do, and was not kept.
 
 The assumptions of ``front_fill`` and ``front_ingress`` rest on the reading
-of the RTL given above and are not proved.
+of the RTL given above and are not proved. Section 7.6 checks them on the
+bench.
 
 7 Back units
 ============
@@ -466,6 +468,101 @@ That is a bounded result and no proof: the tracker's gate stays unsettled,
 and the two cases are not in ``PROOF_NAMES``. The tracker's store case
 takes 1,500 to 3,000 s of the same retimed ``dprove`` alone. A longer limit
 or a smaller scope for the unit cases was not tried.
+
+7.6 Front assumptions on the bench
+----------------------------------
+
+The wrappers of section 6 give the fill and ingress units the answers of
+the units around them, and ``proof_pipeline`` of section 5 masks the
+lookup's P1 valid with ``sweep_done``. Every way in which these models
+constrain an input that the top drives itself is an assumption. Each is
+written as an assertion in ``assumptions_front.sv`` and bound into
+``aswan_cqc`` or ``cqc_regs``. The checkers sample on the free-running
+clock, because a unit's own clock stops while its gate is closed, and each
+starts once it has seen a reset. The table lists them.
+
+==== ================= ==================================================== ===========================
+Id   Case              Assumption                                           Checker
+==== ================= ==================================================== ===========================
+F1   ``front_ingress`` a completion, doorbell or error operation in P1      ``front_answer_assumption``
+                       that no rewind of its own source kills gets exactly
+                       one of ``p2_commit`` and ``p2_rewind`` in the next
+                       cycle
+F2   ``front_ingress`` ``p2_commit`` and ``p2_rewind`` are low in every     ``front_answer_assumption``
+                       other cycle
+F3   ``front_ingress`` with a commit or a rewind, ``p2_source`` is the      ``front_answer_assumption``
+                       ``p1_source`` of the cycle before
+F4   ``front_ingress`` ``fill_req_valid`` of ``cqc_fill`` stays high until  ``fill_request_assumption``
+                       ``fill_grant``
+F5   ``front_ingress`` ``command_req_valid`` of ``cqc_regs`` stays high     ``regs_request_assumption``
+                       until ``command_grant``
+F6   ``front_fill``    ``fill_grant`` only with ``fill_req_valid``          ``fill_grant_assumption``
+F7   ``front_fill``    ``evict_grant`` only with ``evict_req_valid``        ``fill_grant_assumption``
+F8   ``front_fill``    at most one bit of ``mshr_done`` is high             ``fill_done_assumption``
+F9   ``front_fill``    ``mshr_done`` only for an MSHR whose fill was        ``fill_done_assumption``
+                       granted in an earlier cycle and not yet done
+F10  ``unit_pipeline`` ``p1_valid`` is low while ``sweep_done`` is low      ``lookup_sweep_assumption``
+==== ================= ==================================================== ===========================
+
+Three constraints of the models are not written as assertions.
+``proof_ingress`` drives ``p2_source`` with the P1 source of the cycle
+before in every cycle, while the top's ``p2_source`` is the lookup's P2
+register, which holds while the pipeline gate is closed. The ingress reads
+it only together with a commit or a rewind (``cqc_ingress.sv`` lines 149,
+204 to 207, 277, 278, 314 and 315), so F3 is checked in those cycles only.
+``proof_pipeline`` passes ``p2_source`` on only with a commit or a rewind,
+which rests on the same reading of the ingress and on ``cqc_fill.sv`` line
+127. That is a fact about how the two units use the signal, and no
+assertion on the signal can show it. The gates of the wrappers take ``scan_en`` tied
+to 0, as in section 2, and the bench ties it to 0 as well.
+
+A second failing case was added. ``bad_f2`` is a copy of ``cqc_lookup.sv``
+with ``p1_enter`` equal to ``p1_valid``, so an operation that the rewind of
+its source should kill in P1 enters P2 and is answered. Its ``miss`` run
+must stop on F2. The failing case of R1 is kept as ``bad_r1``. The two
+cases and the design are built side by side, one core each.
+
+``make assumption-sim`` passed on the RTL of commit 47217c1, with
+Verilator 5.046, at seeds 1 to 4. All 48 runs ended ``BENCH PASS`` with
+both files bound. None of the 13 assertions of R1, T1, T2 and F1 to F10
+fired, and both failing cases stopped on their assertion::
+
+    pass  failing case bad_r1 (config seed 1) stops on assumption R1: [4909000] %Error: assumptions_back.sv:34: Assertion failed in aswan_cqc_tb.dut.u_regs.u_command_assumption: command done with no granted command waiting for it
+    pass  failing case bad_f2 (miss seed 1) stops on assumption F2: [1461000] %Error: assumptions_front.sv:51: Assertion failed in aswan_cqc_tb.dut.u_front_answer_assumption: commit or rewind with no operation due from P1
+    ASSUMPTION SIM PASS: 48 of 48 runs pass with the assumptions bound; 2 of 2 failing cases stop on their assertion
+
+The target took 2 min 40 s: 121 to 125 s for the three builds and 34 s for
+the 50 runs, four at a time.
+
+How often each assertion was put to the test was counted in a separate
+build with counters bound beside both files, over the same 48 runs, which
+again all passed. The counters were not kept. The table gives the counts.
+
+==================================================== ============ ==========
+Condition                                            Count        Runs
+==================================================== ============ ==========
+cycles with an operation due in P2 (F1, F2)          125,887      44 of 48
+operations killed in P1 by a rewind (F2)             383          44 of 48
+commits and rewinds with a source other than 0 (F3)  70,579       44 of 48
+cycles with a fill request left waiting (F4)         93           4 of 48
+cycles with a command request left waiting (F5)      20           4 of 48
+fill grants (F6, F9)                                 3,880        44 of 48
+evict grants (F7)                                    3,928        44 of 48
+fill dones (F8, F9)                                  3,880        44 of 48
+cycles with both MSHRs owed a done (F8)              0            0 of 48
+cycles of the tag sweep (F10)                        4,216        48 of 48
+==================================================== ============ ==========
+
+The four ``idle`` runs put no completion, doorbell, error or fill operation
+into P1. A fill request waits only in the ``backpressure`` runs and a
+command request only in the ``config`` runs. No run had granted fills of
+both MSHRs outstanding at once, so F8 could not fire and the order of two
+outstanding dones in F9 was never reached on the bench.
+
+The checks are evidence over the bench's stimulus, not a proof of the
+assumptions. ``make gating-proof`` was not run again, no seeds beyond 1 to
+4 and no other slot count were run, and only F2 of the front assumptions
+has a failing case.
 
 8 Survivor 91
 =============

@@ -1,23 +1,25 @@
 #!/usr/bin/env python3
 # ==============================================================================
 # run_assumption_sim.py
-# Bench runs with the assumptions of the back gating proofs bound as assertions
+# Bench runs with the assumptions of the gating proofs bound as assertions
 # ==============================================================================
 #
-# The unit-gate proofs of the register and tracker units take their inputs as
-# the top gives them (assumptions R1, T1 and T2, assumptions_back.sv). This
-# script builds the bench with those assertions bound into the design and runs
-# every bench run on the given seeds. A run passes when it ends BENCH PASS and
-# no assertion fired. An assertion stops the run.
+# The unit-gate proofs take the inputs of some units as the top is believed to
+# give them: the back cases by assumptions R1, T1 and T2 (assumptions_back.sv),
+# the fill, ingress and pipeline cases by the wrappers' models F1 to F10
+# (assumptions_front.sv). This script builds the bench with both files bound
+# into the design and runs every bench run on the given seeds. A run passes
+# when it ends BENCH PASS and no assertion fired. An assertion stops the run.
 #
-# The failing case is the top with the register unit's command done raised by
-# any waiting command request, granted or not, which breaks R1. Its config run
-# must stop on the assertion of R1. If it does not, the check fails.
+# Each failing case is a copy of one RTL file altered to break one assumption,
+# and its named run must stop on that assumption's assertion. If it does not,
+# the check fails.
 
 import argparse
 import concurrent.futures
 import json
 import os
+import re
 import shlex
 import subprocess
 import sys
@@ -26,24 +28,41 @@ import time
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
 
-ASSUMPTIONS = os.path.join(HERE, "assumptions_back.sv")
+ASSUMPTIONS = [os.path.join(HERE, "assumptions_back.sv"), os.path.join(HERE, "assumptions_front.sv")]
 
-BAD_FILE = "rtl/aswan_cqc.sv"
-BAD_FROM = ".command_done      (command_done_lookup | command_done_pipeline),"
-BAD_TO = ".command_done      (command_done_lookup | command_done_pipeline | command_req_valid),"
-BAD_RUN = "config"
-BAD_MESSAGE = "command done with no granted command waiting for it"
+# R1: the register unit's command done also follows any waiting command
+# request, granted or not.
+# F2: the lookup no longer kills an operation in P1 whose source rewinds in
+# that cycle, so the killed operation is answered in P2.
+FAILING_CASES = [
+    {"name": "bad_r1", "assumption": "R1", "file": "rtl/aswan_cqc.sv",
+     "from": ".command_done      (command_done_lookup | command_done_pipeline),",
+     "to": ".command_done      (command_done_lookup | command_done_pipeline | command_req_valid),",
+     "run": "config", "message": "command done with no granted command waiting for it"},
+    {"name": "bad_f2", "assumption": "F2", "file": "rtl/cqc_lookup.sv",
+     "from": "assign p1_enter      = p1_valid & ~kill_p1;",
+     "to": "assign p1_enter      = p1_valid;",
+     "run": "miss", "message": "commit or rewind with no operation due from P1"},
+]
 
 ASSERTION_MARK = "Assertion failed"
 
 
-def bad_copy(work):
-    text = open(os.path.join(ROOT, BAD_FILE)).read()
-    if text.count(BAD_FROM) != 1:
-        sys.exit(f"error: the command done line is not in {BAD_FILE} exactly once")
-    path = os.path.join(work, os.path.basename(BAD_FILE))
+def messages():
+    found = []
+    for path in ASSUMPTIONS:
+        found += re.findall(r'\$error\("([^"]+)"\)', open(path).read())
+    return found
+
+
+def bad_copy(folder, case):
+    text = open(os.path.join(ROOT, case["file"])).read()
+    if text.count(case["from"]) != 1:
+        sys.exit(f"error: the line to change for {case['name']} is not in {case['file']} exactly once")
+    os.makedirs(folder, exist_ok=True)
+    path = os.path.join(folder, os.path.basename(case["file"]))
     with open(path, "w") as handle:
-        handle.write(text.replace(BAD_FROM, BAD_TO))
+        handle.write(text.replace(case["from"], case["to"]))
     return path
 
 
@@ -101,22 +120,29 @@ def main():
 
     work = os.path.abspath(args.build)
     os.makedirs(work, exist_ok=True)
-    good_sources = args.rtl + args.bench + [ASSUMPTIONS]
-    bad_rtl = [bad_copy(work) if path == BAD_FILE else path for path in args.rtl]
-    bad_sources = bad_rtl + args.bench + [ASSUMPTIONS]
+    builds = {"design": args.rtl + args.bench + ASSUMPTIONS}
+    for case in FAILING_CASES:
+        folder = os.path.join(work, case["name"])
+        copy = bad_copy(folder, case)
+        rtl = [copy if path == case["file"] else path for path in args.rtl]
+        builds[case["name"]] = rtl + args.bench + ASSUMPTIONS
 
-    with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
-        good = pool.submit(build, os.path.join(work, "design"), args.verilator, good_sources)
-        bad = pool.submit(build, os.path.join(work, "bad"), args.verilator, bad_sources)
-        good_binary, good_seconds = good.result()
-        bad_binary, bad_seconds = bad.result()
-    print(f"built in {good_seconds:.0f} s (design) and {bad_seconds:.0f} s (failing case)")
+    # One build per case, each on one core
+    with concurrent.futures.ThreadPoolExecutor(max_workers=min(len(builds), args.jobs)) as pool:
+        started = {name: pool.submit(build, os.path.join(work, name), args.verilator, sources)
+                   for name, sources in builds.items()}
+        binaries = {name: future.result() for name, future in started.items()}
+    print("built in " + ", ".join(f"{seconds:.0f} s ({name})" for name, (_, seconds) in binaries.items()))
 
-    cases = [(run, seed) for seed in args.seeds for run in args.runs]
+    cases = [("design", run, seed) for seed in args.seeds for run in args.runs]
+    cases += [(case["name"], case["run"], args.seeds[0]) for case in FAILING_CASES]
+    start = time.time()
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        results = list(pool.map(lambda case: run_bench(good_binary, os.path.join(work, "design"),
-                                                       case[0], case[1], args.timeout), cases))
-        bad_result = run_bench(bad_binary, os.path.join(work, "bad"), BAD_RUN, args.seeds[0], args.timeout)
+        done = list(pool.map(lambda case: run_bench(binaries[case[0]][0], os.path.join(work, case[0]),
+                                                    case[1], case[2], args.timeout), cases))
+    print(f"ran {len(cases)} runs in {time.time() - start:.0f} s, {args.jobs} at a time")
+    results = done[:-len(FAILING_CASES)]
+    bad_results = done[-len(FAILING_CASES):]
 
     failed = False
     for result in results:
@@ -124,16 +150,28 @@ def main():
         failed |= not ok
         print(f"{'pass' if ok else 'FAIL'}  {result['run']} seed {result['seed']}"
               + ("" if ok else f": {result['verdict']}"))
-    bad_ok = any(BAD_MESSAGE in line for line in bad_result["fired"])
-    failed |= not bad_ok
-    print(f"{'pass' if bad_ok else 'FAIL'}  failing case ({BAD_RUN} seed {bad_result['seed']}) "
-          f"{'stops on' if bad_ok else 'does not stop on'} assumption R1: {bad_result['verdict']}")
+
+    for case, result in zip(FAILING_CASES, bad_results):
+        result["case"] = case["name"]
+        result["stopped_as_expected"] = any(case["message"] in line for line in result["fired"])
+        failed |= not result["stopped_as_expected"]
+        print(f"{'pass' if result['stopped_as_expected'] else 'FAIL'}  failing case {case['name']} "
+              f"({case['run']} seed {result['seed']}) "
+              f"{'stops on' if result['stopped_as_expected'] else 'does not stop on'} "
+              f"assumption {case['assumption']}: {result['verdict']}")
+
+    # Runs of the design on which each assertion fired
+    tally = {message: [f"{result['run']} seed {result['seed']}" for result in results
+                       if any(message in line for line in result["fired"])] for message in messages()}
+    for message, runs in tally.items():
+        print(f"fired in {len(runs)} runs: {message}" + (f" ({', '.join(runs)})" if runs else ""))
 
     with open(os.path.join(work, "summary.json"), "w") as handle:
-        json.dump({"runs": results, "failing_case": bad_result}, handle, indent=1)
+        json.dump({"runs": results, "failing_cases": bad_results, "fired": tally}, handle, indent=1)
     passed = sum(result["verdict"] == "BENCH PASS" for result in results)
+    stopped = sum(result["stopped_as_expected"] for result in bad_results)
     print(f"ASSUMPTION SIM {'FAIL' if failed else 'PASS'}: {passed} of {len(results)} runs pass "
-          f"with the assumptions bound; the failing case {'stops' if bad_ok else 'does not stop'}")
+          f"with the assumptions bound; {stopped} of {len(bad_results)} failing cases stop on their assertion")
     return 1 if failed else 0
 
 

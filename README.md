@@ -132,10 +132,12 @@ Open:
   difference within 7 cycles of reset (`runs/r17_gating_proof.rst`,
   section 7.5).
 - The proofs of the fill, ingress and register gates rest on wrappers and
-  on assumption R1 that are not proved. R1 and the tracker's T1 and T2
-  hold as assertions on the bench's runs (`make assumption-sim`), which is
-  evidence, not a proof. `make gating-sim` is evidence too: no bench run
-  reaches B3, B5 or B6, so a gate fault of that kind can pass it.
+  on assumption R1 that are not proved. R1, the tracker's T1 and T2 and
+  the wrappers' models F1 to F10 hold as assertions on the bench's runs
+  (`make assumption-sim`, `runs/r17_gating_proof.rst`, section 7.6), which
+  is evidence, not a proof. The bench never puts F8 to the test.
+  `make gating-sim` is evidence too: no bench run reaches B3, B5 or B6, so
+  a gate fault of that kind can pass it.
 - The IR figures rest on each macro's Liberty power plus the configured
   macro power, which sign-off adds; the macros' views are typical only, so
   macro timing, power and IR are estimates.
@@ -176,7 +178,7 @@ running beside it (13 minutes alone at commit a574b43).
 | `make checks` | the own checks: scan shift, X after reset, power, gating, IR |
 | `make gating-proof` | proofs from reset that the store gates and the unit gates of every unit but the tracker keep the function, some under stated assumptions, with the failing cases (outside CI, about 50 minutes) |
 | `make gating-sim` | the bench with every clock gate open, compared port by port with the gated design (outside CI, about 10 minutes) |
-| `make assumption-sim` | the bench with the gate proofs' assumptions bound as assertions (outside CI, about 10 minutes) |
+| `make assumption-sim` | the bench with the gate proofs' assumptions bound as assertions (outside CI, about 3 minutes) |
 | `make signoff` | every stage from a clean checkout to GDS, the sign-off command, then the own checks |
 
 `build/` holds every result and is never committed; a stage reruns only when
