@@ -137,10 +137,14 @@ foreach {left right} $data pair {0 1} {
     -location [list [expr {$centre + $flow(data_channel) / 2}] $flow(data_row_y)]
 
   # Both macros' pins face the channel, and a full channel overflowed the
-  # global route at its mouth, so cells there are thinned out. The limit
-  # stops short of the end caps along the macros, which are fixed cells.
+  # global route at its mouth, so the middle of the channel holds no cells.
+  # The blockage stops short of the end caps along the macros, which are
+  # fixed cells. It is a full blockage: the legalizer treats a partial one
+  # (a density limit) as full, and on layout r21 it moved the 2,117 cells
+  # that global placement had put in the channels up to 37 um, which cost
+  # a ripple adder of the tracker 490 ps (runs/r22_channel_blockage.rst).
   set inset [expr {$flow(data_channel) / 2 - $flow(macro_halo_x) - $flow(channel_edge)}]
-  create_blockage -max_density $flow(channel_density) \
+  create_blockage \
     -region [list [expr {$centre - $inset}] $flow(data_row_y) \
                [expr {$centre + $inset}] [expr {$flow(data_row_y) + $height}]]
 }

@@ -45,7 +45,6 @@ set flow(macro_halo_x)       1.5
 set flow(macro_halo_y)       1.08
 set flow(data_row_y)         18.0
 set flow(data_channel)       20.0
-set flow(channel_density)    50
 set flow(channel_edge)       1.0
 set flow(north_row_margin)   2.16
 set flow(north_row_channel)  7.0
