@@ -22,6 +22,15 @@ VERILATOR     ?= verilator
 VERILATOR_OPTS = --binary --timing -j $(BENCH_THREADS) --top-module $(BENCH_TOP) --timescale 1ns/1ps \
                  -Itb -Wno-fatal -Wno-lint -Wno-style -CFLAGS "$(BENCH_CFLAGS)" -v $(BENCH_CELLS)
 
+# The bench comparisons (gating-sim, assumption-sim) compile and run in the
+# simulator, or with BENCH_CHECK_SIM=verilator build once in Verilator.
+BENCH_CHECK_SIM ?= simulator
+
+# A run in the simulator takes a second core while it compiles, so two run
+# side by side where Verilator runs four.
+BENCH_CHECK_JOBS = $(if $(filter verilator,$(BENCH_CHECK_SIM)),4,2)
+BENCH_CHECK_TOOL = $(if $(filter verilator,$(BENCH_CHECK_SIM)),--verilator '$(VERILATOR) $(VERILATOR_OPTS)',--simulator '$(SIM_BENCH_CHECK)')
+
 # ------------------------------------------------------------------------------
 # Verilator build and runs
 # ------------------------------------------------------------------------------

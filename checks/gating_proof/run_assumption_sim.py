@@ -68,6 +68,8 @@ def bad_copy(folder, case):
 
 def build(folder, verilator, sources):
     os.makedirs(folder, exist_ok=True)
+    if verilator is None:
+        return None, 0.0
     binary = os.path.join(folder, "obj", "Vaswan_cqc_tb")
     if os.path.exists(binary):
         os.remove(binary)
@@ -82,12 +84,12 @@ def build(folder, verilator, sources):
     return binary, time.time() - start
 
 
-def run_bench(binary, folder, run, seed, timeout):
+def run_bench(start_command, folder, run, seed, timeout):
     log = os.path.join(folder, f"{run}_seed{seed}.log")
-    command = [binary, f"+test={run}", f"+seed={seed}", "+period_ns=1"]
+    command = start_command + [f"+test={run}", f"+seed={seed}", "+period_ns=1"]
     with open(log, "w") as handle:
         try:
-            subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
+            subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout, cwd=ROOT)
             stopped = False
         except subprocess.TimeoutExpired:
             stopped = True
@@ -109,7 +111,9 @@ def run_bench(binary, folder, run, seed, timeout):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True)
-    parser.add_argument("--verilator", required=True)
+    tool = parser.add_mutually_exclusive_group(required=True)
+    tool.add_argument("--verilator", help="Verilator command and options, without sources")
+    tool.add_argument("--simulator", help="compile-and-run command, without sources and plusargs")
     parser.add_argument("--rtl", nargs="+", required=True)
     parser.add_argument("--bench", nargs="+", required=True)
     parser.add_argument("--runs", nargs="+", required=True)
@@ -132,13 +136,17 @@ def main():
         started = {name: pool.submit(build, os.path.join(work, name), args.verilator, sources)
                    for name, sources in builds.items()}
         binaries = {name: future.result() for name, future in started.items()}
-    print("built in " + ", ".join(f"{seconds:.0f} s ({name})" for name, (_, seconds) in binaries.items()))
+    if args.verilator:
+        print("built in " + ", ".join(f"{seconds:.0f} s ({name})" for name, (_, seconds) in binaries.items()))
+        starts = {name: [binary] for name, (binary, _) in binaries.items()}
+    else:
+        starts = {name: shlex.split(args.simulator) + sources for name, sources in builds.items()}
 
     cases = [("design", run, seed) for seed in args.seeds for run in args.runs]
     cases += [(case["name"], case["run"], args.seeds[0]) for case in FAILING_CASES]
     start = time.time()
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        done = list(pool.map(lambda case: run_bench(binaries[case[0]][0], os.path.join(work, case[0]),
+        done = list(pool.map(lambda case: run_bench(starts[case[0]], os.path.join(work, case[0]),
                                                     case[1], case[2], args.timeout), cases))
     print(f"ran {len(cases)} runs in {time.time() - start:.0f} s, {args.jobs} at a time")
     results = done[:-len(FAILING_CASES)]

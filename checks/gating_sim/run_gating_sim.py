@@ -77,6 +77,8 @@ def probe_copy(work, name):
 
 def build(name, folder, verilator, sources):
     os.makedirs(folder, exist_ok=True)
+    if verilator is None:
+        return {"name": name, "binary": None, "seconds": 0.0, "error": ""}
     binary = os.path.join(folder, "obj", "Vaswan_cqc_tb")
     if os.path.exists(binary):
         os.remove(binary)
@@ -97,18 +99,18 @@ def build(name, folder, verilator, sources):
 # ------------------------------------------------------------------------------
 
 
-def run_bench(binary, folder, run, seed, timeout):
+def run_bench(start_command, folder, run, seed, timeout):
     stem = os.path.join(folder, f"{run}_seed{seed}")
     record = stem + ".rec"
     for stale in (record, stem + ".log"):
         if os.path.exists(stale):
             os.remove(stale)
-    command = [binary, f"+test={run}", f"+seed={seed}", "+period_ns=1", f"+port_record={record}"]
+    command = start_command + [f"+test={run}", f"+seed={seed}", "+period_ns=1", f"+port_record={record}"]
     result = {"record": record, "log": stem + ".log", "verdict": "", "marks": 0, "kept": 0, "seconds": 0.0}
     start = time.time()
     with open(stem + ".log", "w") as handle:
         try:
-            done = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
+            done = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout, cwd=ROOT)
             code = done.returncode
         except subprocess.TimeoutExpired:
             code = None
@@ -255,7 +257,7 @@ def case(builds, build_root, run, seed, timeout, outputs, keep):
     for name, made in builds.items():
         folder = os.path.join(build_root, name, "runs")
         os.makedirs(folder, exist_ok=True)
-        runs[name] = run_bench(made["binary"], folder, run, seed, timeout)
+        runs[name] = run_bench(made["start"], folder, run, seed, timeout)
     result = {"run": run, "seed": seed, "runs": runs, "comparisons": {}}
     for name in builds:
         if name != "open":
@@ -277,7 +279,9 @@ def case(builds, build_root, run, seed, timeout, outputs, keep):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True)
-    parser.add_argument("--verilator", required=True, help="Verilator command and options, without sources")
+    tool = parser.add_mutually_exclusive_group(required=True)
+    tool.add_argument("--verilator", help="Verilator command and options, without sources")
+    tool.add_argument("--simulator", help="compile-and-run command, without sources and plusargs")
     parser.add_argument("--rtl", required=True, nargs="+")
     parser.add_argument("--bench", required=True, nargs="+")
     parser.add_argument("--runs", required=True, nargs="+")
@@ -312,9 +316,17 @@ def main():
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         made = list(pool.map(lambda name: build(name, os.path.join(arguments.build, name),
                                                 arguments.verilator, plans[name]), plans))
+    # The simulator compiles in each run, so its runs start from the sources.
+    for item in made:
+        if arguments.verilator:
+            item["start"] = [item["binary"]]
+        else:
+            item["start"] = shlex.split(arguments.simulator) + plans[item["name"]]
     builds = {item["name"]: item for item in made}
     built_at = time.time()
     for item in made:
+        if not arguments.verilator:
+            continue
         print(f"build {item['name']:6s} {item['seconds']:5.0f} s{'  FAILED' if item['error'] else ''}")
         if item["error"]:
             print("      " + item["error"].replace("\n", "\n      "))

@@ -177,8 +177,8 @@ running beside it (13 minutes alone at commit a574b43).
 | `make views` | hand-off views: LEF, Liberty per corner, netlist, SPEF and SDC |
 | `make checks` | the own checks: scan shift, X after reset, power, gating, IR |
 | `make gating-proof` | proofs from reset that the store gates and the unit gates of every unit but the tracker keep the function, some under stated assumptions, with the failing cases (outside CI, about 50 minutes) |
-| `make gating-sim` | the bench with every clock gate open, compared port by port with the gated design (outside CI, about 10 minutes) |
-| `make assumption-sim` | the bench with the gate proofs' assumptions bound as assertions (outside CI, about 3 minutes) |
+| `make gating-sim` | the bench with every clock gate open, compared port by port with the gated design (outside CI, about 6 minutes) |
+| `make assumption-sim` | the bench with the gate proofs' assumptions bound as assertions (outside CI, under a minute) |
 | `make signoff` | every stage from a clean checkout to GDS, the sign-off command, then the own checks |
 
 `build/` holds every result and is never committed; a stage reruns only when
