@@ -33,6 +33,8 @@ r16   95de0c6   ECO, sign-off   +40.6     0          +1.9   0         0     80,4
 r18   95de0c6   sign-off        +40.6     0          +1.9   0         0     80,454  57.0      r18_signoff.rst (layout r16, bench ef4dd5f)
 r19   cd8fc49   ECO, sign-off   +14.4     0          +9.9   0         0     79,831  56.9      r19_b3_fix.rst
 r21   47217c1   ECO, sign-off   +25.0     0          +7.3   0         0     79,333  56.8      r21_b4_b6_fix.rst
+r22   47217c1   placement       +21.6     0          n/a    n/a       n/a   71,838  54.7      r22_channel_blockage.rst (flow 2482e1e)
+r22   47217c1   ECO, sign-off   +33.1     0          +9.7   0         0     78,998  56.7      r22_channel_blockage.rst (flow 2482e1e)
 ===== ========= =============== ========= ========== ====== ========= ===== ======= ========= =====================================
 
 In a row whose stage names sign-off, the slack and hold are sign-off's own

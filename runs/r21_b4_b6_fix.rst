@@ -220,7 +220,8 @@ CI trial (``.ci/run``)        7 of 7 steps pass at commits 264c1a1 and    this r
   changed.
 - The whole run read the bench of 47217c1. Case own_fill came after it,
   and only lock, design, bench, coverage and mutants ran on it.
-- The placement figure of -470 ps was not traced back to synthesis
-  (section 2). The stages after it met timing.
+- The placement figure of -470 ps was not traced here (section 2). The
+  stages after it met timing. Record r22 traces it to the legalizer and
+  the channel blockage.
 - Layout r21 was built once, in the main checkout. It was not rebuilt in a
   second checkout to compare the results byte for byte, as r16 was.

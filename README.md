@@ -10,7 +10,7 @@ events leave only after the record that covers them. The block is one flat
 level, `aswan_cqc`, in ASAP7 at 1.0 GHz with twelve SRAM macros; the NIC
 carries two instances.
 
-![Routed layout](runs/pictures/r21_routed.png)
+![Routed layout](runs/pictures/r22_routed.png)
 
 The routed layout is 213.192 x 177.660 um: tag, static, dynamic and slot
 address macros in the north-west, the four data macros as two mirrored pairs
@@ -19,46 +19,46 @@ monitor in the north-east corner. M8 (horizontal) and M9 (vertical) carry the
 power mesh under the bumps; the picture leaves them out.
 
 **Status: signed off (`SIGNOFF PASS aswan_cqc: 28 passed`).** The last
-whole sign-off run, record r21, read the RTL of commit 47217c1 laid out by
-the flow of the same commit (layout r21), with the bench and configuration
+whole sign-off run, record r22, read the RTL of commit 47217c1 laid out by
+the flow of commit 2482e1e (layout r22), with the bench and configuration
 of that commit, and passed every check that applies, the lock check
-included; the own checks on the same layout pass too. Case own_fill was
-then added to the bench for surviving mutant 112 (commit 91d0980), and the
-lock, design, bench, coverage and mutant checks passed again on it. The RTL was frozen
+included; the own checks on the same layout pass too. The RTL was frozen
 at commit 97884ea; six faults found after the freeze (findings B1 to B6)
 were fixed in a0be8d5, 95de0c6, cd8fc49, 29b1f8a, d44d966 and 47217c1.
 
 ## Targets and results
 
-The figures come from the RTL and flow of commit 47217c1 (run r21 in
-`runs/`), the whole sign-off run of that layout (record r21), the own
-checks on its routed netlist, and the bench runs named in each row.
+The figures come from the RTL of commit 47217c1 laid out by the flow of
+commit 2482e1e (run r22 in `runs/`), the whole sign-off run of that layout
+(record r22), the own checks on its routed netlist, and the bench runs
+named in each row.
 
 | Target | Limit | Measured | Source | Met |
 |---|---|---|---|---|
-| Clock period at SS (0.63 V, 100 C), 5% OCV | 1.0 ns | +25.0 ps worst setup slack | sign-off r21, slack | yes |
-| Hold at FF and SS, every mode | 0 ps | +7.3 ps worst hold slack | sign-off r21, slack | yes |
-| Slew, capacitance and port buffers | Liberty and SDC | 13 of 13 | sign-off r21, electrical | yes |
-| Static IR drop per rail | 3% at 1.25 x full load (2.4% at full load) | 1.65% on VDD and 1.68% on VSS at full load, at the tag macros; 2.10% scaled to 1.25 x | sign-off r21, ir; own check | yes |
-| Clock skew at port registers | 50 ps | 16.9 ps (SS), 0 of 4,222 over | sign-off r21, clocks | yes |
-| Clock slew at registers (TT) | 60 ps | 31.3 ps | sign-off r21, clocks | yes |
-| DRC and LVS | no class beyond a stock block's | drc 3 of 3 (0 violations), lvs 7 of 7 | sign-off r21, drc and lvs | yes |
+| Clock period at SS (0.63 V, 100 C), 5% OCV | 1.0 ns | +33.1 ps worst setup slack | sign-off r22, slack | yes |
+| Placed worst setup slack, `func` at SS | -50 ps or better | +21.6 ps after detailed placement | layout r22 | yes |
+| Hold at FF and SS, every mode | 0 ps | +9.7 ps worst hold slack | sign-off r22, slack | yes |
+| Slew, capacitance and port buffers | Liberty and SDC | 13 of 13 | sign-off r22, electrical | yes |
+| Static IR drop per rail | 3% at 1.25 x full load (2.4% at full load) | 1.65% on VDD and 1.68% on VSS at full load, at the tag macros; 2.10% scaled to 1.25 x | sign-off r22, ir; own check | yes |
+| Clock skew at port registers | 50 ps | 17.8 ps (SS), 0 of 4,220 over | sign-off r22, clocks | yes |
+| Clock slew at registers (TT) | 60 ps | 27.2 ps | sign-off r22, clocks | yes |
+| DRC and LVS | no class beyond a stock block's | drc 3 of 3 (0 violations), lvs 7 of 7 | sign-off r22, drc and lvs | yes |
 | Completions per 1,000 cycles at full load | 1,000 | 1,000 on seeds 1 to 16 | bench workload | yes |
 | Completion to buffer write | 8 cycles | assertion holds on every timed hit, seeds 1 to 16, at `SLOTS` = 32 | bench | yes |
-| Idle standard-cell power | at most 15% of full load | 2.6% (0.64 of 24.49 mW, TT) | own check, r21 layout | yes |
-| Power at one completion per 8 cycles | at most 35% of full load | 32.4% (7.93 of 24.49 mW, TT) | own check, r21 layout | yes |
-| Flops behind clock gates | at least 92% | 99.8% (17,181 of 17,214) | own check, r21 layout | yes |
-| Flops clocked in idle | about 100 | 33 | own check, r21 layout | yes |
+| Idle standard-cell power | at most 15% of full load | 2.5% (0.61 of 24.23 mW, TT) | own check, r22 layout | yes |
+| Power at one completion per 8 cycles | at most 35% of full load | 31.9% (7.73 of 24.23 mW, TT) | own check, r22 layout | yes |
+| Flops behind clock gates | at least 92% | 99.8% (17,181 of 17,214) | own check, r22 layout | yes |
+| Flops clocked in idle | about 100 | 33 | own check, r22 layout | yes |
 | Macros enabled in the idle run | 0 | 0 | own check and bench | yes |
-| SLVT share of cells | at most 35% | 6.9% | own check, r21 layout | yes |
-| Scan chains shifted | 16 | 16 of 16 clean (14 clk chains of 1,143 flops and one of 1,140, one pclk chain of 68) | own check, r21 layout | yes |
-| Control outputs unknown after reset | 0 | 0 on RTL and routed netlist | own check, r21 layout | yes |
-| Lines and branches covered | 90% each | 99.3% and 97.6% | sign-off r21, coverage | yes |
-| Mutants caught | 85% of all, 70% of control | 27 of 30 (90%), 19 of 20 (95%) | sign-off r21 with case own_fill (`--only`, commit 91d0980), mutants | yes |
-| Placed cells | about 50,000 (estimate) | 72,437 placed, 79,333 routed | layout r21 | estimate exceeded |
+| SLVT share of cells | at most 35% | 7.4% | own check, r22 layout | yes |
+| Scan chains shifted | 16 | 16 of 16 clean (14 clk chains of 1,143 flops and one of 1,140, one pclk chain of 68) | own check, r22 layout | yes |
+| Control outputs unknown after reset | 0 | 0 on RTL and routed netlist | own check, r22 layout | yes |
+| Lines and branches covered | 90% each | 99.3% and 97.6% | sign-off r22, coverage | yes |
+| Mutants caught | 85% of all, 70% of control | 27 of 30 (90%), 19 of 20 (95%) | sign-off r22, mutants | yes |
+| Placed cells | about 50,000 (estimate) | 71,838 placed, 78,998 routed | layout r22 | estimate exceeded |
 
-Clock insertion at SS is 144 to 265 ps on `clk` and 83 to 121 ps on
-`pclk`; utilization after the ECO is 56.8% (own checks, r21 layout). The design is
+Clock insertion at SS is 140 to 248 ps on `clk` and 74 to 94 ps on
+`pclk`; utilization after the ECO is 56.7% (own checks, r22 layout). The design is
 one flat level, so flat timing across a hierarchy does not apply.
 
 ## Closed and open
@@ -87,7 +87,10 @@ late single-load buffers keeps under the limit (`runs/r14_grid_mesh.rst`,
 section 4); the setup of the paths from `axi_wready` into the data macros,
 which failed by 38.1 ps on layout r16b and passes since each macro is
 clocked through a chain of its own from the root of its clock net
-(`runs/r16_post_freeze_fixes.rst`);
+(`runs/r16_post_freeze_fixes.rst`); the placed slack, which a density
+blockage in the data macro channels had cost 490 ps at legalization and
+which a full blockage there brought to +21.6 ps
+(`runs/r22_channel_blockage.rst`);
 findings B1 to B6, each with a run or proof that failed before its fix
 (`runs/r19_b3_fix.rst` for B3, `runs/r21_b4_b6_fix.rst` for B4 to B6);
 the mutant bar, with mutant 6 caught by case recent_pair, mutant 3 by
@@ -164,8 +167,8 @@ mutant checks, synthesis, the flow through global placement, equivalence of the
 placed netlist with the RTL, the early sign-off run on the placed DEF, and the
 layout check with its deliberately broken case. A trial of `.ci/run` in a
 fresh clone with a bare environment and no other folder beside it passed all
-7 steps at commit 458e83e in 24 minutes at 4 threads, with bench probes
-running beside it (13 minutes alone at commit a574b43).
+7 steps at commit 2482e1e in 24 minutes at 8 threads, with the whole
+sign-off run of record r22 beside it (13 minutes alone at commit a574b43).
 
 | Target | What it does |
 |---|---|
@@ -187,7 +190,9 @@ into an empty build folder gave the signed-off DEF and netlist byte for byte,
 and `make signoff` there ended with `SIGNOFF PASS` and every own check
 passing, at commit 056e553 (`runs/r16_post_freeze_fixes.rst`, section 7).
 Layout r19 was built the same way, in a second checkout into an empty build
-folder, and layout r21 from an empty build folder in the main checkout.
+folder, layout r21 from an empty build folder in the main checkout, and
+layout r22 in the main checkout from the floorplan on, with the synthesis
+result of r21 kept since its inputs were unchanged.
 
 ## Repository
 
