@@ -821,7 +821,11 @@ Every macro has its pins on its west edge in R0. The north-west macros are
 placed MY or R180 so that their pins face east. In each data pair the west
 macro is MY and the east macro R0, so their pins face the common channel.
 Macros keep R0, MY, MX or R180, so their M4 pins stay on track. The data
-row spans four macros of 33.25 um and two channels within 213.2 um.
+row spans four macros of 33.25 um and two channels within 213.2 um. The
+middle 15 um of each 20 um channel is a full placement blockage, which
+leaves the routes into the pins room at the channel's mouth. The cells
+that drive the pins stand in the strips beside the macros and above the
+row.
 
 14.3 Pins
 ---------
