@@ -137,10 +137,18 @@ CI trial (``.ci/run``)        7 of 7 steps pass at commit 2482e1e in a    this r
                               on 44 (simulator, 5 min)
 ============================= =========================================== ==========
 
-6 Not checked
+6 Rebuild
+=========
+
+A clone of commit f9ad8d9 ran ``make eco views THREADS=8`` into an empty
+build folder, synthesis included, in 33 minutes. Its netlists and DEFs
+equal those of the main checkout byte for byte: the synthesis netlist, the
+placed DEF, the routed DEF and netlist, and the DEF and netlist after the
+ECO. The two GDS files have the same length and the same records but for
+the dates in the header of the library and of its 283 cells.
+
+7 Not checked
 =============
 
-- Layout r22 was built once, in the main checkout, from the synthesis
-  result of r21. It was not rebuilt in a second checkout.
 - Whether the legalizer's handling of a density blockage is intended was
   not looked into. The floorplan no longer relies on it.

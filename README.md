@@ -192,7 +192,10 @@ passing, at commit 056e553 (`runs/r16_post_freeze_fixes.rst`, section 7).
 Layout r19 was built the same way, in a second checkout into an empty build
 folder, layout r21 from an empty build folder in the main checkout, and
 layout r22 in the main checkout from the floorplan on, with the synthesis
-result of r21 kept since its inputs were unchanged.
+result of r21 kept since its inputs were unchanged. A clone of commit
+f9ad8d9 rebuilt layout r22 into an empty build folder with the same
+netlists and DEFs byte for byte, and a GDS that differs only in its dates
+(`runs/r22_channel_blockage.rst`, section 6).
 
 ## Repository
 
