@@ -8,13 +8,15 @@ PROOF_JOBS    ?= 3
 PROOF_TIMEOUT ?= 3600
 
 # Every proof must end "equivalent", and the drain variant with a weakened
-# ring gate and the free-input case of survivor 91 must end "not equivalent"
-# with a counterexample. The unit_ and front_ cases are the unit gates that
-# the proofs settle; the others are listed in r17.
+# ring gate, the free-input case of survivor 91 and the tracker with B6 put
+# back must end "not equivalent" with a counterexample. The unit_ and front_
+# cases are the unit gates that the proofs settle; the others are listed in
+# r17. The tracker's case holds at 4 streams and 8 entries only.
 PROOF_NAMES   ?= store_coalesce store_order store_drain store_lookup bad_store_drain \
                  unit_drain unit_event unit_pipeline unit_apb unit_timer \
                  front_ingress front_fill unit_regs_command unit_coalesce_two_frame \
-                 survivor_91 survivor_91_free
+                 survivor_91 survivor_91_free \
+                 order_invariants_hold_small bad_order_invariants_hold_small
 
 .PHONY: gating-proof
 gating-proof:

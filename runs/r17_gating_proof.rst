@@ -467,7 +467,7 @@ and 7 frames (109 s). After it, no trace exists within 7 frames of reset.
 That is a bounded result and no proof: the tracker's gate stays unsettled,
 and the two cases are not in ``PROOF_NAMES``. The tracker's store case
 takes 1,500 to 3,000 s of the same retimed ``dprove`` alone. A longer limit
-or a smaller scope for the unit cases was not tried.
+for these two cases was not tried. Section 7.7 takes the tracker alone.
 
 7.6 Front assumptions on the bench
 ----------------------------------
@@ -563,6 +563,152 @@ The checks are evidence over the bench's stimulus, not a proof of the
 assumptions. ``make gating-proof`` was not run again, no seeds beyond 1 to
 4 and no other slot count were run, and only F2 of the front assumptions
 has a failing case.
+
+7.7 Tracker with a smaller scope
+--------------------------------
+
+The tracker was then taken alone behind its unit gate, on the RTL of commit
+47217c1, in the wrapper ``proof_order_idle`` (``proof_back_env.sv``). The
+gate has the top's enable. The store gates are kept as written in both
+copies, because ``store_order`` proves them with the unit clocked, so these
+cases check the unit gate alone. Monitors in the wrapper give the idle
+inputs as the coalescer and the drain give them. ``slots_idle`` falls only
+with ``line_valid`` (T2), and ``drain_idle`` falls only in the cycle after
+one with ``slots_idle`` low or ``record_valid`` high (T3). T3 follows from
+T1 and from the drain, which leaves its idle state only on a close or a
+record job (``cqc_drain.sv`` lines 108 to 121, 376 and 443 to 455).
+
+Two forms were run. The miter form is the one of sections 5 to 7. The hold
+form (``gating_model.py``, job option ``hold``) builds one copy with the
+unit gate open and checks in every cycle that no flop behind the gate would
+load a new value while the gate's enable is low. When that holds from
+reset, the gated copy never leaves the ungated one, so a proof of the hold
+form proves the miter. The converse does not hold, because a flop that
+changes without effect at a port fails the hold form.
+
+The small cases use a copy of ``cqc_order.sv``, made in the case's folder,
+with 4 streams and 8 outstanding entries, at ``SLOTS`` = 16. The medium
+case has 8 streams and 16 entries at ``SLOTS`` = 32. The waiting table
+keeps its 16 entries in both. The record queue's pointers are cut to the
+stream count, so that the queue wraps as it does at 32 streams. A result at
+a reduced size is evidence for that size only.
+
+With every other input free, k-induction of the small hold form failed at
+depth 10 after 98 s. In its counterexample to induction the record queue
+holds entries while no stream is queued or valid, and pops them with the
+tracker idle, so ``queue_count`` moves behind a closed gate. By a reading
+of the RTL, two inputs that the top never gives lead towards that state:
+a B response on a stream with no write issued, which queues a PI record
+for a stream that is not valid, and a head burst whose CQ changes between
+its match and its grant, which lets two valid streams share a CQ. The
+tracker asserts against the first. With ``ANSWERS`` set, the wrapper
+passes an issue only for a stream that holds a grant or a taken record not
+yet issued, and a B response only for a stream with a write issued and not
+answered (T4). It also holds the head burst's fields unchanged until its
+grant or drop (T5), as the drain's head stage does, while the burst's valid
+stays free. The first runs of T5 also held the valid high until the grant
+or drop, which the drain does not do while its address queue is full.
+
+The hold form then needs invariants of the tracker to be inductive. With
+``INVARIANTS`` set, the wrapper asserts the following beside the hold
+check, and both are proved in the same run. No invariant is assumed.
+
+- ``stream_held`` of each stream equals its writes owed an issue, issued,
+  waiting in the B ring and in a record not yet taken.
+- A stream that holds writes or is queued for a record is valid, and the
+  held writes and ``entries_free`` add up to ``OUTSTANDING``.
+- The record queue lists exactly the queued streams, once each, the B ring
+  never counts 3, and both rings keep their write pointer a count ahead of
+  their read pointer.
+- Valid streams have distinct CQs, ``burst_looked`` equals the monitor's
+  hold of the burst, and a waiting burst matched exactly the valid streams
+  of its CQ.
+
+Earlier tries of the induction at depth 4 failed on a B ring whose write
+pointer disagreed with its count, a record queue holding one stream twice,
+and a grant to the OR of two matched streams that shared a CQ. With the
+full list the small hold form is 2-inductive.
+
+The table gives every case run, with the model and engine times. The cases
+are in ``run_proofs.py``. A case whose name begins with ``bad_`` has the B6
+fault put back (``busy_last`` out of ``active``) and must fail. The
+``order_invariants_`` cases run SymbiYosys 0.68 with ``smtbmc`` and yices
+2.7.0 in mode ``prove`` as one process, so the depth is that of both the
+bounded search from reset and the induction. Yosys 0.69 and ABC 1.01 ran
+the rest. The ``order_answers_`` cases ran before T5 was added to
+``ANSWERS``, and runs marked "first T5" held the burst's valid.
+
+=================================== ================== ====================== ================================ ==============
+Case                                Scope and size     Engine and limit       Result                           Time (s)
+=================================== ================== ====================== ================================ ==============
+``order_idle_small``                miter, small       ``dprove``, 3,600 s    no answer, its BMC reached       100 / 3,600
+                                                                              4 frames
+``order_idle_small``                miter, small       ``scorr``, then        4,097 latches left 4,035, then   100 / 277
+                                                       ``scorr -F 2``         4,035
+``bad_order_idle_small``            miter, small       ``dprove``             not equivalent in 5 frames,      99 / 0.2
+                                                                              ``event_credit``
+``order_hold_small``                hold, small        ``pdr``, 3,000 s       no answer, stopped by hand at    44 / 2,220
+                                                                              frame 9
+``order_hold_small``                hold, small        k-induction, depth 10  induction fails                  44 / 98
+``order_hold``                      hold, full         ``pdr``, 3,000 s       no answer, stopped by hand at    217 / 281
+                                                                              frame 2
+``bad_order_hold_small``            hold, small        ``pdr``                counterexample in 4 frames       41 / 22
+``order_answers_hold_small``        hold, T4 without   ``pdr``, 3,000 s       no answer, frame 8               49 / 3,000
+                                    T5, small
+``order_answers_hold``              hold, T4 without   ``pdr``, 3,000 s       no answer, frame 4               179 / 3,000
+                                    T5, full
+``order_answers_hold``              same               ``bmc3``, 1,800 s      bounded to 10 frames             179 / 1,800
+``bad_order_answers_hold_small``    hold, T4 without   ``pdr``                counterexample in 4 frames       33 / 29
+                                    T5, small
+``order_invariants_hold_small``     with invariants,   k-induction, depth 4   proved                           50 / 202
+                                    small
+``order_invariants_hold_small``     same               k-induction, depth 2   proved                           48 / 185
+``bad_order_invariants_hold_small`` same               k-induction, depth 4   counterexample in 4 frames       51 / 109
+``order_invariants_hold_medium``    with invariants,   k-induction, depth 4   4 frames from reset pass in      65 / 2,888
+                                    medium (first T5)                         99 s, induction stopped by
+                                                                              hand after 2,722 s
+``order_invariants_hold_medium``    with invariants,   k-induction, depth 2,  2 frames from reset pass in      68 / 2,400
+                                    medium             2,400 s                27 s, induction no answer
+``order_invariants_hold``           with invariants,   k-induction, depth 4   4 frames from reset pass in      282 / 4,294
+                                    full (first T5)                           567 s, induction stopped by
+                                                                              hand after 4,056 s
+``order_invariants_hold``           with invariants,   k-induction, depth 2   2 frames from reset pass in      290 / 2,263
+                                    full                                      95 s, induction stopped by
+                                                                              hand after 1,940 s
+``bad_order_invariants_hold``       same (first T5)    k-induction, depth 4   counterexample in 4 frames       291 / 993
+``bad_order_invariants_hold``       same               k-induction, depth 4   counterexample in 4 frames       304 / 1,024
+=================================== ================== ====================== ================================ ==============
+
+The runs at depth 4 that were stopped by hand made room for the runs at
+depth 2. The verdict lines of the small case at depth 2 and of its failing
+case were these::
+
+    SBY 18:22:40 [.../depth2/order_invariants_hold_small/sby] DONE (PASS, rc=0)
+    SBY 18:25:20 [.../depth2/bad_order_invariants_hold_small/sby] DONE (FAIL, rc=2)
+
+The failing cases show B6. An event request for a CQ with no stream is
+ready at once in frame 1 and leaves with ``event_ready`` in frame 2. In
+frame 3 nothing holds the gate open, while ``event_credit`` holds 13 and
+the free count of 16 would load 14. The traces of the ``pdr`` cases have
+the same request and ``event_ready`` in frames 1 and 2, and the miter case
+names ``event_credit``.
+
+At 4 streams, 8 entries and 16 slots the tracker's unit gate therefore
+keeps its function under T2 to T5, and the B6 fault is found, also at the
+full size. At 8 streams and at the full size the induction gave no answer,
+so the tracker's gate stays unproved at the size of the design. The small
+case and its failing case were added to ``PROOF_NAMES``. T3, T4 and T5 were
+then written as assertions in ``assumptions_back.sv``
+(``tracker_inputs_assumption``, bound into ``aswan_cqc``), T5 in its strict
+form, with the burst's fields compared in every cycle of the wait, valid or
+not. ``make assumption-sim`` passed with them in the simulator: 48 of 48
+runs at seeds 1 to 4 with none of the 17 assertions fired, and a third
+failing case, ``bad_t4``, a drain that reports each issue on the next
+stream, stopped its ``workload`` run at seed 1 on T4 (1,266.5 ns). This is
+evidence over the bench's stimulus, not a proof of T3 to T5.
+The cases of section 7.5, with the coalescer and the drain, still leave the
+B responses and the head burst's fields free, and whether a free B
+response can make them differ at a port was not shown.
 
 8 Survivor 91
 =============

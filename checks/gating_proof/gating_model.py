@@ -17,6 +17,7 @@ GATE_CELL = "\\ICGx1_ASAP7_75t_R"
 FLOP = "$dff"
 STARTED = "proof_started"
 TICK = "proof_tick."
+HOLD_OUTPUT = "hold_broken"
 
 # Macro pins: clock, enable, pins that count only while the enable is high
 # and pins that count only while the second enable is high as well.
@@ -248,13 +249,15 @@ def proof_ports(design, module, job):
 # are open, for state that the specification lets advance only while the unit
 # is clocked (the timer's expiry search).
 
-def gate_form(module, open_gates, report, ticks, keep=()):
+def gate_form(module, open_gates, report, ticks, keep=(), hold=None):
     netlist = Netlist(module)
     # Every clock ticks in the first cycle, so that the reset reaches every flop
     first = netlist.not_(ys.SigSpec(wire_of(module, STARTED)))
     tick_of = {netlist.canon(sig_bits(ys.SigSpec(wire_of(module, name)))[0]):
                netlist.or_(ys.SigSpec(wire_of(module, TICK + name)), first) for name in ticks}
     gates = {}
+    hold_enable = None
+    held = []
     for cell in cells(module):
         if cell.type.str() != GATE_CELL:
             continue
@@ -269,6 +272,8 @@ def gate_form(module, open_gates, report, ticks, keep=()):
         else:
             enable = real
         gates[netlist.canon(output[0])] = (cell, enable, real)
+        if hold and (name == "\\" + hold or name.startswith("\\" + hold + ".")):
+            hold_enable = real
         report["gates"][name.lstrip("\\")] = {"open": enable.is_fully_ones(), "flops": 0, "macro_clocks": 0}
 
     def clock_of(key, depth=0, kept=False):
@@ -311,9 +316,11 @@ def gate_form(module, open_gates, report, ticks, keep=()):
             if root in tick_of:
                 enables = [tick_of[root]] + enables
             if enables:
-                data = port(cell, "D")
-                cell.setPort(ident("D"), netlist.mux(port(cell, "Q"), data, all_high(enables)))
+                data = netlist.mux(port(cell, "Q"), port(cell, "D"), all_high(enables))
+                cell.setPort(ident("D"), data)
                 cell.setPort(ident("CLK"), ys.SigSpec(wire_of(module, "clk")))
+                if hold and any(name == hold or name.startswith(hold + ".") for name in names):
+                    held.append((data, port(cell, "Q")))
                 for name in names:
                     report["gates"][name]["flops"] += port(cell, "Q").size()
             continue
@@ -336,6 +343,18 @@ def gate_form(module, open_gates, report, ticks, keep=()):
     for wire in module.wires_.values():
         if wire.port_output and any(netlist.canon(bit) in gates for bit in sig_bits(ys.SigSpec(wire))):
             raise ModelError(f"gated clock reaches output {wire.name.str()}")
+
+    if hold:
+        if hold_enable is None or not held:
+            raise ModelError(f"no flop behind gate {hold}")
+        data, state = ys.SigSpec(), ys.SigSpec()
+        for next_value, value in held:
+            data.append(next_value)
+            state.append(value)
+        changes = netlist.wire("hold", 1)
+        module.addNe(netlist.cell_name("hold"), data, state, changes)
+        add_output(module, HOLD_OUTPUT, netlist.and_(netlist.not_(hold_enable), changes))
+        report["held_bits"] = data.size()
 
     for key, (cell, _, _) in gates.items():
         module.remove(cell)
@@ -412,7 +431,7 @@ def free_start(module):
 # One copy of the unit
 # ------------------------------------------------------------------------------
 
-def read_copy(design, job, sources, name, open_gates):
+def read_copy(design, job, sources, name, open_gates, hold=None):
     top = job["top"]
     blackboxes = " ".join(f"--blackboxed-module {macro.lstrip(chr(92))}" for macro in MACROS)
     parameters = " ".join(f"-G {key}={value}" for key, value in job["parameters"].items())
@@ -435,7 +454,7 @@ def read_copy(design, job, sources, name, open_gates):
 
     report = {"gates": {}, "macros": []}
     keep = job.get("keep_gated", []) if open_gates else []
-    roots, macro_clock_enables = gate_form(module, open_gates, report, job.get("ticks", []), keep)
+    roots, macro_clock_enables = gate_form(module, open_gates, report, job.get("ticks", []), keep, hold)
     if keep and len(report.get("kept", [])) == 0:
         raise ModelError(f"{name}: no register matches {keep}")
     cut_macros(module, macro_clock_enables, report)
@@ -470,8 +489,25 @@ def output_per_port(module):
     module.fixup_ports()
 
 
-def main():
-    job = json.load(open(os.environ["GATING_PROOF_JOB"]))
+def hold_model(job):
+    """One copy with the unit gate open, whose flops behind it must hold while its enable is low."""
+    report = read_copy(ys.Design(), job, job["variant_sources"], "gate", [job["hold"]], hold=job["hold"])
+    design = ys.Design()
+    run(design, f"read_rtlil {job['work']}/gate.il")
+    module = design.module(ident("gate"))
+    kept = {"\\" + name for name in [HOLD_OUTPUT] + job.get("properties", [])}
+    for wire in module.wires_.values():
+        if wire.port_output and wire.name.str() not in kept:
+            wire.port_output = False
+    module.fixup_ports()
+    run(design, "rename gate miter")
+    run(design, "hierarchy -top miter")
+    run(design, "setundef -undriven -zero")
+    run(design, "setundef -zero -init")
+    return design, {"gate": report}
+
+
+def miter_model(job):
     reports = {}
     reports["gold"] = read_copy(ys.Design(), job, job["sources"], "gold", job["open_gates"])
     reports["gate"] = read_copy(ys.Design(), job, job["variant_sources"], "gate", [])
@@ -502,6 +538,12 @@ def main():
     else:
         run(design, "miter -equiv -flatten gold gate miter")
     run(design, "hierarchy -top miter")
+    return design, reports
+
+
+def main():
+    job = json.load(open(os.environ["GATING_PROOF_JOB"]))
+    design, reports = hold_model(job) if job.get("hold") else miter_model(job)
     run(design, "opt -fast")
     run(design, f"tee -o {job['stat']} stat")
     run(design, "techmap")
@@ -513,6 +555,14 @@ def main():
     run(design, f"write_aiger -zinit -map {job['aiger']}.map {job['aiger']}")
     with open(job["report"], "w") as handle:
         json.dump(reports, handle, indent=2)
+
+    # The same network with each output as an assertion, for SymbiYosys
+    if job.get("formal"):
+        module = design.module(ident("miter"))
+        netlist = Netlist(module)
+        for wire in [wire for wire in module.wires_.values() if wire.port_output]:
+            module.addAssert(netlist.cell_name("assert"), netlist.not_(ys.SigSpec(wire)), one())
+        run(design, f"write_rtlil {job['formal']}")
 
 
 try:

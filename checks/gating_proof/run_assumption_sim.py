@@ -5,7 +5,7 @@
 # ==============================================================================
 #
 # The unit-gate proofs take the inputs of some units as the top is believed to
-# give them: the back cases by assumptions R1, T1 and T2 (assumptions_back.sv),
+# give them: the back cases by assumptions R1 and T1 to T5 (assumptions_back.sv),
 # the fill, ingress and pipeline cases by the wrappers' models F1 to F10
 # (assumptions_front.sv). This script builds the bench with both files bound
 # into the design and runs every bench run on the given seeds. A run passes
@@ -34,6 +34,8 @@ ASSUMPTIONS = [os.path.join(HERE, "assumptions_back.sv"), os.path.join(HERE, "as
 # request, granted or not.
 # F2: the lookup no longer kills an operation in P1 whose source rewinds in
 # that cycle, so the killed operation is answered in P2.
+# T4: the drain reports each issue on the stream next to its own, so the
+# tracker hears of an issue for a stream that owes no write.
 FAILING_CASES = [
     {"name": "bad_r1", "assumption": "R1", "file": "rtl/aswan_cqc.sv",
      "from": ".command_done      (command_done_lookup | command_done_pipeline),",
@@ -43,6 +45,10 @@ FAILING_CASES = [
      "from": "assign p1_enter      = p1_valid & ~kill_p1;",
      "to": "assign p1_enter      = p1_valid;",
      "run": "miss", "message": "commit or rewind with no operation due from P1"},
+    {"name": "bad_t4", "assumption": "T4", "file": "rtl/cqc_drain.sv",
+     "from": "      issue_stream <= axi_awid;",
+     "to": "      issue_stream <= axi_awid ^ 5'd1;",
+     "run": "workload", "message": "issue for a stream owed no write"},
 ]
 
 ASSERTION_MARK = "Assertion failed"

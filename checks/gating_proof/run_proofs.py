@@ -9,6 +9,7 @@ import concurrent.futures
 import json
 import os
 import re
+import signal
 import subprocess
 import sys
 import time
@@ -90,6 +91,69 @@ SURVIVORS["survivor_28"] = {
     "from": "wait_older[i] <= '0;", "to": "wait_older[(i == 2) ? 3 : i] <= '0;",
     "abc": "dprove -v -r -m -T 3000",
 }
+
+# The tracker alone behind its unit gate, with the idle inputs of
+# proof_order_idle. The store gates stay as written in both copies, as
+# store_order proves them with the unit clocked. The hold form builds one
+# copy with the unit gate open and checks that no flop behind that gate
+# would change in a cycle in which its enable is low, so the gated copy
+# cannot leave the ungated one.
+ORDER_IDLE = {"top": "proof_order_idle", "units": ["cqc_order"], "extra": ["proof_back_env.sv"],
+              "open": ["u_gate_order"], "formal": True}
+ORDER_HOLD = {"hold": "u_gate_order", "abc": "pdr -v -T 3000"}
+ANSWERS = {"ANSWERS": 1}
+INVARIANTS = {"ANSWERS": 1, "INVARIANTS": 1}
+
+# The invariants of proof_order_idle make the hold form 2-inductive. They are
+# assertions of the same run, proved with it, and not assumptions. A failing
+# case searches 4 frames from reset, which the B6 trace needs. Each run of
+# SymbiYosys takes one process.
+ORDER_INDUCTION = {"hold": "u_gate_order", "properties": ["invariant_broken"], "depth": 2}
+ORDER_SEARCH = dict(ORDER_INDUCTION, depth=4)
+
+
+# Smaller sizes take a copy of the tracker, made in the case's folder. The
+# record queue's pointers are cut to the stream count, so that the queue
+# wraps as in the full size, and the wrapper's monitors are told the sizes.
+def order_size(streams, entries):
+    return [
+        ("  localparam int SLOT_W  = $clog2(SLOTS);",
+         f"  localparam int STREAMS     = {streams};\n  localparam int OUTSTANDING = {entries};\n"
+         "  localparam int SLOT_W  = $clog2(SLOTS);"),
+        ("  logic [4:0] queue_read;\n  logic [4:0] queue_write;",
+         "  logic [$clog2(STREAMS)-1:0] queue_read;\n  logic [$clog2(STREAMS)-1:0] queue_write;"),
+    ]
+
+
+ORDER_SMALL = dict(ORDER_IDLE, slots=16, small=order_size(4, 8), parameters={"STREAM_COUNT": 4})
+ORDER_MEDIUM = dict(ORDER_IDLE, small=order_size(8, 16))
+INVARIANTS_SMALL = dict(INVARIANTS, STREAM_COUNT=4, ENTRY_COUNT=8)
+INVARIANTS_MEDIUM = dict(INVARIANTS, STREAM_COUNT=8, ENTRY_COUNT=16)
+
+# Finding B6 put back: the gate no longer stays open for the cycle after the
+# tracker falls idle, so the event credit goes stale.
+ORDER_B6 = [("assign active = busy | busy_last;", "assign active = busy;")]
+
+ORDER_CASES = {
+    "order_idle_small": dict(ORDER_SMALL),
+    "bad_order_idle_small": dict(ORDER_SMALL, change=ORDER_B6, expect="not equivalent"),
+    "order_hold": dict(ORDER_IDLE, **ORDER_HOLD),
+    "order_hold_small": dict(ORDER_SMALL, **ORDER_HOLD),
+    "bad_order_hold_small": dict(ORDER_SMALL, change=ORDER_B6, expect="not equivalent", **ORDER_HOLD),
+    "order_answers_hold": dict(ORDER_IDLE, parameters=ANSWERS, **ORDER_HOLD),
+    "order_answers_hold_small": dict(ORDER_SMALL, parameters=dict(ANSWERS, STREAM_COUNT=4), **ORDER_HOLD),
+    "bad_order_answers_hold_small": dict(ORDER_SMALL, parameters=dict(ANSWERS, STREAM_COUNT=4),
+                                         change=ORDER_B6, expect="not equivalent", **ORDER_HOLD),
+    "order_invariants_hold": dict(ORDER_IDLE, parameters=INVARIANTS, **ORDER_INDUCTION),
+    "bad_order_invariants_hold": dict(ORDER_IDLE, parameters=INVARIANTS, change=ORDER_B6,
+                                      expect="not equivalent", **ORDER_SEARCH),
+    "order_invariants_hold_medium": dict(ORDER_MEDIUM, parameters=INVARIANTS_MEDIUM, **ORDER_INDUCTION),
+    "order_invariants_hold_small": dict(ORDER_SMALL, parameters=INVARIANTS_SMALL, **ORDER_INDUCTION),
+    "bad_order_invariants_hold_small": dict(ORDER_SMALL, parameters=INVARIANTS_SMALL, change=ORDER_B6,
+                                            expect="not equivalent", **ORDER_SEARCH),
+}
+GROUPS.update(ORDER_CASES)
+
 SURVIVOR_UNIT = "cqc_coalesce"
 SURVIVOR_FROM = "discard_request = p5_op.valid & (p5_op.discard | (p5_op.op == OP_ERROR));"
 SURVIVOR_TO = "discard_request = 1'b1 & (p5_op.discard | (p5_op.op == OP_ERROR));"
@@ -101,6 +165,8 @@ BAD_FROM = "assign ring_enable = reset | close_valid | burst_valid | record_vali
 BAD_TO = "assign ring_enable = reset | close_valid | burst_valid | (address_count != 3'd0);"
 
 VERDICTS = [
+    (re.compile(r"DONE \(PASS"), "equivalent"),
+    (re.compile(r"DONE \(FAIL"), "not equivalent"),
     (re.compile(r"Networks are equivalent"), "equivalent"),
     (re.compile(r"Networks are NOT EQUIVALENT"), "not equivalent"),
     (re.compile(r"Networks are UNDECIDED"), "undecided"),
@@ -125,11 +191,14 @@ def proofs(names):
                       "open": ["u_gate_unit"] + STORE_GATES.get(unit, []), "expect": "equivalent",
                       "bad": False, "keep": KEEP_GATED.get(unit, [])})
     for name, group in GROUPS.items():
-        table.append({"name": name, "unit": group["top"], "mode": "group", "open": ["*"],
-                      "expect": "equivalent", "bad": False, "group": group})
+        entry = {"name": name, "unit": group["top"], "mode": "group", "open": group.get("open", ["*"]),
+                 "expect": group.get("expect", "equivalent"), "bad": "change" in group, "group": group}
+        if "change" in group:
+            entry["change"] = (group["units"][0], group["change"])
+        table.append(entry)
     for name, survivor in SURVIVORS.items():
         unit = survivor.get("unit", SURVIVOR_UNIT)
-        change = (unit, survivor.get("from", SURVIVOR_FROM), survivor.get("to", SURVIVOR_TO))
+        change = (unit, [(survivor.get("from", SURVIVOR_FROM), survivor.get("to", SURVIVOR_TO))])
         entry = {"name": name, "unit": survivor["top"], "mode": survivor.get("mode", "group"),
                  "open": [], "expect": survivor["expect"], "bad": True, "change": change,
                  "abc": survivor.get("abc")}
@@ -156,14 +225,17 @@ def macro_sources():
         os.path.join(folder, name) for name in os.listdir(folder) if name.startswith("fake"))
 
 
-def variant(work, unit, old=BAD_FROM, new=BAD_TO):
-    """Copy of the unit's RTL with the failing case or a mutant put in."""
+def variant(work, unit, changes=((BAD_FROM, BAD_TO),), folder=""):
+    """Copy of the unit's RTL with the failing case, a mutant or a smaller size put in."""
     text = open(os.path.join(ROOT, "rtl", f"{unit}.sv")).read()
-    if text.count(old) != 1:
-        raise RuntimeError(f"the line to change is not in rtl/{unit}.sv exactly once")
-    path = os.path.join(work, f"{unit}.sv")
+    for old, new in changes:
+        if text.count(old) != 1:
+            raise RuntimeError(f"the text to change is not in rtl/{unit}.sv exactly once: {old[:40]}")
+        text = text.replace(old, new)
+    os.makedirs(os.path.join(work, folder), exist_ok=True)
+    path = os.path.join(work, folder, f"{unit}.sv")
     with open(path, "w") as handle:
-        handle.write(text.replace(old, new))
+        handle.write(text)
     return path
 
 
@@ -189,6 +261,27 @@ def abc_script(work, proof, seconds):
             f"dprove -v{options} -T {seconds}; write_cex -n {work}/cex.txt")
 
 
+def induction_script(work, depth):
+    """SymbiYosys job for k-induction with yices on the model's assertions."""
+    path = os.path.join(work, "prove.sby")
+    with open(path, "w") as handle:
+        handle.write(f"""[options]
+mode prove
+depth {depth}
+
+[engines]
+smtbmc yices
+
+[script]
+read_rtlil model_formal.il
+prep -top miter
+
+[files]
+{os.path.join(work, "model_formal.il")}
+""")
+    return path
+
+
 def run_one(proof, build, limits):
     work = os.path.join(build, proof["name"])
     os.makedirs(work, exist_ok=True)
@@ -201,15 +294,25 @@ def run_one(proof, build, limits):
     if group:
         gold.append(os.path.join(HERE, group.get("file", "proof_groups.sv")))
         gold += [os.path.join(HERE, name) for name in group.get("extra", [])]
+    small = group.get("small", []) if group else []
+    if small:
+        for unit in units:
+            index = gold.index(os.path.join(ROOT, "rtl", f"{unit}.sv"))
+            gold[index] = variant(work, unit, small, "small")
     gate = list(gold)
     if proof["bad"]:
-        unit, old, new = proof.get("change", (proof["unit"], BAD_FROM, BAD_TO))
-        index = gate.index(os.path.join(ROOT, "rtl", f"{unit}.sv"))
-        gate[index] = variant(work, unit, old, new)
+        unit, changes = proof.get("change", (proof["unit"], [(BAD_FROM, BAD_TO)]))
+        index = units.index(unit) + 1
+        gate[index] = variant(work, unit, list(small) + list(changes))
+    parameters = {"SLOTS": group.get("slots", 32) if group else 32} if SLOTS_UNITS & set(units) else {}
+    parameters.update(group.get("parameters", {}) if group else {})
     job = {
         "top": proof["unit"],
         "mode": proof["mode"],
-        "parameters": {"SLOTS": 32} if SLOTS_UNITS & set(units) else {},
+        "parameters": parameters,
+        "hold": group.get("hold") if group else None,
+        "properties": group.get("properties", []) if group else [],
+        "formal": os.path.join(work, "model_formal.il") if group and group.get("formal") else None,
         "ticks": group.get("ticks", []) if group else [],
         "sources": gold,
         "variant_sources": gate,
@@ -245,27 +348,44 @@ def run_one(proof, build, limits):
         return finish(result, work, start, 0)
     built = time.time()
 
-    try:
-        check = subprocess.run(["yosys-abc", "-c", abc_script(work, proof, limits["pdr"])],
-                               capture_output=True, text=True, timeout=limits["proof"], env=environment,
-                               cwd=work)
-        output = check.stdout + check.stderr
-    except subprocess.TimeoutExpired as expired:
-        output = (expired.stdout or b"").decode() if isinstance(expired.stdout, bytes) else (expired.stdout or "")
-        result["detail"] = f"proof ran past its {limits['proof']} s"
-    with open(os.path.join(work, "abc.log"), "w") as handle:
-        handle.write(output)
+    # The engine writes its log as it goes, so that a long run can be followed
+    if group and group.get("depth"):
+        log = os.path.join(work, "sby.log")
+        command = ["sby", "-f", "-j", "1", "-d", os.path.join(work, "sby"),
+                   induction_script(work, group["depth"])]
+    else:
+        log = os.path.join(work, "abc.log")
+        command = ["yosys-abc", "-c", abc_script(work, proof, limits["pdr"])]
+    # SymbiYosys starts solvers of its own, so a run past its limit is ended
+    # with its whole process group
+    with open(log, "w") as handle:
+        engine = subprocess.Popen(command, stdout=handle, stderr=subprocess.STDOUT, env=environment,
+                                  cwd=work, start_new_session=True)
+        try:
+            engine.wait(timeout=limits["proof"])
+        except subprocess.TimeoutExpired:
+            os.killpg(engine.pid, signal.SIGKILL)
+            engine.wait()
+            result["detail"] = f"proof ran past its {limits['proof']} s"
+    output = open(log, errors="replace").read()
     for pattern, verdict in VERDICTS:
         lines = [line.strip() for line in output.splitlines() if pattern.search(line)]
         if lines:
             result["verdict"] = verdict
             result["line"] = lines[-1]
             break
-    if result["verdict"] == "not equivalent":
+    if result["verdict"] == "not equivalent" and group and group.get("depth"):
+        steps = re.findall(r"Checking assertions in step (\d+)", output)
+        trace = os.path.join(work, "sby", "engine_0", "trace.vcd")
+        if steps and os.path.exists(trace):
+            result["counterexample"] = {"frames": int(steps[-1]) + 1, "trace": [], "vcd": trace}
+        else:
+            result["detail"] = "no trace written by the base case"
+    elif result["verdict"] == "not equivalent":
         result["counterexample"] = counterexample(work)
         if not result["counterexample"]:
             result["detail"] = "no counterexample written"
-        else:
+        elif not job["hold"]:
             result["differing_outputs"] = differing_outputs(job, work, environment, limits,
                                                             result["counterexample"]["frames"])
     return finish(result, work, start, built - start)
@@ -329,9 +449,10 @@ def counterexample(work):
     trace = []
     for frame in range(length):
         names = sorted(set(high.get(frame, [])))
+        power_up = [name for name in names if name.startswith(("in_start.", "start."))]
         trace.append({"frame": frame,
-                      "inputs_high": [name for name in names if not name.startswith("in_start.")],
-                      "power_up_bits_high": sum(name.startswith("in_start.") for name in names)})
+                      "inputs_high": [name for name in names if name not in power_up],
+                      "power_up_bits_high": len(power_up)})
     return {"frames": length, "trace": trace}
 
 
@@ -382,11 +503,14 @@ def main():
         if result.get("detail"):
             print(f"      {result['detail']}")
         if result.get("counterexample"):
-            print(f"      counterexample of {result['counterexample']['frames']} frames in "
-                  f"{os.path.join(arguments.build, result['name'], 'cex.txt')}")
+            trace = result["counterexample"].get("vcd") or os.path.join(arguments.build, result["name"],
+                                                                        "cex.txt")
+            print(f"      counterexample of {result['counterexample']['frames']} frames in {trace}")
             for frame in result["counterexample"]["trace"][-4:]:
                 print(f"      frame {frame['frame']}: inputs high {', '.join(frame['inputs_high']) or 'none'}")
-            print(f"      first output that differs: {', '.join(result.get('differing_outputs') or ['not found'])}")
+            if "differing_outputs" in result:
+                found = ", ".join(result["differing_outputs"] or ["not found"])
+                print(f"      first output that differs: {found}")
     with open(os.path.join(arguments.build, "summary.json"), "w") as handle:
         json.dump(results, handle, indent=2)
     print(f"{len(results) - failed} passed, {failed} failed")

@@ -100,7 +100,9 @@ the store gates, which a proof from reset shows to keep the function of
 each of the four units that hold them, and the unit gates of the drain,
 event, APB, pipeline and timer units, proved the same way, with those of
 the fill, ingress, register and coalescer units proved under stated
-assumptions (`make gating-proof`, `runs/r17_gating_proof.rst`); the bench
+assumptions (`make gating-proof`, `runs/r17_gating_proof.rst`); the
+proof's wrappers' models and assumptions as assertions on the bench
+(`make assumption-sim`); the bench
 with every clock gate open, equal port by port with the gated design on
 48 runs (`make gating-sim`, `runs/r20_gating_sim.rst`); and survivor 91,
 proved unobservable at the coalescer's outputs under the operations that
@@ -130,15 +132,20 @@ Open:
   until a younger CQE of that port is buffered, because the bench cannot
   see a drop issue. In `berror` this leaves 112 of 4,733 hits untimed over
   seeds 1 to 12 (`runs/r07_function.rst`, section 6).
-- The tracker's unit gate is not proved. After the fix of B6 its two
-  cases gave no verdict in 3,600 s, and a bounded search found no
-  difference within 7 cycles of reset (`runs/r17_gating_proof.rst`,
-  section 7.5).
-- The proofs of the fill, ingress and register gates rest on wrappers and
-  on assumption R1 that are not proved. R1, the tracker's T1 and T2 and
-  the wrappers' models F1 to F10 hold as assertions on the bench's runs
-  (`make assumption-sim`, `runs/r17_gating_proof.rst`, section 7.6), which
-  is evidence, not a proof. The bench never puts F8 to the test.
+- The tracker's unit gate is not proved at the design's size. After the
+  fix of B6 its two cases with the coalescer and the drain gave no verdict
+  in 3,600 s, and a bounded search found no difference within 7 cycles of
+  reset (`runs/r17_gating_proof.rst`, section 7.5). The tracker alone is
+  proved by induction with asserted invariants at 4 streams, 8 entries and
+  16 slots only, under input assumptions T2 to T5; at 8 streams and at
+  full size the induction gave no answer, and the B6 fault is found at
+  every size (section 7.7).
+- The proofs of the fill, ingress and register gates, and of the tracker
+  at reduced size, rest on wrappers and on assumptions that are not
+  proved. R1, the tracker's T1 to T5 and the wrappers' models F1 to F10
+  hold as assertions on the bench's runs (`make assumption-sim`,
+  `runs/r17_gating_proof.rst`, sections 7.6 and 7.7), which is evidence,
+  not a proof. The bench never puts F8 to the test.
   `make gating-sim` is evidence too: no bench run reaches B3, B5 or B6, so
   a gate fault of that kind can pass it.
 - The IR figures rest on each macro's Liberty power plus the configured
@@ -179,7 +186,7 @@ sign-off run of record r22 beside it (13 minutes alone at commit a574b43).
 | `make eco` | sign-off's extraction of the routed database (`make route-rc`), then the ECO stage on it and its GDS |
 | `make views` | hand-off views: LEF, Liberty per corner, netlist, SPEF and SDC |
 | `make checks` | the own checks: scan shift, X after reset, power, gating, IR |
-| `make gating-proof` | proofs from reset that the store gates and the unit gates of every unit but the tracker keep the function, some under stated assumptions, with the failing cases (outside CI, about 50 minutes) |
+| `make gating-proof` | proofs from reset that the store gates and the unit gates of every unit but the tracker keep the function, some under stated assumptions, the tracker's at reduced size, with the failing cases (outside CI; about 50 minutes for the 16 cases before the tracker's two, which took 218 s side by side) |
 | `make gating-sim` | the bench with every clock gate open, compared port by port with the gated design (outside CI, about 6 minutes) |
 | `make assumption-sim` | the bench with the gate proofs' assumptions bound as assertions (outside CI, under a minute) |
 | `make signoff` | every stage from a clean checkout to GDS, the sign-off command, then the own checks |
