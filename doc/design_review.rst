@@ -394,7 +394,12 @@ RTL (runs r16, r19 and r21).
        with the drain, and with the coalescer and the drain, fail in 5 and
        7 cycles on ``event_credit``. After it neither proof gives a
        verdict within 3,600 s, and a bounded search finds no difference
-       within 7 cycles of reset. No bench run reaches the case.
+       within 7 cycles of reset. The tracker alone is proved at 4 streams,
+       8 entries and 16 slots under assumptions T2 to T5, and with the
+       fault put back it fails at every size. No bench run reaches the
+       case.
      - ``unit_order_drain_closes`` and ``unit_back`` in
-       ``run_proofs.py`` (``runs/r17_gating_proof.rst``, sections 7.2 and
-       7.5), and the B6 probe of ``make gating-sim``
+       ``run_proofs.py`` (``runs/r17_gating_proof.rst``, sections 7.2,
+       7.5 and 7.7), ``order_invariants_hold_small`` and
+       ``bad_order_invariants_hold_small`` in ``make gating-proof``, and
+       the B6 probe of ``make gating-sim``
