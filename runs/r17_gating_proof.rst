@@ -706,6 +706,11 @@ runs at seeds 1 to 4 with none of the 17 assertions fired, and a third
 failing case, ``bad_t4``, a drain that reports each issue on the next
 stream, stopped its ``workload`` run at seed 1 on T4 (1,266.5 ns). This is
 evidence over the bench's stimulus, not a proof of T3 to T5.
+
+``make gating-proof`` with its 18 cases, the two tracker cases included,
+passed at commit bf4c961 in 49 minutes, three cases at a time beside a CI
+trial. The tracker's store case took 2,918 s, the ingress case 1,308 s and
+the small tracker case 210 s; every other case ended within 900 s.
 The cases of section 7.5, with the coalescer and the drain, still leave the
 B responses and the head burst's fields free, and whether a free B
 response can make them differ at a port was not shown.

@@ -175,7 +175,9 @@ placed netlist with the RTL, the early sign-off run on the placed DEF, and the
 layout check with its deliberately broken case. A trial of `.ci/run` in a
 fresh clone with a bare environment and no other folder beside it passed all
 7 steps at commit 2482e1e in 24 minutes at 8 threads, with the whole
-sign-off run of record r22 beside it (13 minutes alone at commit a574b43).
+sign-off run of record r22 beside it, and again at commit bf4c961 in 20
+minutes, with the gate proofs beside it (13 minutes alone at commit
+a574b43).
 
 | Target | What it does |
 |---|---|
@@ -186,7 +188,7 @@ sign-off run of record r22 beside it (13 minutes alone at commit a574b43).
 | `make eco` | sign-off's extraction of the routed database (`make route-rc`), then the ECO stage on it and its GDS |
 | `make views` | hand-off views: LEF, Liberty per corner, netlist, SPEF and SDC |
 | `make checks` | the own checks: scan shift, X after reset, power, gating, IR |
-| `make gating-proof` | proofs from reset that the store gates and the unit gates of every unit but the tracker keep the function, some under stated assumptions, the tracker's at reduced size, with the failing cases (outside CI; about 50 minutes for the 16 cases before the tracker's two, which took 218 s side by side) |
+| `make gating-proof` | proofs from reset that the store gates and the unit gates of every unit but the tracker keep the function, some under stated assumptions, the tracker's at reduced size, with the failing cases (outside CI; 18 of 18 cases as expected in 49 minutes at commit bf4c961) |
 | `make gating-sim` | the bench with every clock gate open, compared port by port with the gated design (outside CI, about 6 minutes) |
 | `make assumption-sim` | the bench with the gate proofs' assumptions bound as assertions (outside CI, under a minute) |
 | `make signoff` | every stage from a clean checkout to GDS, the sign-off command, then the own checks |
