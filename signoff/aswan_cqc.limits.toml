@@ -113,3 +113,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_completions_per_kilocycle"
 min    = 1000
+
+# Outline fixed at RTL freeze: 213.192 x 177.660 um, the 1.2:1 rectangle that
+# the frozen netlist fills to 53% at the start of placement
+[[goal]]
+figure = "die_area_um2"
+max    = 37876
