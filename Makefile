@@ -20,9 +20,17 @@ all: eco views
 # Sign-off: every stage to GDS, the sign-off command, then the own checks
 # ------------------------------------------------------------------------------
 
-SIGNOFF_OUT ?= $(BUILD)/signoff/aswan_cqc
+SIGNOFF_OUT  ?= $(BUILD)/signoff/aswan_cqc
+RELEASE_OUT  ?= $(BUILD)/signoff/release
+SIGNOFF_JOBS ?= 4
 
-.PHONY: signoff
+# The sign-off command refuses --record and --release in one run, because a
+# release compares its figures with the record. The whole run records its
+# figures in runs/signoff.csv; the release run judges the same layout.
+.PHONY: signoff release
 signoff: eco views
-	$(SIGNOFF) run signoff/aswan_cqc.toml -D build=$(BUILD) -j 4 --out $(SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/aswan_cqc.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)
 	$(MAKE) checks CHECKS_REPORT=$(SIGNOFF_OUT)/report.json
+
+release: eco views
+	$(SIGNOFF) run signoff/aswan_cqc.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)
