@@ -18,6 +18,11 @@ MACRO_PORTS = {
 SAIF_SPECIAL = re.compile(r"([\[\]\\()])")
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg"}
 
+OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "L", "H", "CON", "SN"}
+FLOP = re.compile(r"^(SDF[HL]|DFF|DHL|DLL|ASYNC)")
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV)")
+
 
 def database_name(name):
     """Instance name as the layout database holds it."""
@@ -58,6 +63,62 @@ def read_netlist(netlist):
     if not cells:
         raise CheckError(f"{netlist}: no cells")
     return cells
+
+
+def cell_groups(cells, macros):
+    """Power group of every cell: clock tree (the buffers, inverters and
+    clock gates between a clock port and a clock pin), register, logic,
+    macro or physical."""
+    drivers = {}
+    for cell in cells:
+        for pin, net in cell[2].items():
+            if pin in OUTPUT_PINS:
+                drivers[net] = cell
+
+    pending = []
+    for master, instance, pins in cells:
+        if FLOP.match(master) or master.startswith("ICG"):
+            pending.append(pins.get("CLK"))
+    for instance, (master, ports) in macros.items():
+        pending += [clock for clock, enable in ports]
+    if None in pending:
+        raise CheckError("a register or clock gate without a clock net")
+
+    tree = set()
+    roots = set()
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if net not in drivers:
+            roots.add(net)
+            continue
+        master, instance, pins = drivers[net]
+        if master.startswith("ICG") and "CLK" in pins:
+            tree.add(instance)
+            pending.append(pins["CLK"])
+        elif PASS_THROUGH.match(master) and "A" in pins:
+            tree.add(instance)
+            pending.append(pins["A"])
+        else:
+            raise CheckError(f"clock net {net} is driven by {master} {instance}, "
+                             f"which is neither a buffer, an inverter nor a clock gate")
+
+    groups = {}
+    for master, instance, pins in cells:
+        if PHYSICAL.match(master):
+            groups[instance] = "physical"
+        elif instance in tree:
+            groups[instance] = "clock_tree"
+        elif FLOP.match(master):
+            groups[instance] = "registers"
+        elif instance.replace("\\", "") in macros:
+            groups[instance] = "macro"
+        else:
+            groups[instance] = "logic"
+    return groups, sorted(roots)
 
 
 def macro_pins(netlist):

@@ -3,6 +3,7 @@
 # Shared helpers of the design checks
 # ==============================================================================
 
+import json
 import os
 import re
 import shlex
@@ -19,10 +20,32 @@ class CheckError(Exception):
     pass
 
 
-def figure(name, value):
+summary = {"path": "", "figures": []}
+
+
+def figure(name, value, unit="", source="", digits=4):
+    """Prints a figure, with its unit and the run or corner it comes from
+    when given, and keeps it for the summary."""
+    text = value
     if isinstance(value, float):
-        value = f"{value:.4g}" if abs(value) < 1e4 else f"{value:.0f}"
-    print(f"FIGURE {name} {value}", flush=True)
+        text = f"{value:.{digits}g}" if abs(value) < 10 ** digits else f"{value:.0f}"
+    line = f"FIGURE {name} {text}"
+    if unit:
+        line += f" {unit}"
+    if source:
+        line += f" ({source})"
+    print(line, flush=True)
+    summary["figures"].append({"name": name, "value": value, "unit": unit, "source": source})
+
+
+def summary_to(path):
+    """Names the JSON file that main writes the figures into. An older one
+    is removed first, so that a failed run leaves none behind."""
+    if path:
+        os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
+        if os.path.exists(path):
+            os.remove(path)
+    summary["path"] = path
 
 
 def note(text):
@@ -61,14 +84,22 @@ def run(arguments, log_path, timeout_s, cwd=None, env=None):
 
 def main(body):
     """Runs a check body, which returns True for a pass, and ends the process."""
+    error_text = ""
     try:
         passed = body()
     except CheckError as error:
-        print(f"error: {error}")
+        error_text = str(error)
         passed = False
     except Exception as error:
-        print(f"error: {type(error).__name__}: {error}")
+        error_text = f"{type(error).__name__}: {error}"
         passed = False
+    if error_text:
+        print(f"error: {error_text}")
+    if summary["path"]:
+        with open(summary["path"], "w") as target:
+            json.dump({"check": os.path.basename(sys.argv[0]), "verdict": "PASS" if passed else "FAIL",
+                       "error": error_text, "figures": summary["figures"]}, target, indent=1)
+            target.write("\n")
     print("PASS" if passed else "FAIL")
     sys.exit(0 if passed else 1)
 

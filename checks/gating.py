@@ -7,21 +7,15 @@
 import argparse
 import json
 import os
-import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from activity import read_netlist
-from common import CheckError, command, figure, layout_netlist, main, note, require, run
+from activity import FLOP, OUTPUT_PINS, PASS_THROUGH, PHYSICAL, read_netlist
+from common import CheckError, command, figure, layout_netlist, main, note, require, run, summary_to
 
 GATED_SHARE_MIN = 92.0
 IDLE_FLOPS_MAX = 100
 SLVT_SHARE_MAX = 35.0
-
-OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "L", "H", "CON", "SN"}
-FLOP = re.compile(r"^(SDF[HL]|DFF|DHL|DLL|ASYNC)")
-PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV)")
 
 
 def arguments():
@@ -35,6 +29,7 @@ def arguments():
     parser.add_argument("--netlist", default="", help="a netlist to use in place of the layout's")
     parser.add_argument("--idle-toggles", required=True)
     parser.add_argument("--sdc", default="constraints/func.sdc")
+    parser.add_argument("--summary", default="", help="JSON file for the figures")
     parser.add_argument("--timeout", type=int, default=900)
     return parser.parse_args()
 
@@ -53,7 +48,7 @@ def clock_gate_of(net, drivers):
     raise CheckError(f"clock path above {net} is deeper than 64 cells")
 
 
-def netlist_figures(netlist, idle_toggles):
+def netlist_figures(netlist, stage, idle_toggles):
     cells = [cell for cell in read_netlist(netlist) if not PHYSICAL.match(cell[0])]
     drivers = {}
     for cell in cells:
@@ -81,14 +76,18 @@ def netlist_figures(netlist, idle_toggles):
 
     gated_share = 100.0 * gated / len(flops)
     slvt_share = 100.0 * slvt / len(standard)
-    figure("flops", len(flops))
-    figure("clock_gates", gates)
-    figure("gated_flops", gated)
-    figure("gated_flop_share_pct", gated_share)
-    figure("idle_clocked_flops", len(clocked))
-    figure("standard_cells", len(standard))
-    figure("slvt_cells", slvt)
-    figure("slvt_share_pct", slvt_share)
+    source = f"{stage} netlist"
+    figure("flops", len(flops), "flops", source)
+    figure("clock_gates", gates, "cells", source)
+    figure("gated_flops", gated, "flops", source)
+    figure("gated_flop_share_pct", gated_share, "%", source)
+    figure("gated_flop_share_limit_pct", GATED_SHARE_MIN, "%", "specification, at least")
+    figure("idle_clocked_flops", len(clocked), "flops", f"{source}, idle run")
+    figure("idle_clocked_flops_limit", IDLE_FLOPS_MAX, "flops", "specification, at most")
+    figure("standard_cells", len(standard), "cells", source)
+    figure("slvt_cells", slvt, "cells", source)
+    figure("slvt_share_pct", slvt_share, "%", f"{source}, of standard cells")
+    figure("slvt_share_limit_pct", SLVT_SHARE_MAX, "%", "specification, at most")
 
     # Group the flops clocked in idle by unit, which is what a reader of
     # an over-budget figure needs first.
@@ -136,21 +135,25 @@ def layout_figures(build, def_path, stage):
                 found[f"{clock}_latency_spread_ps"] = float(fields[0])
     if "utilization_pct" not in found:
         raise CheckError(f"no utilization in {log_path}")
+    units = {"_pct": "%", "_um2": "um2", "_ps": "ps"}
     for name, value in found.items():
-        figure(name, value)
+        unit = next((text for suffix, text in units.items() if name.endswith(suffix)), "")
+        figure(name, value, unit, f"{stage} DEF")
     return found
 
 
 def check():
     os.makedirs(options.build, exist_ok=True)
+    summary_to(options.summary)
     with open(require(options.idle_toggles, "idle activity")) as source:
         idle_toggles = json.load(source)
     if options.netlist:
         netlist = require(options.netlist, "netlist")
+        stage = "given"
         note(f"netlist {netlist}")
     else:
         netlist, stage = layout_netlist(options.routed, options.placed_def, options.placed_netlist)
-    passed = netlist_figures(netlist, idle_toggles)
+    passed = netlist_figures(netlist, stage, idle_toggles)
     if options.netlist:
         return passed
 

@@ -21,10 +21,13 @@ read_spef $::env(SPEF)
 # Runs
 # ------------------------------------------------------------------------------
 
+# Cell by cell as well, for the split into clock tree, registers and logic
+set cells [get_cells *]
 foreach {run saif} $::env(RUNS) {
   read_saif -scope $::env(SCOPE) $saif
   report_activity_annotation
   report_power -format json -digits 6 > $::env(OUT)/$run.power.json
+  report_power -instances $cells -format json -digits 6 > $::env(OUT)/$run.instances.json
   puts "POWER $run $::env(OUT)/$run.power.json"
 }
 puts "POWER END"

@@ -35,17 +35,18 @@ check-xprop:
 check-power:
 	@mkdir -p $(CHECKS_DIR)
 	$(CHECKS_PYTHON) checks/power.py --build $(CHECKS_DIR)/power $(CHECKS_LAYOUT) \
-	  --routed-def $(LAYOUT_ECO).def
+	  --routed-def $(LAYOUT_ECO).def --summary $(CHECKS_DIR)/power/summary.json
 
 # Flops clocked in idle come from the idle trace that check-power writes.
 check-gating:
 	@mkdir -p $(CHECKS_DIR)
 	$(CHECKS_PYTHON) checks/gating.py --build $(CHECKS_DIR)/gating $(CHECKS_LAYOUT) \
 	  --routed-def $(LAYOUT_ECO).def --cts-def $(LAYOUT_RESULTS)/4_cts.def \
-	  --idle-toggles $(CHECKS_DIR)/power/idle.toggles.json
+	  --idle-toggles $(CHECKS_DIR)/power/idle.toggles.json --summary $(CHECKS_DIR)/gating/summary.json
 
 check-ir:
-	$(CHECKS_PYTHON) checks/ir.py --report $(CHECKS_REPORT) --layout $(LAYOUT_ECO).def
+	$(CHECKS_PYTHON) checks/ir.py --report $(CHECKS_REPORT) --layout $(LAYOUT_ECO).def \
+	  --summary $(CHECKS_DIR)/ir/summary.json
 
 # Every check runs, in this order, even after another has failed.
 checks:
