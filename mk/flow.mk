@@ -151,19 +151,99 @@ $(LAYOUT_ECO).gds: $(LAYOUT_RESULTS)/7_eco.odb FORCE
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# Each corner's timing model is written in a session of its own, because with
-# several corners loaded the fast model takes the slow clock-to-output.
-VIEW_CORNERS = ss tt ff
+ECO_RC_DIR = $(BUILD)/signoff/eco_rc
 
-views: $(LAYOUT_ECO).gds
-	@mkdir -p $(VIEWS_DIR) $(LAYOUT_LOGS)
+# Sign-off's extraction of the repaired database, one file a corner, for the
+# timing models and the SPEF views. The run is redone when the ECO result's
+# inputs change.
+.PHONY: eco-rc
+eco-rc: $(ECO_RC_DIR)/parasitics.inputs
+
+$(ECO_RC_DIR)/parasitics.inputs: $(LAYOUT_ECO).gds FORCE
+	@mkdir -p $(LAYOUT_LOGS)
+	@hash=$$(cat $(LAYOUT_RESULTS)/7_eco.odb.inputs | sha256sum | cut -c1-64); \
+	if [ -f $@ ] && [ "$$hash" = "$$(cat $@)" ]; then \
+	  echo "eco_rc: inputs unchanged"; \
+	else \
+	  echo "eco_rc: running, log in $(LAYOUT_LOGS)/eco_rc.log"; \
+	  $(SIGNOFF) run signoff/aswan_cqc.toml --only parasitics -D build=$(BUILD) -D layout=eco_final -j 4 \
+	    --out $(ECO_RC_DIR) > $(LAYOUT_LOGS)/eco_rc.log 2>&1; \
+	  grep -q '^PASS  parasitics' $(LAYOUT_LOGS)/eco_rc.log \
+	    || { tail -5 $(LAYOUT_LOGS)/eco_rc.log; exit 1; }; \
+	  echo $$hash > $@; \
+	fi
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+# Each corner's timing model is written in a session of its own, because with
+# several corners loaded the fast model takes the slow clock-to-output. The
+# constraints of each mode and the abstract take a session each too.
+VIEW_CORNERS = ss tt ff
+VIEW_MODES   = func scan_shift
+VIEW_THREADS = 4
+VIEW_SCRATCH = $(LAYOUT_DIR)/views_scratch
+
+VIEW_ENV = $(LAYOUT_ENV) VIEWS=$(abspath $(VIEWS_DIR)) VIEW_THREADS=$(VIEW_THREADS) \
+  ECO_RC=$(abspath $(ECO_RC_DIR))/parasitics SCRATCH=$(abspath $(VIEW_SCRATCH)) \
+  ABSTRACT=$(abspath $(VIEW_SCRATCH))/router.lef
+
+#   $(1) session name, $(2) settings of the session
+define view_session
+echo "views: $(1)"; \
+  $(VIEW_ENV) $(2) $(PNR) -exit -log $(LAYOUT_LOGS)/views_$(1).log flow/views.tcl > /dev/null 2>&1 \
+  || { grep -E 'FAIL|ERROR|Error' $(LAYOUT_LOGS)/views_$(1).log | tail -20; exit 1; }
+endef
+
+views: $(LAYOUT_ECO).gds $(ECO_RC_DIR)/parasitics.inputs
+	@rm -rf $(VIEWS_DIR) $(VIEW_SCRATCH)
+	@mkdir -p $(VIEWS_DIR) $(VIEW_SCRATCH) $(LAYOUT_LOGS)
 	@for corner in $(VIEW_CORNERS); do \
-	  echo "views: $$corner"; \
-	  $(LAYOUT_ENV) VIEWS=$(abspath $(VIEWS_DIR)) CORNER=$$corner \
-	    $(PNR) -exit -log $(LAYOUT_LOGS)/views_$$corner.log flow/views.tcl > /dev/null 2>&1 \
-	    || { grep -E 'FAIL|ERROR|Error' $(LAYOUT_LOGS)/views_$$corner.log | tail -20; exit 1; }; \
+	  $(call view_session,$$corner,VIEW=model CORNER=$$corner); \
 	done
-	@ls $(VIEWS_DIR)
+	@for mode in $(VIEW_MODES); do \
+	  $(call view_session,$$mode,VIEW=sdc MODE=$$mode); \
+	done
+	@$(call view_session,abstract,VIEW=abstract)
+	@python3 scripts/lef_abstract.py $(VIEW_SCRATCH)/router.lef flow/settings.tcl $(VIEWS_DIR)/aswan_cqc.lef
+	@python3 scripts/check_abstract.py $(VIEWS_DIR)/aswan_cqc.lef $(LAYOUT_ECO).def \
+	  > $(LAYOUT_LOGS)/views_abstract_check.log 2>&1; \
+	  status=$$?; grep -v '^FAIL' $(LAYOUT_LOGS)/views_abstract_check.log | tail -1; \
+	  grep '^FAIL' $(LAYOUT_LOGS)/views_abstract_check.log | head -20; exit $$status
+	@cp $(LAYOUT_ECO).v $(VIEWS_DIR)/aswan_cqc.v
+	@cp $(LAYOUT_ECO).gds $(VIEWS_DIR)/aswan_cqc.gds
+	@for corner in $(VIEW_CORNERS); do \
+	  cp $(ECO_RC_DIR)/parasitics/$$(echo $$corner | tr a-z A-Z).spef $(VIEWS_DIR)/aswan_cqc_$$corner.spef; \
+	done
+	@rm -rf $(VIEW_SCRATCH)
+	@ls -l $(VIEWS_DIR) | tail -n +2
+
+# Every macro cell of the merged GDS must hold a layout, not an empty
+# reference that a top-level stream would keep as the macro.
+.PHONY: views-gds
+views-gds: views
+	@$(GDS_ENV) $(PYTHON_EXE) scripts/check_abstract.py $(VIEWS_DIR)/aswan_cqc.lef $(LAYOUT_ECO).def \
+	  --gds $(VIEWS_DIR)/aswan_cqc.gds > $(LAYOUT_LOGS)/views_gds_check.log 2>&1; \
+	  status=$$?; grep -E '^(gds|FAIL|PASS)' $(LAYOUT_LOGS)/views_gds_check.log; exit $$status
+
+# The read-back must fail on an abstract with an obstruction in the keep-out,
+# and on one that lacks a pin.
+VIEWS_BAD_DIR = $(LAYOUT_DIR)/bad_views
+
+.PHONY: views-check-fails
+views-check-fails: views
+	@mkdir -p $(VIEWS_BAD_DIR)
+	@sed '/^  OBS$$/a\    LAYER M3 ;\n      RECT  200 160 205 165 ;' $(VIEWS_DIR)/aswan_cqc.lef > $(VIEWS_BAD_DIR)/keepout.lef
+	@sed '/^  PIN clk$$/,/^  END clk$$/d' $(VIEWS_DIR)/aswan_cqc.lef > $(VIEWS_BAD_DIR)/pin.lef
+	@for case in keepout pin; do \
+	  log=$(LAYOUT_LOGS)/views_check_bad_$$case.log; \
+	  if python3 scripts/check_abstract.py $(VIEWS_BAD_DIR)/$$case.lef $(LAYOUT_ECO).def > $$log 2>&1; then \
+	    echo "abstract check passed the bad $$case case"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $$log; \
+	  echo "abstract check failed the bad $$case case, as it must"; \
+	done
 
 # ------------------------------------------------------------------------------
 # Checks
