@@ -32,5 +32,5 @@ signoff: eco views
 	$(SIGNOFF) run signoff/aswan_cqc.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)
 	$(MAKE) checks CHECKS_REPORT=$(SIGNOFF_OUT)/report.json
 
-release: eco views
+release: eco
 	$(SIGNOFF) run signoff/aswan_cqc.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --release --out $(RELEASE_OUT)
