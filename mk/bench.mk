@@ -106,3 +106,29 @@ bench-sim: $(BENCH_DEPS)
 	  else echo "FAIL  $$run: $$(grep -m1 'BENCH FAIL' $$log)"; failed=1; fi; \
 	done; \
 	exit $$failed
+
+# ------------------------------------------------------------------------------
+# Failing case of the drop timing
+# ------------------------------------------------------------------------------
+
+# An ingress that holds a CQ's completions four cycles after its write error
+# writes CQEs that the model predicts as dropped, late. The berror run must
+# fail on it, where a bench that leaves drops untimed passes.
+BENCH_LATE_DIR := $(BENCH_DIR)/late_drop
+
+$(BENCH_LATE_DIR)/V$(BENCH_TOP): $(BENCH_DEPS) tests/cases/bench_late_drop.patch
+	@mkdir -p $(BENCH_LATE_DIR)
+	cp rtl/cqc_ingress.sv $(BENCH_LATE_DIR)/cqc_ingress.sv
+	patch -s $(BENCH_LATE_DIR)/cqc_ingress.sv tests/cases/bench_late_drop.patch
+	$(VERILATOR) $(VERILATOR_OPTS) -Mdir $(BENCH_LATE_DIR) \
+	  $(filter-out rtl/cqc_ingress.sv,$(BENCH_RTL)) $(BENCH_LATE_DIR)/cqc_ingress.sv $(BENCH_FILES) \
+	  > $(BENCH_LATE_DIR)/verilator.log 2>&1 || (tail -30 $(BENCH_LATE_DIR)/verilator.log; exit 1)
+
+.PHONY: bench-late-drop
+bench-late-drop: $(BENCH_LATE_DIR)/V$(BENCH_TOP)
+	@$< +test=berror +seed=$(BENCH_SEED) +period_ns=1 > $(BENCH_LATE_DIR)/berror.log 2>&1; \
+	if [ "$$(grep -v '^- ' $(BENCH_LATE_DIR)/berror.log | tail -n 1)" = "BENCH PASS" ]; then \
+	  echo "berror passed the late-drop ingress"; exit 1; \
+	fi; \
+	grep -m1 'BENCH FAIL' $(BENCH_LATE_DIR)/berror.log; \
+	echo "berror failed the late-drop ingress, as it must"

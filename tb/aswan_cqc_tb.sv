@@ -299,16 +299,15 @@ module aswan_cqc_tb;
 
   watch_t      watches[int];
   watch_t      unbuffered[int];
-  // A dropped CQE is never written, so it counts as not yet issued until a
-  // younger CQE of its port reaches the buffer. If its CQ is evicted first, it
-  // can miss and hold the port like a written CQE.
-  watch_t      unissued_drops[int];
-  // A port is blocked while an older completion of it waits for a fill.
+
+  // A port is blocked while an older completion of it waits for a fill, or
+  // while a dropped CQE that the model cannot place may wait for one.
   typedef struct {
     int     serial;
     int     cqn;
     longint free_cycle;
     longint cycle;
+    bit     drop;
   } blocker_t;
 
   blocker_t    tx_blockers[$];
@@ -318,14 +317,23 @@ module aswan_cqc_tb;
   int unsigned hit_checks = 0;
   int unsigned hit_exempt = 0;
 
+  // hit CQEs taken and those left untimed, by reason
+  int unsigned hit_taken       = 0;
+  int unsigned hit_behind_fill = 0;
+  int unsigned hit_behind_drop = 0;
+  int unsigned hit_reset       = 0;
+  int unsigned drop_taken      = 0;
+  int unsigned drop_placed     = 0;
+  int unsigned drop_written    = 0;
+
   // Operations that can raise an event may wait for event room, which the
   // latency bound excludes, so hits overlapping a refused event are not timed.
   longint      event_refused = -1;
   int unsigned latency_count[16];
 
-  function automatic void block_port(int port, int serial, int cqn);
+  function automatic void block_port(int port, int serial, int cqn, bit drop = 0);
     blocker_t blocker;
-    blocker = '{serial, cqn, -1, cycle};
+    blocker = '{serial, cqn, -1, cycle, drop};
     if (fill_issuing(cqn)) blocker.free_cycle = fill_answered[cqn] + 24;
     if (port == 0) tx_blockers.push_back(blocker);
     else if (port == 1) rx_blockers.push_back(blocker);
@@ -334,8 +342,24 @@ module aswan_cqc_tb;
 
   function automatic void drop_watches_of(int cqn);
     int first[2];
+    int passed[$];
+    bit drop[2];
     first[0] = -1;
     first[1] = -1;
+    drop[0]  = 0;
+    drop[1]  = 0;
+
+    // A drop that may have met this request before it issued keeps the
+    // conservative rule from then on.
+    foreach (unissued_drops[serial]) begin
+      if (unissued_drops[serial].cqn == cqn) begin
+        if (drop_passed(serial, event_refused)) passed.push_back(serial);
+        else unissued_drops[serial].placed = 0;
+      end
+    end
+    foreach (passed[index]) begin
+      unissued_drops.delete(passed[index]);
+    end
     foreach (unbuffered[serial]) begin
       if (unbuffered[serial].cqn == cqn) begin
         int port;
@@ -347,7 +371,10 @@ module aswan_cqc_tb;
       if (unissued_drops[serial].cqn == cqn) begin
         int port;
         port = unissued_drops[serial].port;
-        if (first[port] < 0 || serial < first[port]) first[port] = serial;
+        if (first[port] < 0 || serial < first[port]) begin
+          first[port] = serial;
+          drop[port]  = 1;
+        end
       end
     end
     for (int port = 0; port < 2; port++) begin
@@ -360,8 +387,15 @@ module aswan_cqc_tb;
         end
         foreach (dropped[index]) begin
           watches.delete(dropped[index]);
+          if (drop[port]) hit_behind_drop++;
+          else hit_behind_fill++;
         end
-        block_port(port, first[port], cqn);
+
+        // younger drops of the port may now wait behind the blocker
+        foreach (unissued_drops[serial]) begin
+          if (unissued_drops[serial].port == port && serial > first[port]) unissued_drops[serial].placed = 0;
+        end
+        block_port(port, first[port], cqn, drop[port]);
         if (trace && cycle >= trace_from) begin
           $display("%0d drop watches of cq %h from cqe %h on port %0d", cycle, cqn, first[port], port);
         end
@@ -384,6 +418,28 @@ module aswan_cqc_tb;
         end
         issued_before(unbuffered[serial].port, serial);
         unbuffered.delete(serial);
+      end
+
+      // A CQE of a CQ in error that issues ahead of the error operation is
+      // written and then discarded with its slot. A placed one is timed as a hit.
+      if (unissued_drops.exists(serial)) begin
+        drop_t drop;
+        drop = unissued_drops[serial];
+        drop_written++;
+        issued_before(drop.port, serial);
+        unissued_drops.delete(serial);
+        if (!drop.placed) begin
+          if (blocked_by_drop(drop.port)) hit_behind_drop++;
+          else hit_behind_fill++;
+        end else if (event_refused >= drop.cycle) begin
+          hit_exempt++;
+        end else begin
+          hit_checks++;
+          latency_count[edge_index - drop.cycle > 15 ? 15 : edge_index - drop.cycle]++;
+          assert (edge_index - drop.cycle <= HIT_LATENCY)
+            else fail($sformatf("CQE %0h of CQ %0h, dropped by the model, written to the buffer %0d cycles after its handshake",
+                                serial, drop.cqn, edge_index - drop.cycle + 1));
+        end
       end
       if (trace && cycle >= trace_from) begin
         $display("%0d buf  cqe %h edge %0d watched %0b", cycle, serial, edge_index, watches.exists(serial));
@@ -541,6 +597,7 @@ module aswan_cqc_tb;
     fill_data.delete();
     fill_ready.delete();
     response_cqn = -1;
+    hit_reset += watches.num();
     watches.delete();
     unbuffered.delete();
     unissued_drops.delete();
@@ -710,6 +767,7 @@ module aswan_cqc_tb;
     last_cs_valid   = cs_req_valid;
     last_cs_ready   = cs_req_ready;
     last_cs_payload = {cs_req_evict, cs_req_cqn, cs_req_data};
+    if (!cs_req_valid) request_queued = cycle + 1;
 
     // AXI address and data
     check_held("AW", last_aw_valid, last_aw_ready, axi_awvalid, 577'(last_aw_payload),
@@ -807,6 +865,7 @@ module aswan_cqc_tb;
     int  serial;
     bit  written;
     bit  hit;
+    bit  blocked;
     handshakes++;
     last_progress = cycle;
     serial = int'(cqe[31:0]);
@@ -815,17 +874,33 @@ module aswan_cqc_tb;
                !(fill_pending.exists(int'(cqn)) && fill_pending[int'(cqn)]) &&
                !fill_issuing(int'(cqn));
     written  = completion_seen(port, cqn, cqe);
+    blocked  = port == 0 ? tx_blockers.size() != 0 : rx_blockers.size() != 0;
     if (written) begin
       unbuffered[serial] = '{cycle, int'(cqn), port};
     end else if (hit) begin
-      unissued_drops[serial] = '{cycle, int'(cqn), port};
+      unissued_drops[serial] = '{cycle, int'(cqn), port, !blocked};
+      drop_taken++;
+      if (!blocked) drop_placed++;
     end
     if (!hit) begin
       block_port(port, serial, int'(cqn));
-    end else if (written && (port == 0 ? tx_blockers.size() : rx_blockers.size()) == 0) begin
-      watches[serial] = '{cycle, int'(cqn), port};
+    end else if (written) begin
+      hit_taken++;
+      if (!blocked) begin
+        watches[serial] = '{cycle, int'(cqn), port};
+      end else if (blocked_by_drop(port)) begin
+        hit_behind_drop++;
+      end else begin
+        hit_behind_fill++;
+      end
     end
   endtask
+
+  function automatic bit blocked_by_drop(int port);
+    foreach (tx_blockers[index]) if (port == 0 && tx_blockers[index].drop) return 1;
+    foreach (rx_blockers[index]) if (port == 1 && rx_blockers[index].drop) return 1;
+    return 0;
+  endfunction
 
   task automatic drive_ports();
     // send completions
@@ -1250,9 +1325,15 @@ module aswan_cqc_tb;
     endcase
     $display("checked %0d completions, %0d CQEs in memory, %0d PI records, %0d events, %0d evicts, %0d fills",
              count_completions, checked_cqes, checked_records, count_events, checked_evicts, checked_fills);
-    if (hit_exempt != 0) begin
-      $display("hit CQEs not timed because ev_ready was refused meanwhile: %0d", hit_exempt);
-    end
+    $display("hit CQEs taken: %0d, timed: %0d, not timed: %0d", hit_taken + drop_written,
+             hit_checks, hit_taken + drop_written - hit_checks);
+    $display("hit CQEs not timed because ev_ready was refused meanwhile: %0d", hit_exempt);
+    $display("hit CQEs not timed behind an older completion of their port waiting for a fill: %0d", hit_behind_fill);
+    $display("hit CQEs not timed behind a dropped CQE that the model cannot place: %0d", hit_behind_drop);
+    $display("hit CQEs not timed because a core reset cut them off: %0d", hit_reset);
+    $display("hit CQEs not yet written at the end of the run: %0d", watches.num());
+    $display("dropped CQEs taken as hits: %0d, placed: %0d, written before the error operation: %0d",
+             drop_taken, drop_placed, drop_written);
     for (int edges = 0; edges < 16; edges++) begin
       if (latency_count[edges] != 0) begin
         $display("hit CQEs written in cycle %0d, the handshake cycle counted as 1: %0d", edges + 1, latency_count[edges]);

@@ -555,6 +555,8 @@ package cqc_model_pkg;
 
   function automatic void reset_model();
     queues.delete();
+    unissued_drops.delete();
+    request_queued = 0;
     regions.delete();
     cached.delete();
     fill_pending.delete();
@@ -1040,6 +1042,35 @@ package cqc_model_pkg;
         model.acked_upto = model.acked_upto + 1;
       end
     end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Dropped CQEs of CQs in error
+  // ---------------------------------------------------------------------------
+
+  typedef struct {
+    longint cycle;
+    int     cqn;
+    int     port;
+    bit     placed;
+  } drop_t;
+
+  // CQEs that the model drops and that were taken as hits, until the bench
+  // knows they have passed P2
+  drop_t       unissued_drops[int];
+
+  // first cycle in which the request at the head of the context store port can
+  // have been queued, the cycle after the port last showed no request
+  longint      request_queued = 0;
+
+  // A placed drop was taken as a hit with nothing older of its port waiting for a
+  // fill. It issues within two cycles of its handshake, so its P5 comes no later
+  // than the buffer write of a written hit. An evict queued after that cycle
+  // issued behind the drop, which then hit and cannot wait for the refill.
+  function automatic bit drop_passed(int serial, longint refused);
+    drop_t drop;
+    drop = unissued_drops[serial];
+    return drop.placed && refused < drop.cycle && request_queued > drop.cycle + HIT_LATENCY;
   endfunction
 
   // ---------------------------------------------------------------------------
