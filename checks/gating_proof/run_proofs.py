@@ -154,6 +154,74 @@ ORDER_CASES = {
 }
 GROUPS.update(ORDER_CASES)
 
+# Survivor 28 with the tracker's state as outputs of proof_order_probe, so
+# that equal outputs mean equal state but for row 2 of the age matrix while
+# entry 2 is free. The failing case also skips the write of row 2 when an
+# event takes entry 2, and without the probe it must fail at a port.
+MUTANT_28 = [(SURVIVORS["survivor_28"]["from"], SURVIVORS["survivor_28"]["to"])]
+ROW_2_KEPT = [("        end else if (intake_event & intake_pick[i]) begin\n          wait_older[i] <=",
+               "        end else if (intake_event & intake_pick[i] & (i != 2)) begin\n          wait_older[i] <=")]
+ORDER_PROBE = {"top": "proof_order_probe", "units": ["cqc_order"], "file": "proof_survivors.sv", "open": [],
+               "change": MUTANT_28}
+ORDER_PROBE_SMALL = dict(ORDER_PROBE, slots=16, small=order_size(4, 8),
+                         parameters={"STREAM_COUNT": 4, "ENTRY_COUNT": 8})
+PROBE_DPROVE = {"abc": "dprove -v -r -m -T 3000"}
+PROBE_INDUCTION = {"formal": True, "depth": 2}
+
+# Register correspondence and then signal correspondence, without the
+# combinational sweep that dprove starts with. A network left with latches
+# fails the combinational check.
+PROBE_CORRESPONDENCE = {"abc": "scleanup; lcorr; print_stats; scorr -v; print_stats; &get; &cec -m"}
+
+# Survivor 7 forces bit 62 of the dynamic context read in P3 to 0. The
+# arrays are cut, so both copies of a case are given read data with the
+# reserved bits at 0 (ARRAYS_RESERVED_ZERO), which stands for arrays that
+# hold only what the unit wrote. survivor_7_writes shows that no write-back
+# sets a reserved bit when fills and reads carry none. Without the read
+# data rule the mutant must show at a port, and without the fill rule of
+# proof_context_reserved a write-back must carry a reserved bit.
+MUTANT_7 = [("  assign p3_state  = (p3_op == OP_FILL) ? fill_context[127:64] : dynamic_read_data[p3_way[1]];",
+             "  assign p3_state  = (p3_op == OP_FILL) ? fill_context[127:64] :\n"
+             "                     (dynamic_read_data[p3_way[1]] & ~(64'd1 << 62));")]
+ARRAYS_RESERVED_ZERO = [
+    ("  logic [63:0]        dynamic_read_data [2];\n",
+     "  logic [63:0]        dynamic_read_data [2];\n  logic [63:0]        array_read_data [2];\n\n"
+     "  assign dynamic_read_data[0] = {7'd0, array_read_data[0][56:0]};\n"
+     "  assign dynamic_read_data[1] = {7'd0, array_read_data[1][56:0]};\n"),
+    ("    .read_data     (dynamic_read_data[0]),", "    .read_data     (array_read_data[0]),"),
+    ("    .read_data     (dynamic_read_data[1]),", "    .read_data     (array_read_data[1]),"),
+]
+# A write-back in a reset cycle may carry the power-up state of P5, so the
+# reserved bits are cleared only outside reset.
+WRITE_BACK_CLEARED = [("  assign write_state = p5_state;",
+                       "  assign write_state = reset ? p5_state : {7'd0, p5_state[56:0]};")]
+CONTEXT_RESERVED = {"top": "proof_context_reserved", "units": ["cqc_context"], "file": "proof_survivors.sv",
+                    "open": [], "small": ARRAYS_RESERVED_ZERO}
+
+SURVIVOR_CASES = {
+    "survivor_28_probe": dict(ORDER_PROBE, **PROBE_DPROVE),
+    "survivor_28_probe_induction": dict(ORDER_PROBE, **PROBE_INDUCTION),
+    "bad_survivor_28_probe": dict(ORDER_PROBE, change=MUTANT_28 + ROW_2_KEPT, expect="not equivalent",
+                                  **PROBE_DPROVE),
+    "bad_survivor_28_port": dict(ORDER_PROBE, change=MUTANT_28 + ROW_2_KEPT, expect="not equivalent",
+                                 parameters={"PROBE": 0}, **PROBE_DPROVE),
+    "survivor_28_probe_scorr": dict(ORDER_PROBE, **PROBE_CORRESPONDENCE),
+    "survivor_28_probe_medium": dict(ORDER_PROBE, small=order_size(8, 16),
+                                     parameters={"STREAM_COUNT": 8, "ENTRY_COUNT": 16}, **PROBE_CORRESPONDENCE),
+    "bad_survivor_28_probe_medium": dict(ORDER_PROBE, small=order_size(8, 16), change=MUTANT_28 + ROW_2_KEPT,
+                                         parameters={"STREAM_COUNT": 8, "ENTRY_COUNT": 16},
+                                         expect="not equivalent", **PROBE_DPROVE),
+    "survivor_28_probe_small": dict(ORDER_PROBE_SMALL, **PROBE_DPROVE),
+    "bad_survivor_28_probe_small": dict(ORDER_PROBE_SMALL, change=MUTANT_28 + ROW_2_KEPT,
+                                        expect="not equivalent", **PROBE_DPROVE),
+    "survivor_7": dict(CONTEXT_RESERVED, change=MUTANT_7),
+    "bad_survivor_7_read": dict(CONTEXT_RESERVED, small=[], change=MUTANT_7, expect="not equivalent"),
+    "survivor_7_writes": dict(CONTEXT_RESERVED, change=WRITE_BACK_CLEARED),
+    "bad_survivor_7_fill": dict(CONTEXT_RESERVED, change=WRITE_BACK_CLEARED, parameters={"FILL_RULE": 0},
+                                expect="not equivalent"),
+}
+GROUPS.update(SURVIVOR_CASES)
+
 SURVIVOR_UNIT = "cqc_coalesce"
 SURVIVOR_FROM = "discard_request = p5_op.valid & (p5_op.discard | (p5_op.op == OP_ERROR));"
 SURVIVOR_TO = "discard_request = 1'b1 & (p5_op.discard | (p5_op.op == OP_ERROR));"
