@@ -13,7 +13,57 @@ its own scan chains and its own APB window of 4 KB. AXI IDs 0 to 31 are
 local to an instance, so the interconnect must keep the two instances'
 responses apart. Ports and registers are specified in doc/interface.rst.
 
-2 Clocks and resets
+2 Placement of two instances
+===========================
+
+Each instance is placed in orientation R0 only. The block's pins lie on the
+routing tracks of M4 to M7, whose pitches are 48 and 64 nm, so the tracks
+repeat every 0.192 um from the block's origin. In a copy mirrored about
+either axis, the pins of the two layers on one edge (M5 and M7 on the south
+edge, M4 and M6 on the west and east edges) fall on two track grids that no
+origin can meet together, because the mirrored offsets differ by 8 nm modulo
+16 nm. A mirrored copy would also move the keep-out to another corner and
+swap the pin sides. Mirrored copies are therefore not allowed.
+
+The block's supply pins are its M9 straps, and it is fed at the points where
+the chip's bumps land on them. The bump lattice has a pitch of 50 um for each
+net, with VDD bumps 25 um from the VSS bumps in both directions. The table
+below gives the bump centres that the block was signed off with, relative to
+its origin.
+
+======= ================================== =====================================
+Net     x (um)                             y (um)
+======= ================================== =====================================
+VSS     18.5, 68.5, 118.5, 168.5           47.5, 97.5, 147.5
+VDD     43.5, 93.5, 143.5, 193.5           22.5, 72.5, 122.5, 172.5
+======= ================================== =====================================
+
+An instance's origin must therefore lie 18.5 um west and 47.5 um south of a
+VSS bump centre, and a multiple of 0.192 um from the origin of the chip's
+tracks, so that its pins stay on them. Offsetting it by 25 um in one
+direction only would put VDD straps under VSS bumps.
+
+The outline of 213.192 x 177.660 um is not a multiple of the bump pitch. A
+second instance keeps its bumps when its origin is offset from the first by
+a multiple of 50 um in x and in y. It keeps its pins on the chip's tracks
+only when the offset is also a multiple of 0.192 um, and the smallest offset
+that is both is 600 um. The placements below follow from these two rules.
+
+===================================== ============ ========== ======================
+Second instance                       Offset (um)  Gap (um)   Pins on chip tracks
+===================================== ============ ========== ======================
+East of the first, bumps only         250 in x     36.808     No, M5 and M7 off
+North of the first, bumps only        200 in y     22.340     No, M4 off
+East of the first, bumps and tracks   600 in x     386.808    Yes
+North of the first, bumps and tracks  600 in y     422.340    Yes
+===================================== ============ ========== ======================
+
+At 250 um the pins of the second instance are 16 nm off the chip's tracks,
+and at 200 um its M4 pins are 32 nm off. If the chip's router accepts such
+pins, the closer placements can be used. The keep-out and the pin sides are
+the same in both instances.
+
+3 Clocks and resets
 ===================
 
 The clocks and resets to connect are listed below.
@@ -44,7 +94,52 @@ accesses fail with PSLVERR until then.
 An APB reset alone leaves the core running and its registers unchanged. It
 may be applied at any time.
 
-3 Tied signals
+The chip's clock tree must balance its sinks against the block's clock
+insertion delay. Port budgets count from the mean clock arrival at the
+block's registers, which the table below gives per corner, measured from the
+clock port at the sign-off of release 1.0 (run r23). The port registers
+arrive within the spread shown of that mean.
+
+======= ============= ============= ============= =============================
+Clock   SS (ps)       TT (ps)       FF (ps)       Port registers against mean
+======= ============= ============= ============= =============================
+clk     249.1         184.6         149.3         -14.5 to +17.8 ps at SS
+pclk    107.8         77.8          61.2          within 2.0 ps
+======= ============= ============= ============= =============================
+
+The block keeps a hold margin of 9.7 ps at FF in both modes, on the APB
+inputs, and 24.7 ps at SS. Flat timing of two instances with the chip was
+seen to read hold inside a block 4 to 6 ps worse than the block alone, which
+this margin covers. The next smallest hold margin at FF is 12.5 ps, on the
+scan inputs (``runs/r23_margins.txt``).
+
+4 Ports
+=======
+
+The block was timed with the drivers, loads and budgets below, and the chip
+must keep within them. Budgets are external delays at 1.0 ns, counted from
+the mean clock arrival of section 3, with a minimum external delay of 0 for
+hold.
+
+============================ ========= ================================================
+Ports                        Budget    Environment
+============================ ========= ================================================
+``cpl_``                     350 ps    Inputs driven by BUFx2_ASAP7_75t_R, outputs 5 fF
+``db_``, ``ev_``             450 ps    Same
+``cs_``                      400 ps    Same
+``axi_``                     550 ps    Same
+``apb_`` (on ``pclk``)       4 ns      Same, on a 10 ns clock
+``scan_in``, ``scan_out``    3 ns      Same, in scan_shift on 10 ns clocks
+============================ ========= ================================================
+
+``pclk`` is asynchronous to ``clk``. The block bounds every path between the
+two clocks to one ``clk`` period and needs no timing between them at the
+chip. Each reset may be applied alone, with the clocks running as section 3
+describes. ``scan_en`` and
+``test_mode`` are static within a mode: both 0 in ``func`` and both 1 in
+``scan_shift``. The chip must not switch them while the clocks run.
+
+5 Tied signals
 ==============
 
 The AXI4 write signals below are not ports of the block and are tied at
@@ -62,7 +157,7 @@ AWPROT     system   Set by the NIC's security attributes
 
 In functional mode ``scan_en`` and ``test_mode`` are tied or driven to 0.
 
-4 Host memory
+6 Host memory
 =============
 
 Each ring starts on a 4 KB boundary and holds 2^n CQEs of 32 bytes, with n
@@ -72,7 +167,7 @@ only its first four byte strobes set. Software must reserve those 64 bytes
 with the ring. For rings of 128 CQEs or more the record lies on the next 4
 KB page.
 
-5 Context store
+7 Context store
 ===============
 
 The context store takes evict and fill requests in order and answers fill
@@ -83,7 +178,7 @@ busy to clear and for STATUS.idle, and then rewrites the context in the
 store. The block drives every ``cs_`` output from a flop, and
 ``cs_rsp_ready`` is low during a core reset and the tag sweep after it.
 
-6 Scan
+8 Scan
 ======
 
 Each instance has 16 scan chains, with inputs ``scan_in[15:0]`` and outputs
@@ -95,7 +190,7 @@ with 3 ns budgets at the ports. Chains invert, because the ASAP7 scan flop
 has only QN. ``test_mode`` holds every macro disabled, so the macros are not
 tested through the chains.
 
-7 Keep-out
+9 Keep-out
 ==========
 
 The 25 x 25 um north-east corner of the outline is kept free for the chip's
@@ -104,37 +199,74 @@ M8 there, and no pins on the 25 um of the north and east edges that border
 it. The block's M8 and M9 power mesh runs over the corner, so the monitor
 connects on M1 to M7 from outside the block's north or east edge.
 
-8 Power
-=======
+10 Power
+========
 
-The supply is 0.7 V at TT. The M8 and M9 mesh meets bumps on a 50 um pitch,
-with VDD and VSS alternating. VSS bumps stand at x = 18.5 + 50i um and
-y = 47.5 + 50j um from the die origin and VDD bumps 25 um further in both
-directions, 12 VSS and 16 VDD bumps in all. The block's supply pins are its
-M9 straps, 2 um wide on a pitch of 50 / 7 um per net. At these positions
-each bump lands on a strap of its own net, so the chip's bump map must keep
-them. The block's static drop is within 3% per rail at 1.25 times its
-full-load power, measured inside the block (2.1% in record r21). The drop
-in the chip's grid above the bumps adds to it.
+The supply is 0.7 V at TT. The M8 and M9 mesh meets the bumps of section 2.
+The block's supply pins are its M9 straps, 2 um wide on a pitch of 50 / 7 um
+per net, and at the positions of section 2 each bump lands on a strap of its
+own net, so the chip's bump map must keep them.
 
-9 Hand-off views
+The limit on static drop is 3% per rail at 1.25 times full load, and it
+covers the block's grid and the chip's grid above the bumps together. The
+block's own drop, from the bump to the worst cell pin, is given below with
+what it leaves for the chip (release 1.0, run r23; the 1.25 x figure is the
+full-load drop scaled linearly).
+
+====== ============= ============== ===================== =========================
+Rail   Full load     1.25 x         Left for the chip     Worst at
+====== ============= ============== ===================== =========================
+VDD    1.65%         2.06%          0.94% (6.6 mV)        Tag macro ``u_tag2``
+VSS    1.68%         2.10%          0.90% (6.3 mV)        Tag macro ``u_tag0``
+====== ============= ============== ===================== =========================
+
+The chip's grid between the bump and the block's straps must therefore drop
+no more than 6.3 mV on either rail at 1.25 times the block's full load. The
+full load includes the configured macro power, an estimate (``doc/power.rst``).
+
+The process and voltage monitor reaches the keep-out on M1 to M7 from
+outside the block's north or east edge, as section 9 describes. Its supply
+comes from the chip's mesh above the corner.
+
+11 Hand-off views
 ================
 
-The block is handed over with the views below, each built by the project's
-make targets from the final routed database.
+The block is handed over with the views below, each built by ``make views``
+from the final routed database. The folder is ``build/views``.
 
-============ ==================================================================
-View         Content
-============ ==================================================================
-GDS          Final layout with the macros merged
-LEF          Abstract with pins, obstructions and the keep-out opening
-Liberty      Timing model per corner (SS setup, FF and SS hold, TT power)
-Netlist      Final Verilog netlist with scan
-SPEF         Extracted parasitics of the final layout
-SDC          Constraints per mode (func, scan_shift)
-Power note   One page of idle, partial and full-load power
-============ ==================================================================
+============================== ====================================================
+View                           Content
+============================== ====================================================
+``aswan_cqc.gds``              Final layout. The kit's SRAM macros have no layout,
+                               so their cells are empty and must be replaced by the
+                               memories' own layout
+``aswan_cqc.lef``              Abstract: pins on their edges and layers, M1 to M8
+                               obstructed, the keep-out open on M1 to M7, the M9
+                               straps as the VDD and VSS pins
+``aswan_cqc_{ss,tt,ff}.lib``   Timing model per corner, each written with that
+                               corner alone loaded
+``aswan_cqc.v``                Final netlist with scan
+``aswan_cqc_{ss,tt,ff}.spef``  Parasitics of the final layout, from the sign-off
+                               extraction of each corner
+``aswan_cqc_func.sdc``,        The block's own constraints of each mode as signed
+``aswan_cqc_scan_shift.sdc``   off, written flat
+============================== ====================================================
 
-The SRAM macros have only a typical Liberty view, timed at the other corners
-with a 10% derate, so every figure in the timing models and the power note
-that rests on them is an estimate.
+The timing models were written from a copy of the ``func`` constraints
+without ``set_driving_cell``, because the model would otherwise count the
+port driver into every arc. The chip must therefore give the instance its
+own drivers. The models' setup and hold checks include the block's 5% OCV
+derates, but their clock-to-output arcs do not, so the chip must apply its
+cell derates to the model instance too. Without them, clock-to-output reads
+up to about 5% kinder than the routed block.
+
+The SDC views keep the drivers and loads. Their port budgets refer to a
+register clock pin of each clock (``-reference_pin``), chosen at SS as the
+register nearest the mean arrival, so the chip's own timing of the block's
+ports needs the netlist and SPEF beside them.
+
+The extraction gives the same parasitics at every corner, so the three SPEF
+files differ only in their headers. The SRAM macros have only a typical
+Liberty view, timed at the other corners with a 10% derate, so every figure
+in the timing models and in the power note (``doc/power.rst``) that rests on
+them is an estimate.

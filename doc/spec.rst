@@ -929,12 +929,37 @@ samples it. In ``scan_shift`` every port has 3 ns on the 10 ns clocks.
 
 Each SRAM macro is clocked through a chain of buffers of its own from the
 root buffer of its clock net, with the stages spread along the way to its
-clock pins. The chain's length is set in layout so that the macro is
-clocked at the mean arrival of the registers on the same net at SS. A
-single buffer fed from a far net of the register tree came about 70 ps
-after the registers at FF, because wire delay does not shrink there, and
-the hold that the fast path from ``axi_wready`` to the data macros'
-addresses then needed took its setup margin at SS.
+clock pins. A single buffer fed from a far net of the register tree came
+about 70 ps after the registers at FF, because wire delay does not shrink
+there, and the hold that the fast path from ``axi_wready`` to the data
+macros' addresses then needed took its setup margin at SS. The chain's
+length is set in the clock tree stage so that the macro is clocked at the
+mean arrival of the registers on the same net, as estimated after
+placement. The data and slot-address macros meet that target. The tag,
+static and dynamic macros sit far from the roots of their gated nets, and
+their chains are at the shortest length of one buffer and still arrive
+late.
+
+The table below gives each macro group's clock arrival at sign-off
+against the mean arrival of the registers that drive and read it, per
+corner (release 1.0, run r23, ``runs/r23_margins.txt`` section 9).
+
+=================== ======= =============== =============== ===============
+Macros              Count   SS (ps)         TT (ps)         FF (ps)
+=================== ======= =============== =============== ===============
+Data 64x256         4       -3.3 to +7.5    -9.3 to -2.1    -13.6 to -8.3
+Slot address 32x46  1       -4.7            -8.6            -12.7
+Tag 64x28           4       +36.3 to +41.7  +26.8 to +32.1  +21.5 to +26.7
+Static 256x64       1       +44.8           +34.8           +29.3
+Dynamic 128x64      2       +60.9 to +62.9  +46.1 to +48.0  +38.2 to +39.9
+=================== ======= =============== =============== ===============
+
+A late macro clock gives the paths into the macro setup margin and takes it
+from the paths out of it. The worst setup path of the block ends at a tag
+macro's address (+33.1 ps at SS), and 14.7 ps of its slack is the 5% OCV
+derate on the launch and capture clock paths beyond their common buffer.
+The worst hold path into a macro ends at a data macro's write data (+14.7
+ps at FF), and 12.6 ps of its slack goes to OCV in the same way.
 
 The design is one flat level, so flat timing across a hierarchy does not
 apply.
