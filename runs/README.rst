@@ -35,13 +35,17 @@ r19   cd8fc49   ECO, sign-off   +14.4     0          +9.9   0         0     79,8
 r21   47217c1   ECO, sign-off   +25.0     0          +7.3   0         0     79,333  56.8      r21_b4_b6_fix.rst
 r22   47217c1   placement       +21.6     0          n/a    n/a       n/a   71,838  54.7      r22_channel_blockage.rst (flow 2482e1e)
 r22   47217c1   ECO, sign-off   +33.1     0          +9.7   0         0     78,998  56.7      r22_channel_blockage.rst (flow 2482e1e)
+r23   47217c1   ECO, sign-off   +33.1     0          +9.7   0         0     78,998  56.7      r23_release.rst (release 1.0, commit 97de8a8)
 ===== ========= =============== ========= ========== ====== ========= ===== ======= ========= =====================================
 
 In a row whose stage names sign-off, the slack and hold are sign-off's own
 figures over every mode and corner, and the DRC column is sign-off's drc
 check. The pictures of the placed and routed layouts are in ``pictures/``,
 and ``signoff.csv`` holds the main figures of the last whole run, which the
-sign-off command writes with ``--record``.
+sign-off command writes with ``--record``. ``r23_margins.txt`` and
+``r23_timing_model.txt`` are generated files, written by ``make margins``
+(``checks/margins.py``) and ``make model-record`` (``checks/timing_model.py``)
+on the build of record r23, and are kept as they were written.
 
 Records that made no layout are these: ``r07_function.rst`` for the bench,
 coverage and mutants with the cases added for survivors and findings, and
