@@ -10,56 +10,77 @@ events leave only after the record that covers them. The block is one flat
 level, `aswan_cqc`, in ASAP7 at 1.0 GHz with twelve SRAM macros; the NIC
 carries two instances.
 
-![Routed layout](runs/pictures/r22_routed.png)
+![Routed layout of release 1.0](runs/pictures/r23_routed.png)
 
 The routed layout is 213.192 x 177.660 um: tag, static, dynamic and slot
 address macros in the north-west, the four data macros as two mirrored pairs
 in the south row, and the 25 x 25 um keep-out of the process and voltage
-monitor in the north-east corner. M8 (horizontal) and M9 (vertical) carry the
-power mesh under the bumps; the picture leaves them out.
+monitor in the north-east corner (hatched). The picture shows the standard
+cells as grey texture, the full placement blockages in the two data macro
+channels (hatched) and the signal wiring on M1 to M7, horizontal layers in
+warm and vertical layers in cool colours. M8 (horizontal) and M9 (vertical)
+carry the power mesh under the bumps and are left out. The global-route
+congestion map is `runs/pictures/r23_congestion.png`.
 
-**Status: signed off (`SIGNOFF PASS aswan_cqc: 28 passed`).** The last
-whole sign-off run, record r22, read the RTL of commit 47217c1 laid out by
-the flow of commit 2482e1e (layout r22), with the bench and configuration
-of that commit, and passed every check that applies, the lock check
-included; the own checks on the same layout pass too. The RTL was frozen
-at commit 97884ea; six faults found after the freeze (findings B1 to B6)
-were fixed in a0be8d5, 95de0c6, cd8fc49, 29b1f8a, d44d966 and 47217c1.
+**Status: release 1.0, commit 97de8a8, signed off.** A clone of that
+commit built every stage into an empty build folder, and on that layout
+`make signoff` ended with `SIGNOFF PASS aswan_cqc: 27 passed` and every own check passing, and
+`make release` (the release bars, nothing open) ended with
+`SIGNOFF PASS aswan_cqc: 29 passed`. Both judge the outline goal of the locked limits. The
+release run was made from a checkout beside the locked files and passed the
+lock check; the recorded run's checkout had none beside it, so its lock
+check reads N/A (record r23, `runs/r23_release.rst`). The layout is
+equal byte for byte to layout r22. Later commits add proof cases for
+mutant survivors (`make gating-proof`, outside the sign-off's inputs), the
+documents and the records of this run. The RTL was frozen at commit 97884ea;
+six faults found after the freeze (findings B1 to B6) were fixed in
+a0be8d5, 95de0c6, cd8fc49, 29b1f8a, d44d966 and 47217c1.
+
+The block is handed over with the views of `make views` (GDS, abstract LEF,
+timing models per corner, netlist, SPEF per corner, SDC of both modes), the
+power note `doc/power.rst`, the integration notes for two instances
+`doc/integration.rst`, the margins by class `runs/r23_margins.txt` and the
+timing models against the block `runs/r23_timing_model.txt`.
 
 ## Targets and results
 
-The figures come from the RTL of commit 47217c1 laid out by the flow of
-commit 2482e1e (run r22 in `runs/`), the whole sign-off run of that layout
-(record r22), the own checks on its routed netlist, and the bench runs
-named in each row.
+Every figure below comes from release 1.0, commit 97de8a8: its whole
+sign-off run r23 (`make signoff`), the own checks of the same run on the
+routed netlist, and the bench runs named in each row. The placement figure
+comes from the same rebuild.
 
 | Target | Limit | Measured | Source | Met |
 |---|---|---|---|---|
-| Clock period at SS (0.63 V, 100 C), 5% OCV | 1.0 ns | +33.1 ps worst setup slack | sign-off r22, slack | yes |
-| Placed worst setup slack, `func` at SS | -50 ps or better | +21.6 ps after detailed placement | layout r22 | yes |
-| Hold at FF and SS, every mode | 0 ps | +9.7 ps worst hold slack | sign-off r22, slack | yes |
-| Slew, capacitance and port buffers | Liberty and SDC | 13 of 13 | sign-off r22, electrical | yes |
-| Static IR drop per rail | 3% at 1.25 x full load (2.4% at full load) | 1.65% on VDD and 1.68% on VSS at full load, at the tag macros; 2.10% scaled to 1.25 x | sign-off r22, ir; own check | yes |
-| Clock skew at port registers | 50 ps | 17.8 ps (SS), 0 of 4,220 over | sign-off r22, clocks | yes |
-| Clock slew at registers (TT) | 60 ps | 27.2 ps | sign-off r22, clocks | yes |
-| DRC and LVS | no class beyond a stock block's | drc 3 of 3 (0 violations), lvs 7 of 7 | sign-off r22, drc and lvs | yes |
+| Clock period at SS (0.63 V, 100 C), 5% OCV | 1.0 ns | +33.1 ps worst setup slack | sign-off r23, slack | yes |
+| Placed worst setup slack, `func` at SS | -50 ps or better | +21.6 ps after detailed placement | rebuild r23 | yes |
+| Hold at FF and SS, every mode | 0 ps (6 ps kept for flat timing) | +9.7 ps at FF in both modes, +24.7 ps at SS | sign-off r23, slack | yes |
+| Slew, capacitance and port buffers | Liberty and SDC | 13 of 13 | sign-off r23, electrical | yes |
+| Static IR drop per rail | 3% at 1.25 x full load (2.4% at full load) | 1.65% on VDD and 1.68% on VSS at full load, at the tag macros; 2.06% and 2.10% scaled to 1.25 x | sign-off r23, ir; own check | yes |
+| Clock skew at port registers | 50 ps | 17.8 ps (SS), 0 of 4,220 over | sign-off r23, clocks | yes |
+| Clock slew at registers (TT) | 60 ps | 27.2 ps | sign-off r23, clocks | yes |
+| DRC and LVS | no class beyond a stock block's | drc 3 of 3 (0 violations), lvs 7 of 7 | sign-off r23, drc and lvs | yes |
+| Outline | at most 37,876 um2 | 37,875.7 um2 (213.192 x 177.660 um) | sign-off r23, goals | yes |
 | Completions per 1,000 cycles at full load | 1,000 | 1,000 on seeds 1 to 16 | bench workload | yes |
-| Completion to buffer write | 8 cycles | assertion holds on every timed hit, seeds 1 to 16, at `SLOTS` = 32 | bench | yes |
-| Idle standard-cell power | at most 15% of full load | 2.5% (0.61 of 24.23 mW, TT) | own check, r22 layout | yes |
-| Power at one completion per 8 cycles | at most 35% of full load | 31.9% (7.73 of 24.23 mW, TT) | own check, r22 layout | yes |
-| Flops behind clock gates | at least 92% | 99.8% (17,181 of 17,214) | own check, r22 layout | yes |
-| Flops clocked in idle | about 100 | 33 | own check, r22 layout | yes |
-| Macros enabled in the idle run | 0 | 0 | own check and bench | yes |
-| SLVT share of cells | at most 35% | 7.4% | own check, r22 layout | yes |
-| Scan chains shifted | 16 | 16 of 16 clean (14 clk chains of 1,143 flops and one of 1,140, one pclk chain of 68) | own check, r22 layout | yes |
-| Control outputs unknown after reset | 0 | 0 on RTL and routed netlist | own check, r22 layout | yes |
-| Lines and branches covered | 90% each | 99.3% and 97.6% | sign-off r22, coverage | yes |
-| Mutants caught | 85% of all, 70% of control | 27 of 30 (90%), 19 of 20 (95%) | sign-off r22, mutants | yes |
-| Placed cells | about 50,000 (estimate) | 71,838 placed, 78,998 routed | layout r22 | estimate exceeded |
+| Completion to buffer write | 8 cycles | assertion holds on every timed hit, seeds 1 to 16; `berror` times 4,777 of 4,787 hits over seeds 1 to 12 (10 behind a drop that the ports cannot place) | bench | yes |
+| Idle standard-cell power | at most 15% of full load | 2.5% (0.61 of 24.23 mW, TT) | own check, r23 | yes |
+| Power at one completion per 8 cycles | at most 35% of full load | 31.9% (7.73 of 24.23 mW, TT) | own check, r23 | yes |
+| Flops behind clock gates | at least 92% | 99.8% (17,181 of 17,214) | own check, r23 | yes |
+| Flops clocked in idle | about 100 | 33 | own check, r23 | yes |
+| Macros enabled in the idle run | 0 | 0 | own check, r23 | yes |
+| SLVT share of cells | at most 35% | 7.4% | own check, r23 | yes |
+| Scan chains shifted | 16 | 16 of 16 clean (14 clk chains of 1,143 flops and one of 1,140, one pclk chain of 68) | own check, r23 | yes |
+| Control outputs unknown after reset | 0 | 0 on RTL and routed netlist | own check, r23 | yes |
+| Lines and branches covered | 90% each | 99.3% and 97.6% | sign-off r23, coverage | yes |
+| Mutants caught | 85% of all, 70% of control | 27 of 30 (90%), 19 of 20 (95%) | sign-off r23, mutants | yes |
+| Timing models against the block | at most 2 ps kinder | 0.37 ps at most, every port group and corner | `make model-record`, r23 | yes |
+| Placed cells | about 50,000 (estimate) | 71,838 placed, 78,998 routed | rebuild r23 | estimate exceeded |
 
-Clock insertion at SS is 140 to 248 ps on `clk` and 74 to 94 ps on
-`pclk`; utilization after the ECO is 56.7% (own checks, r22 layout). The design is
-one flat level, so flat timing across a hierarchy does not apply.
+Clock insertion, the mean arrival at the registers, is 249.1, 184.6 and
+149.3 ps on `clk` and 107.8, 77.8 and 61.2 ps on `pclk` at SS, TT and FF
+(sign-off r23); utilization after the ECO is 56.7%. The design is one flat
+level, so flat timing across a hierarchy does not apply inside it. The
+margins of every class, with the worst three paths or items of each, are in
+`runs/r23_margins.txt`.
 
 ## Closed and open
 
@@ -91,6 +112,14 @@ clocked through a chain of its own from the root of its clock net
 blockage in the data macro channels had cost 490 ps at legalization and
 which a full blockage there brought to +21.6 ps
 (`runs/r22_channel_blockage.rst`);
+release 1.0, with the outline goal in the locked limits, one rebuild from a
+clean clone, the whole run with its figures recorded and the release run on
+the same layout, the margins of every class, the hand-off views of both
+modes with a read-back of the abstract, timing models that read no port more
+kindly than the block, the power note and the integration notes for two
+instances (`runs/r23_release.rst`); the bench's timing of CQEs after a write
+error, where the model now predicts which are dropped, with its failing case
+`make bench-late-drop`;
 findings B1 to B6, each with a run or proof that failed before its fix
 (`runs/r19_b3_fix.rst` for B3, `runs/r21_b4_b6_fix.rst` for B4 to B6);
 the mutant bar, with mutant 6 caught by case recent_pair, mutant 3 by
@@ -112,9 +141,13 @@ Open:
 
 - Mutant survivors 7, 28 and 29 over all modules and 91 in control logic
   (`runs/r07_function.rst`, sections 5 and 6, and `runs/r21_b4_b6_fix.rst`,
-  section 3); the bar is met without them. Mutants 7 and 28 are believed
-  unobservable at the ports by a reading of the RTL, which no proof backs
-  (the proof case of mutant 28 gave no answer in 3,600 s).
+  section 3); the bar is met without them. Mutant 28 is proved
+  unobservable with every input free only at 4 and 8 streams; at the
+  design's size no engine answered in 3,600 s. Mutant 7 is proved
+  unobservable on the context unit only under the rule that fills and the
+  arrays carry the reserved bits at 0; that every read which can be written
+  back returns data the unit wrote is not proved
+  (`runs/r17_gating_proof.rst`, section 9).
   Mutant 91 is proved unobservable at the coalescer's outputs only under
   the operations that the context unit builds. Mutant 29 shows at the
   ports only as ready timing that the interface leaves free, by a probe
@@ -128,10 +161,11 @@ Open:
   first timer operation on aim (60 of 64 rounds were on aim over seeds 1
   to 16), but whether the second load fell between the CQE and the
   doorbell shows at no port.
-- The bench's hit timing holds a port after a dropped CQE (a CQ in error)
-  until a younger CQE of that port is buffered, because the bench cannot
-  see a drop issue. In `berror` this leaves 112 of 4,733 hits untimed over
-  seeds 1 to 12 (`runs/r07_function.rst`, section 6).
+- The bench's hit timing still holds a port after a dropped CQE that was
+  taken while an older completion of its port waited for a fill, because
+  nothing at the ports shows when such a drop issues. In `berror` this
+  leaves 10 of 4,787 hits untimed over seeds 1 to 12, against 112 before
+  the model predicted drops (`runs/r23_release.rst`, section 7).
 - The tracker's unit gate is not proved at the design's size. After the
   fix of B6 its two cases with the coalescer and the drain gave no verdict
   in 3,600 s, and a bounded search found no difference within 7 cycles of
@@ -151,6 +185,17 @@ Open:
 - The IR figures rest on each macro's Liberty power plus the configured
   macro power, which sign-off adds; the macros' views are typical only, so
   macro timing, power and IR are estimates.
+- The kit's SRAM macros have no layout, so their twelve cells in the GDS
+  view are empty and `make views-gds` fails; chip integration must merge
+  the memories' own layout.
+- The data and slot-address macros are clocked in idle with their enables
+  low, because each macro's clock chain starts at the root of its net; the
+  views give no power for such edges (`doc/power.rst`, section 2). The tag,
+  static and dynamic macros are clocked 21.5 to 62.9 ps after their
+  registers, with chains at their shortest (`doc/spec.rst`, section 16).
+- Two instances keep both their bumps and their pins on the chip's tracks
+  only 600 um apart; the closer placements of 250 or 200 um need pin access
+  off the tracks (`doc/integration.rst`, section 2).
 
 The design is larger than the plan's estimates: 17,214 flops and 79,333
 routed cells against 13,500 and about 50,000. `SLOTS` = 16 would come
@@ -164,8 +209,8 @@ allowed 900.
 The tools that the project needs are the sign-off command `signoff`, which
 judges every result, and the four tools named in `tools/README.rst`
 (synthesis, place and route, simulation, equivalence), with OpenROAD,
-KLayout, Verilator, Yosys and rumur for pictures, the GDS stream, the bench
-under sign-off and the protocol models. Everything that names a tool lives in
+KLayout, ImageMagick, Verilator, Yosys and rumur for pictures, the GDS
+stream, the bench under sign-off and the protocol models. Everything that names a tool lives in
 `tools/`.
 
 The test command is `make ci`, which `.ci/run` calls after installing its
@@ -186,12 +231,16 @@ a574b43).
 | `make synth`, `make equiv` | synthesis at SS and equivalence of a netlist with the RTL |
 | `make place`, `make gds` | the flow to placement, or to the routed GDS |
 | `make eco` | sign-off's extraction of the routed database (`make route-rc`), then the ECO stage on it and its GDS |
-| `make views` | hand-off views: LEF, Liberty per corner, netlist, SPEF and SDC |
+| `make views` | hand-off views: GDS, abstract LEF with its read-back, Liberty and SPEF per corner, netlist, SDC of both modes (`make views-check-fails` shows the read-back failing; `make views-gds` checks the macro layouts and fails, see Open) |
+| `make margins`, `make model-record` | the margins by class and the timing models against the block, for the run records, each with a failing case (`margins-fails`, `model-record-fails`) |
+| `make picture-routed`, `make picture-congestion` | pictures of the routed layout and of global-route congestion |
+| `make bench-late-drop` | the `berror` run on an ingress that writes CQEs late after a write error, which must fail |
 | `make checks` | the own checks: scan shift, X after reset, power, gating, IR |
 | `make gating-proof` | proofs from reset that the store gates and the unit gates of every unit but the tracker keep the function, some under stated assumptions, the tracker's at reduced size, with the failing cases (outside CI; 18 of 18 cases as expected in 49 minutes at commit bf4c961) |
 | `make gating-sim` | the bench with every clock gate open, compared port by port with the gated design (outside CI, about 6 minutes) |
 | `make assumption-sim` | the bench with the gate proofs' assumptions bound as assertions (outside CI, under a minute) |
-| `make signoff` | every stage from a clean checkout to GDS, the sign-off command, then the own checks |
+| `make signoff` | every stage from a clean checkout to GDS, the views, the whole sign-off run recording `runs/signoff.csv`, then the own checks |
+| `make release` | the whole sign-off run with the release bars on the same build (the sign-off command refuses `--record` and `--release` in one run) |
 
 `build/` holds every result and is never committed; a stage reruns only when
 the content of its inputs changes. A rebuild of the layout in a fresh clone
@@ -204,7 +253,9 @@ layout r22 in the main checkout from the floorplan on, with the synthesis
 result of r21 kept since its inputs were unchanged. A clone of commit
 f9ad8d9 rebuilt layout r22 into an empty build folder with the same
 netlists and DEFs byte for byte, and a GDS that differs only in its dates
-(`runs/r22_channel_blockage.rst`, section 6).
+(`runs/r22_channel_blockage.rst`, section 6). Release 1.0 was built the
+same way from a clone of commit 97de8a8 into an empty build folder, with
+the same netlists and DEFs as layout r22 (`runs/r23_release.rst`).
 
 ## Repository
 
