@@ -14,7 +14,7 @@ local to an instance, so the interconnect must keep the two instances'
 responses apart. Ports and registers are specified in doc/interface.rst.
 
 2 Placement of two instances
-===========================
+============================
 
 Each instance is placed in orientation R0 only. The block's pins lie on the
 routing tracks of M4 to M7, whose pitches are 48 and 64 nm, so the tracks
@@ -229,7 +229,7 @@ outside the block's north or east edge, as section 9 describes. Its supply
 comes from the chip's mesh above the corner.
 
 11 Hand-off views
-================
+=================
 
 The block is handed over with the views below, each built by ``make views``
 from the final routed database. The folder is ``build/views``.
