@@ -283,8 +283,9 @@ Own checks                          5 of 5                         5 of 5, same 
   passed.
 - The first release run was ended by the out-of-memory killer (section 2).
   Two whole runs side by side need more than the machine's 47 GB.
-- A trial of ``.ci/run`` in a fresh clone was not run on the commits of this
-  record; CI runs on landing.
+- A trial of ``.ci/run`` in a fresh clone with an empty home folder passed
+  its 7 steps at commit c5cf7ac in 18 minutes, after the release run.
+  Later commits change only documents and records.
 - ``make gating-proof`` was not run with all 26 cases together. The 18
   earlier cases passed at commit bf4c961 and the 8 new cases passed
   together (record r17, section 9). ``make assumption-sim`` (48 of 48 runs,
