@@ -1151,14 +1151,122 @@
   endtask
 
   // ---------------------------------------------------------------------------
-  // core_reset: reset alone in mid-traffic, then stale tags
+  // core_reset: falls inside a cycle, reset alone in mid-traffic, stale tags
   // ---------------------------------------------------------------------------
+
+  localparam string CORE_OUTPUTS[9] = '{"cpl_tx_ready", "cpl_rx_ready", "db_ready", "cs_rsp_ready", "axi_bready",
+                                          "ev_valid", "cs_req_valid", "axi_awvalid", "axi_wvalid"};
+
+  bit [8:0] seen_before_fall = '0;
+
+  function automatic bit [8:0] core_outputs();
+    return {axi_wvalid !== 0, axi_awvalid !== 0, cs_req_valid !== 0, ev_valid !== 0,
+            axi_bready !== 0, cs_rsp_ready !== 0, db_ready !== 0, cpl_rx_ready !== 0, cpl_tx_ready !== 0};
+  endfunction
+
+  function automatic string output_names(bit [8:0] high);
+    string names;
+    names = "";
+    foreach (CORE_OUTPUTS[index]) begin
+      if (high[index]) names = {names, " ", CORE_OUTPUTS[index]};
+    end
+    return names;
+  endfunction
+
+  // Every input valid is raised with rst_n, so a ready high at any edge of
+  // the reset takes an item that the reset then discards.
+  task automatic reset_inside_cycle(input real fraction, input string state);
+    bit [8:0] high;
+    @(posedge clk);
+    high = core_outputs();
+    seen_before_fall |= high;
+    if (state == "idle" && high[4:0] != '1) begin
+      fail($sformatf("set-up: a ready low in the idle block, high:%s", output_names(high)));
+    end
+    #(period_ns * fraction);
+    rst_n = 0;
+    reset_fall    = cycle;
+    core_in_reset = 1;
+    quiet_failed  = 0;
+    abandon_everything();
+    cpl_tx_valid = 1;
+    cpl_rx_valid = 1;
+    db_valid     = 1;
+    cs_rsp_valid = 1;
+    axi_bvalid   = 1;
+    $display("rst_n falls %.2f cycle into the cycle (%s), high at the edge before:%s",
+             fraction, state, output_names(high));
+    for (int edges = 1; edges <= 5; edges++) begin
+      @(posedge clk);
+      high = core_outputs();
+      if (high != 0) begin
+        fail($sformatf("rst_n low at edge %0d after it fell %.2f cycle into the cycle (%s), high:%s",
+                       edges, fraction, state, output_names(high)));
+      end
+    end
+    cpl_tx_valid <= 0;
+    cpl_rx_valid <= 0;
+    db_valid     <= 0;
+    cs_rsp_valid <= 0;
+    axi_bvalid   <= 0;
+    #(period_ns * 0.2);
+    rst_n = 1;
+    core_release = cycle + 1;
+    wait_ready();
+    wait_cycles(8);
+  endtask
+
+  // No transfer at a clock edge while rst_n is low
+  task automatic reset_inside_cycles();
+    int  all[$];
+    int  spare;
+    real idle_points[]    = '{0.1, 0.35, 0.6, 0.85};
+    real traffic_points[] = '{0.2, 0.45, 0.7, 0.95};
+
+    // idle and enabled, every ready high
+    foreach (idle_points[index]) begin
+      reset_inside_cycle(idle_points[index], "idle");
+    end
+
+    // Full load with doorbells. The receivers are held for the last 40
+    // cycles and a doorbell misses on a spare CQ, so that every output valid
+    // waits at the fall.
+    spare = cqn_in_set(50, 1);
+    foreach (traffic_points[index]) begin
+      apb_write(REG_TICK, 32);
+      apb_write(REG_AGE, 2);
+      sixteen_cqs(all);
+      void'(setup_cq(spare, 12));
+      stream_run      = 4;
+      doorbell_cqs    = all;
+      doorbell_period = 20;
+      doorbell_stream = 1;
+      start_streams();
+      wait_cycles(300);
+      store_hold = 1;
+      event_hold = 1;
+      aw_stall   = 100;
+      w_stall    = 100;
+      queue_doorbell(spare, queues[spare].state.ci, 0);
+      wait_cycles(40);
+      reset_inside_cycle(traffic_points[index], "traffic");
+      store_hold = 0;
+      event_hold = 0;
+      aw_stall   = 0;
+      w_stall    = 0;
+    end
+    if (seen_before_fall != '1) begin
+      fail($sformatf("set-up: never high at an edge before rst_n fell:%s", output_names(~seen_before_fall)));
+    end
+  endtask
 
   task automatic run_core_reset();
     int          all[$];
     int          reused;
     logic [31:0] data;
     bit          error;
+
+    reset_inside_cycles();
 
     apb_write(REG_TICK, 32);
     apb_write(REG_AGE, 2);
