@@ -76,9 +76,10 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # rst_n and presetn are asserted asynchronously and released through
 # synchronizers in their own domains, and presetn also reaches clk through a
-# plain two-flop synchronizer. Assertion also reaches the ready outputs through
-# the synchronizer clears. Each reset is bounded to one period of its own clock,
-# outside delay included, and hold does not apply to an asynchronous input.
+# plain two-flop synchronizer. Assertion takes PREADY and every clk ready and
+# valid low through the synchronizer clears and one gate, without a clock edge.
+# Each reset is bounded to one period of its own clock, outside delay included,
+# and hold does not apply to an asynchronous input.
 set_max_delay -ignore_clock_latency $clk_period  -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency $pclk_period -from [get_ports presetn]
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -27,7 +27,8 @@ STATUS registers.
 
 Every port is on ``clk`` except the APB port, which is on ``pclk``. The two
 clocks are asynchronous. Every output of the block is driven from a flop, so
-no output depends combinationally on an input in the same cycle.
+no output depends combinationally on an input in the same cycle, except that
+a falling reset takes the readies and valids low at once (section 8).
 
 A valid/ready port transfers one item in each cycle in which valid and ready
 are both high at the rising edge of ``clk``. When the block asserts a valid,
@@ -702,15 +703,16 @@ writes and queued events are abandoned, and nothing is written back to the
 store. The AXI slave and the context store must be reset or quiesced with
 the block.
 
-Within one ``clk`` cycle of ``rst_n`` falling, every ready and valid output
-on ``clk`` is low, and stays low while ``rst_n`` is low. After ``rst_n``
-rises, the reset synchronizer releases the core two cycles later. The block
-then writes zero to all 64 rows of the four tag macros (64 cycles), so no
-stale or random context can hit, and sets STATUS.ready. The core is then
-ready, and the readies rise between 66 and 72 cycles after ``rst_n`` rises.
-Until then no port accepts a transfer, and every APB access completes with
-PSLVERR and no effect. An APB access in flight when ``rst_n`` falls
-completes with PSLVERR. ``rst_n`` must be held low for at least four
+Every ready and valid output on ``clk`` falls with ``rst_n``, without
+waiting for a ``clk`` edge, and stays low while ``rst_n`` is low, so no port
+transfers an item at a rising edge at which ``rst_n`` is low. After
+``rst_n`` rises, the reset synchronizer releases the core two cycles later.
+The block then writes zero to all 64 rows of the four tag macros (64
+cycles), so no stale or random context can hit, and sets STATUS.ready. The
+core is then ready, and the readies rise between 66 and 72 cycles after
+``rst_n`` rises. Until then no port accepts a transfer, and every APB access
+completes with PSLVERR and no effect. An APB access in flight when ``rst_n``
+falls completes with PSLVERR. ``rst_n`` must be held low for at least four
 ``clk`` cycles with ``clk`` running.
 
 8.2 APB reset

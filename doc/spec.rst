@@ -65,7 +65,10 @@ Without that sweep a completion could hit a stale or random context and
 write its CQE to a ring that the host has reused. STATUS.ready shows its
 end. While the core is in reset or initialising, every core ready and valid
 output is low and every APB access completes with PSLVERR and no effect,
-so no port accepts a transfer while the logic behind it is in reset.
+so no port accepts a transfer while the logic behind it is in reset. The
+flops behind those outputs reset only at the next clock edge, so each output
+is also gated with the core synchronizer's output, which clears as soon as
+``rst_n`` falls.
 
 An APB reset alone abandons an APB access in flight and leaves the core
 registers, counters and traffic unchanged. Both edges of ``presetn`` reach
@@ -1080,8 +1083,11 @@ Run                 Content
 +test=backpressure  Random ready and valid stalls on every port
 +test=berror        B errors with events waiting, error after eviction,
                     PI record not advanced past lost CQEs
-+test=core_reset    Core reset alone in mid-traffic, an access in the first
-                    cycle after it ends, stale tags after reset
++test=core_reset    Core reset falling at points inside a cycle, idle and at
+                    full load with every input valid high, and no ready or
+                    valid high at an edge while ``rst_n`` is low. Core reset
+                    alone in mid-traffic, an access in the first cycle after
+                    it ends, stale tags after reset
 +test=apb_reset     APB reset alone in mid-traffic and mid-access, an access
                     in the first cycle after it ends
 +test=config        Registers, counters, PSLVERR cases, flush and invalidate

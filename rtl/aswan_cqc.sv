@@ -383,12 +383,6 @@ module aswan_cqc
     .cqe                  (p4_cqe)
   );
 
-  // Readies and valids come straight from flops with a synchronous reset and
-  // fall at the first clock edge of a core reset
-  assign cpl_tx_ready = tx_ready;
-  assign cpl_rx_ready = rx_ready;
-  assign db_ready     = doorbell_ready;
-
   // ---------------------------------------------------------------------------
   // Lookup pipeline
   // ---------------------------------------------------------------------------
@@ -408,6 +402,7 @@ module aswan_cqc
   logic [7:0]       timer_entry;
   logic [1:0]       timer_period;
   logic             store_push, store_evict, store_fill, store_mshr, store_command;
+  logic             store_request_valid, store_response_ready;
   logic [15:0]      store_evict_cqn, store_fill_cqn;
   logic [127:0]     store_data;
   logic             tick;
@@ -552,13 +547,13 @@ module aswan_cqc
     .mshr_done          (mshr_done),
     .cs_queue_free      (cs_queue_free),
     .miss_pulse         (miss_pulse),
-    .cs_req_valid       (cs_req_valid),
+    .cs_req_valid       (store_request_valid),
     .cs_req_ready       (cs_req_ready),
     .cs_req_evict       (cs_req_evict),
     .cs_req_cqn         (cs_req_cqn),
     .cs_req_data        (cs_req_data),
     .cs_rsp_valid       (cs_rsp_valid),
-    .cs_rsp_ready       (cs_rsp_ready),
+    .cs_rsp_ready       (store_response_ready),
     .cs_rsp_data        (cs_rsp_data)
   );
 
@@ -634,6 +629,7 @@ module aswan_cqc
   logic [5:0]        issue_entry;
   logic              event_valid, event_ready;
   logic              response_ready;
+  logic              aw_valid, w_valid, event_out_valid;
   logic [7:0]        event_eqn;
   logic [15:0]       event_cqn;
   logic [1:0]        event_kind;
@@ -732,12 +728,12 @@ module aswan_cqc
     .issue_valid       (issue_valid),
     .issue_stream      (issue_stream),
     .issue_entry       (issue_entry),
-    .axi_awvalid       (axi_awvalid),
+    .axi_awvalid       (aw_valid),
     .axi_awready       (axi_awready),
     .axi_awid          (axi_awid),
     .axi_awaddr        (axi_awaddr),
     .axi_awlen         (axi_awlen),
-    .axi_wvalid        (axi_wvalid),
+    .axi_wvalid        (w_valid),
     .axi_wready        (axi_wready),
     .axi_wdata         (axi_wdata),
     .axi_wstrb         (axi_wstrb),
@@ -802,10 +798,6 @@ module aswan_cqc
     .back_idle         (back_idle)
   );
 
-  // The tracker raises its B ready on its own after reset. The sweep flop
-  // holds it low until the tags are cleared.
-  assign axi_bready = response_ready & sweep_done;
-
   cqc_event u_event (
     .clk_gated  (event_clk),
     .reset      (reset),
@@ -815,12 +807,30 @@ module aswan_cqc
     .push_eqn   (event_eqn),
     .push_cqn   (event_cqn),
     .push_kind  (event_kind),
-    .ev_valid   (ev_valid),
+    .ev_valid   (event_out_valid),
     .ev_ready   (ev_ready),
     .ev_eqn     (ev_eqn),
     .ev_cqn     (ev_cqn),
     .ev_kind    (ev_kind)
   );
+
+  // ---------------------------------------------------------------------------
+  // Port handshakes in reset
+  // ---------------------------------------------------------------------------
+
+  // The flops behind these outputs reset at the first clock edge after rst_n
+  // falls, one edge late. The synchronizer's output clears at once, so each
+  // is gated with it. The tracker also raises its B ready before the tag
+  // sweep ends, so that ready waits for the sweep as well.
+  assign cpl_tx_ready = tx_ready & core_reset_n;
+  assign cpl_rx_ready = rx_ready & core_reset_n;
+  assign db_ready     = doorbell_ready & core_reset_n;
+  assign ev_valid     = event_out_valid & core_reset_n;
+  assign cs_req_valid = store_request_valid & core_reset_n;
+  assign cs_rsp_ready = store_response_ready & core_reset_n;
+  assign axi_awvalid  = aw_valid & core_reset_n;
+  assign axi_wvalid   = w_valid & core_reset_n;
+  assign axi_bready   = response_ready & sweep_done & core_reset_n;
 
   // ---------------------------------------------------------------------------
   // Activity of each unit

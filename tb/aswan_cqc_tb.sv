@@ -648,9 +648,9 @@ module aswan_cqc_tb;
     cycle++;
     buffer_writes();
 
-    // reset window
+    // reset window; at power-up the synchronizer clears at the first edge
     if (!rst_n) begin
-      if (cycle > reset_fall + 2) begin
+      if (cycle > 2 && cycle > reset_fall) begin
         check_quiet_outputs("while rst_n is low");
       end
     end else if (cycle - core_release < 66) begin
