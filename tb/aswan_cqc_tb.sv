@@ -200,6 +200,8 @@ module aswan_cqc_tb;
   int          doorbell_period = 32;
   int          doorbell_arm_percent = 50;
   int          doorbell_cqs[$];
+  int          doorbell_every = 0;
+  longint      doorbell_next  = 0;
 
   // AXI slave
   int          aw_stall       = 0;
@@ -946,6 +948,10 @@ module aswan_cqc_tb;
     // doorbells
     if (doorbell_stream && doorbell_items.size() == 0 && cycle % doorbell_period == 0) begin
       generate_doorbell();
+    end
+    if (doorbell_every > 0 && handshakes >= doorbell_next) begin
+      generate_doorbell();
+      doorbell_next = handshakes + doorbell_every;
     end
     if (!db_valid || db_ready) begin
       db_valid <= 0;

@@ -78,6 +78,8 @@
     int     all[$];
     longint first;
     longint accepted;
+    longint window_first;
+    longint lowest;
     apb_write(REG_TICK, 64);
     apb_write(REG_AGE, 2);
     sixteen_cqs(all);
@@ -90,6 +92,29 @@
     wait_cycles(10000);
     accepted = handshakes - first;
     $display("FIGURE completions_per_kilocycle %0d", (accepted * 1000 + 5000) / 10000);
+
+    // events on 10% of completions: an arm doorbell that fires at once after
+    // every tenth completion, B latency 64
+    b_latency_min        = 64;
+    b_latency_max        = 64;
+    doorbell_cqs         = all;
+    doorbell_arm_percent = 100;
+    doorbell_next        = handshakes;
+    doorbell_every       = 10;
+    wait_cycles(2000);
+    lowest = 1000;
+    first  = handshakes;
+    for (int window = 0; window < 10; window++) begin
+      window_first = handshakes;
+      wait_cycles(1000);
+      if (handshakes - window_first < lowest) lowest = handshakes - window_first;
+    end
+    accepted = handshakes - first;
+    $display("measured: %0d completions per 1,000 cycles with events on 10%% of completions, lowest window %0d",
+             (accepted * 1000 + 5000) / 10000, lowest);
+    doorbell_every = 0;
+    b_latency_min  = 1;
+    b_latency_max  = 128;
 
     // doorbells and events under the same load, outside the measured window
     doorbell_cqs         = all;
