@@ -520,6 +520,265 @@ module aswan_cqc_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Event and PI record latency watch
+  // ---------------------------------------------------------------------------
+
+  // Events are timed from the later of the handshake that fires them and the
+  // B response that releases them, to the first cycle of ev_valid, counting
+  // only completions and doorbells that hit, with ev_ready high and no other
+  // event offered in between. PI records are timed from the B response after
+  // which they are due to the first cycle of their AW request, counting only
+  // those with AWREADY and WREADY high meanwhile. The pipeline is read only
+  // to learn which operation fired an event.
+  localparam int EVENT_BOUND  = 48;
+  localparam int RECORD_BOUND = 80;
+
+  typedef struct {
+    longint      handshake;
+    longint      fired;
+    longint      released;
+    logic [23:0] pi;
+    logic [1:0]  kind;
+  } timed_event_t;
+
+  typedef struct {
+    longint      cycle;
+    logic [23:0] end_pi;
+  } data_ack_t;
+
+  typedef struct {
+    burst_record burst;
+    longint      offered;
+  } record_offer_t;
+
+  int             event_bound  = EVENT_BOUND;
+  int             record_bound = RECORD_BOUND;
+  longint         db_handshakes[$];
+  timed_event_t   fired_events[int][$];
+  cq_model        timed_model[int];
+  data_ack_t      data_acks[int][$];
+  logic [23:0]    record_last[int];
+  longint         record_acked[int];
+  record_offer_t  record_offers[$];
+  bit             unhit_serials[int];
+  burst_record    current_response_seen;
+  longint         watch_reset     = -1;
+  longint         aw_offer_start  = 0;
+  longint         aw_refused_last = -1;
+  longint         w_refused_last  = -1;
+  longint         ev_refused_last = -1;
+  longint         ev_offer_last   = -1;
+  bit             watch_aw_valid  = 0;
+  bit             watch_aw_ready  = 0;
+  bit             watch_ev_valid  = 0;
+  bit             watch_ev_ready  = 0;
+  int             event_worst     = -1;
+  int             event_worst_any = -1;
+  int unsigned    events_timed    = 0;
+  int unsigned    events_untimed  = 0;
+  int unsigned    events_unmatched = 0;
+  int             record_worst     = -1;
+  int             record_worst_any = -1;
+  int unsigned    records_timed    = 0;
+  int unsigned    records_untimed  = 0;
+
+  initial begin
+    void'($value$plusargs("event_bound=%d", event_bound));
+    void'($value$plusargs("record_bound=%d", record_bound));
+  end
+
+  function automatic bit operation_hits(int cqn, int port);
+    bit blocked;
+    blocked = port == 0 ? tx_blockers.size() != 0 :
+              port == 1 ? rx_blockers.size() != 0 : doorbell_blockers.size() != 0;
+    return cache_holds(cqn) && !fill_issuing(cqn) && !blocked;
+  endfunction
+
+  // A CQ programmed again starts afresh
+  function automatic void watch_cq(int cqn);
+    if (!queues.exists(cqn)) return;
+    if (!timed_model.exists(cqn) || timed_model[cqn] != queues[cqn]) begin
+      timed_model[cqn] = queues[cqn];
+      fired_events[cqn].delete();
+      data_acks[cqn].delete();
+      record_last[cqn]  = queues[cqn].published;
+      record_acked[cqn] = -1;
+    end
+  endfunction
+
+  // Called before the bench handles the handshakes of the cycle
+  function automatic void latency_handshakes();
+    if (watch_reset != reset_fall) begin
+      watch_reset = reset_fall;
+      db_handshakes.delete();
+      fired_events.delete();
+      timed_model.delete();
+      data_acks.delete();
+      record_last.delete();
+      record_acked.delete();
+      record_offers.delete();
+      unhit_serials.delete();
+    end
+    current_response_seen = (axi_bvalid && axi_bready) ? current_response : null;
+    if (db_valid && db_ready) begin
+      db_handshakes.push_back(operation_hits(int'(db_cqn), 2) ? cycle : -1);
+    end
+    if (cpl_tx_valid && cpl_tx_ready && !operation_hits(int'(cpl_tx_cqn), 0)) begin
+      unhit_serials[int'(cpl_tx_cqe[31:0])] = 1;
+    end
+    if (cpl_rx_valid && cpl_rx_ready && !operation_hits(int'(cpl_rx_cqn), 1)) begin
+      unhit_serials[int'(cpl_rx_cqe[31:0])] = 1;
+    end
+  endfunction
+
+  function automatic void time_event(int cqn, logic [1:0] kind);
+    timed_event_t timed;
+    longint       start;
+    int           latency;
+    if (!fired_events.exists(cqn) || fired_events[cqn].size() == 0 || fired_events[cqn][0].kind != kind) begin
+      events_unmatched++;
+      if (fired_events.exists(cqn)) fired_events[cqn].delete();
+      return;
+    end
+    timed = fired_events[cqn].pop_front();
+    if (timed.handshake < 0) begin
+      events_untimed++;
+      return;
+    end
+    start   = timed.released > timed.handshake ? timed.released : timed.handshake;
+    latency = int'(cycle - start);
+    if (latency > event_worst_any) event_worst_any = latency;
+    if (ev_refused_last >= start || ev_offer_last >= start) begin
+      events_untimed++;
+      return;
+    end
+    events_timed++;
+    if (latency > event_worst) event_worst = latency;
+    if (latency > event_bound) begin
+      fail($sformatf("event kind %0d of CQ %0h offered %0d cycles after its handshake or releasing B, bound %0d",
+                     kind, cqn, latency, event_bound));
+    end
+  endfunction
+
+  // Called by the bench for each AW handshake
+  function automatic void latency_address(burst_record burst);
+    longint offered;
+    offered = (watch_aw_valid && !watch_aw_ready) ? aw_offer_start : cycle;
+    if (burst.owner != null && burst.record) record_offers.push_back('{burst, offered});
+  endfunction
+
+  function automatic void time_record(record_offer_t offer);
+    int          cqn;
+    longint      due;
+    int          latency;
+    data_ack_t   kept[$];
+    logic [23:0] value;
+    cqn   = offer.burst.cqn;
+    value = offer.burst.record_value;
+    if (!timed_model.exists(cqn) || timed_model[cqn] != offer.burst.owner || offer.burst.owner.write_error) begin
+      records_untimed++;
+      return;
+    end
+    due = -1;
+    foreach (data_acks[cqn][index]) begin
+      if (due < 0 && mod_less(record_last[cqn], data_acks[cqn][index].end_pi)) due = data_acks[cqn][index].cycle;
+      if (!mod_at_most(data_acks[cqn][index].end_pi, value)) kept.push_back(data_acks[cqn][index]);
+    end
+    data_acks[cqn] = kept;
+    record_last[cqn] = value;
+    if (due < 0) begin
+      records_untimed++;
+      return;
+    end
+    if (record_acked[cqn] > due) due = record_acked[cqn];
+    latency = int'(offer.offered - due);
+    if (latency > record_worst_any) record_worst_any = latency;
+    if (aw_refused_last >= due || w_refused_last >= due) begin
+      records_untimed++;
+      return;
+    end
+    records_timed++;
+    if (latency > record_worst) record_worst = latency;
+    if (latency > record_bound) begin
+      fail($sformatf("PI record %0h of CQ %0h offered on AW %0d cycles after the B that made it due, bound %0d",
+                     value, cqn, latency, record_bound));
+    end
+  endfunction
+
+  // Called after the bench has handled the cycle
+  function automatic void latency_watch();
+    // events fired in P4
+    if (dut.p4_op.valid) begin
+      longint handshake;
+      int     cqn;
+      handshake = -1;
+      cqn       = int'(dut.p4_op.cqn);
+      if (dut.p4_op.op == cqc_pkg::OP_DB) begin
+        if (db_handshakes.size() > 0) handshake = db_handshakes.pop_front();
+      end else if (dut.p4_op.op == cqc_pkg::OP_CPL && dut.p4_cqe[47:32] == dut.p4_op.cqn &&
+                   accepted_at.exists(int'(dut.p4_cqe[31:0]))) begin
+        if (!unhit_serials.exists(int'(dut.p4_cqe[31:0]))) handshake = accepted_at[int'(dut.p4_cqe[31:0])];
+        unhit_serials.delete(int'(dut.p4_cqe[31:0]));
+      end
+      if (dut.p4_op.event_valid && dut.p4_op.event_kind != EV_WRITE_ERR &&
+          !(queues.exists(cqn) && queues[cqn].write_error)) begin
+        watch_cq(cqn);
+        fired_events[cqn].push_back('{handshake, cycle, -1, dut.p4_op.event_pi, dut.p4_op.event_kind});
+      end
+    end
+
+    // releases and acknowledgements
+    if (axi_bvalid && axi_bready && current_response_seen != null) begin
+      burst_record burst;
+      int          cqn;
+      burst = current_response_seen;
+      cqn   = burst.cqn;
+      watch_cq(cqn);
+      if (axi_bresp[1]) begin
+        fired_events[cqn].delete();
+      end else if (timed_model.exists(cqn) && timed_model[cqn] == burst.owner) begin
+        foreach (fired_events[cqn][index]) begin
+          if (fired_events[cqn][index].released < 0 && burst.record &&
+              mod_at_most(fired_events[cqn][index].pi, burst.record_value)) begin
+            fired_events[cqn][index].released = cycle;
+          end
+        end
+        if (burst.record) begin
+          record_acked[cqn] = cycle;
+        end else if (burst.indices.size() > 0) begin
+          data_acks[cqn].push_back('{cycle, 24'(burst.indices[burst.indices.size() - 1] + 1)});
+        end
+      end
+    end
+
+    // events offered
+    if (ev_valid && !(watch_ev_valid && !watch_ev_ready)) begin
+      if (ev_kind != EV_WRITE_ERR) time_event(int'(ev_cqn), ev_kind);
+      ev_offer_last = cycle;
+    end
+    if (ev_valid && !ev_ready) ev_refused_last = cycle;
+    watch_ev_valid = ev_valid;
+    watch_ev_ready = ev_ready;
+
+    // PI records offered, timed once their data beat is seen
+    while (record_offers.size() > 0 && record_offers[0].burst.beats > 0) begin
+      time_record(record_offers.pop_front());
+    end
+    if (axi_awvalid && !(watch_aw_valid && !watch_aw_ready)) aw_offer_start = cycle;
+    if (axi_awvalid && !axi_awready) aw_refused_last = cycle;
+    if (axi_wvalid && !axi_wready) w_refused_last = cycle;
+    watch_aw_valid = axi_awvalid;
+    watch_aw_ready = axi_awready;
+  endfunction
+
+  function automatic void latency_report();
+    $display("measured: event offered at most %0d cycles after its handshake or releasing B, %0d events timed, %0d not timed, %0d unmatched, %0d with stalls counted",
+             event_worst, events_timed, events_untimed, events_unmatched, event_worst_any);
+    $display("measured: PI record offered at most %0d cycles after the B that made it due, %0d records timed, %0d not timed, %0d with stalls counted",
+             record_worst, records_timed, records_untimed, record_worst_any);
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Completion and doorbell generation
   // ---------------------------------------------------------------------------
 
@@ -708,6 +967,7 @@ module aswan_cqc_tb;
     if (trace && cycle >= trace_from) begin
       trace_ports();
     end
+    latency_handshakes();
     // completions and doorbells, doorbell first as the arbiter prefers it
     if (db_valid && db_ready) begin
       doorbell_taken[int'(db_cqn)] = cycle;
@@ -798,6 +1058,7 @@ module aswan_cqc_tb;
         data_issued[burst.cqn] = cycle;
       end
       aw_bursts.push_back(burst);
+      latency_address(burst);
     end
     if (axi_wvalid && axi_wready) begin
       burst_record burst;
@@ -850,6 +1111,7 @@ module aswan_cqc_tb;
     last_ev_ready   = ev_ready;
     last_ev_payload = {ev_eqn, ev_cqn, ev_kind};
 
+    latency_watch();
     issue_floor = issue_window_start();
     model_step();
     age_watches();
@@ -1345,6 +1607,7 @@ module aswan_cqc_tb;
         $display("hit CQEs written in cycle %0d, the handshake cycle counted as 1: %0d", edges + 1, latency_count[edges]);
       end
     end
+    latency_report();
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
