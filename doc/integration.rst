@@ -94,6 +94,12 @@ accesses fail with PSLVERR until then.
 An APB reset alone leaves the core running and its registers unchanged. It
 may be applied at any time.
 
+Outside reset, ``clk`` may be stopped and restarted together with the
+block's partners on ``clk``. An APB access then completes only once ``clk``
+runs. ``pclk`` may be stopped at any time, or stay stopped from power-up
+with ``presetn`` low. The APB port is used only after ``presetn`` has been
+low for four ``pclk`` cycles with ``pclk`` running.
+
 The chip's clock tree must balance its sinks against the block's clock
 insertion delay. Port budgets count from the mean clock arrival at the
 block's registers, which the table below gives per corner, measured from the

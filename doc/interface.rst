@@ -140,6 +140,7 @@ Port           Width Dir    Clock  Meaning
 ``ev_valid``   1     out    clk    An event is offered
 ``ev_ready``   1     in     clk    The event is taken
 ``ev_eqn``     8     out    clk    Event queue number from the CQ's static context
+                                    when the event fired
 ``ev_cqn``     16    out    clk    CQ number
 ``ev_kind``    2     out    clk    Event kind (table below)
 ============== ===== ====== ====== ============================================
@@ -281,7 +282,7 @@ Port             Width Dir    Clock  Meaning
 ``apb_psel``     1     in     pclk   Access selected
 ``apb_penable``  1     in     pclk   Access phase
 ``apb_pwrite``   1     in     pclk   1 write, 0 read
-``apb_paddr``    12    in     pclk   Byte address, bits [1:0] ignored
+``apb_paddr``    12    in     pclk   Byte address, bits [1:0] must be 0
 ``apb_pwdata``   32    in     pclk   Write data
 ``apb_prdata``   32    out    pclk   Read data, valid with PREADY of a read
 ``apb_pready``   1     out    pclk   Access complete
@@ -294,6 +295,7 @@ phase lasts 5 to 7 ``pclk`` cycles, counting its first cycle as 1. The registers
 set, with PRDATA 0 and no effect, for:
 
 * an address not in the register map (section 7),
+* an address with bits [1:0] not 0,
 * a write to a read-only register,
 * a CMD write while a command is busy,
 * any access while the core is in reset or initialising.
@@ -366,7 +368,7 @@ state left by every operation issued before it:
    (kind 1) fires, whatever the arm state.
 3. Else the CQE is written at ring position PI mod size, PI increments by
    one, and pending increments (saturating at 63). If the CQ is armed and
-   pending has reached mod_count (at once for mod_count 0 or 1), a
+   pending is at least mod_count (at once for mod_count 0 or 1), a
    completion event (kind 0) fires, the CQ disarms and pending clears.
 
 The overflow and error states are left only by software (section 5.8). A
@@ -380,7 +382,7 @@ is not equal to CI, a completion event (kind 0) fires at once, whatever
 pending, pending clears and the CQ stays unarmed. If ``db_arm`` is set and
 PI equals CI, the CQ arms. A doorbell without ``db_arm`` does not change the
 arm state. A doorbell never leaves the overflow or error state. In the error
-state no completion event fires.
+state a doorbell sets only CI, and armed and pending keep their values.
 
 5.3 Moderation timer
 --------------------
@@ -390,17 +392,19 @@ counter, loaded with mod_period when the CQ becomes armed with pending above
 0 (a CQE of an armed CQ with pending at 0, an arm with pending above 0, or
 a fill of a context in that state). It counts ticks down only while the CQ
 stays armed with pending above 0. When it reaches 0, a timer operation
-issues, and if the CQ is still armed with CQEs pending, a completion event
-fires, the CQ disarms and pending clears. The event therefore fires between
+issues. It fires a completion event if the CQ is armed with CQEs pending
+when it issues, also when an arm and a CQE came after the expiry was found,
+and the CQ then disarms and pending clears. Otherwise the CQ is not due and
+the operation has no effect. The event therefore fires between
 (mod_period - 1) * TICK and mod_period * TICK cycles after the later of the
 arm and the first pending CQE, plus up to 17 cycles to find the expiry,
 plus its wait for the arbiter (section 5.9) and behind expiries found
 before it. The search for expired counters stands still while no counter
 runs and resumes where it stopped. A sequence of operations repeated on an
 otherwise idle block at the same phase of the tick therefore takes the same
-time from each arm to its event, whatever idle time lies between the
-repeats. mod_period 0 disables the timer. A timer operation for a CQ that is
-no longer cached, or no longer due, has no effect and causes no fill.
+time from each arm to its event from the second run on, whatever idle time
+lies between the repeats. mod_period 0 disables the timer. A timer operation
+for a CQ that is no longer cached has no effect and causes no fill.
 
 5.4 Events
 ----------
@@ -463,18 +467,23 @@ write error. CNT_WERR counts every one. The first write error of a stream:
 2. drops the completion and overflow events of the CQ that wait for a PI
    record or wait with a slot that is discarded, and those that fire before
    the error operation has passed,
-3. freezes the safe PI, so no further PI record is written for the CQ,
-4. discards the CQ's data not yet sent on AW, including its open slot and
-   every CQE of the CQ issued before the error operation below,
+3. freezes the safe PI, so no PI record is queued for the CQ after the
+   error,
+4. discards the CQ's data not yet queued for AW, including its open slot
+   and every CQE of the CQ issued before the error operation below,
 5. issues an error operation that sets the CQ's error state, filling the
    context first (with an evict of a victim if needed) if it is not cached.
 
-Later write errors of the same stream only count. The stream stays held
+Bursts and a PI record of the CQ already queued for AW still go out, and
+such a record covers only acknowledged data. Later write errors of the same
+stream only count. The stream stays held
 until the error operation has passed and nothing of the CQ is left on it (no
 write outstanding and no PI record queued), so no write of the CQ can start
 on a fresh stream in between. Error operations are taken while CTRL.ENABLE
 is 0. Because the
 error state is part of the context, it is kept across evicts and refills.
+Timer operations and evicts of a CQ in its error state fire no event and
+leave armed and pending unchanged.
 
 5.8 Misses, fills and evicts
 ----------------------------
@@ -595,12 +604,12 @@ the order follows the handshakes.
      - Order free. The CQE either joins the slot or opens a new one. Host
        memory ends the same.
    * - Timer expiry against a count event or an evict
-     - Exactly one completion event. The later of the two finds the CQ not
-       due and does nothing.
+     - Exactly one completion event for the arm. The later of the two finds
+       the CQ not due (section 5.3) and does nothing.
    * - B error with events waiting
      - One write-error event at once. Waiting events of the CQ are dropped.
    * - B error with a later burst acknowledged OKAY
-     - The PI record stays at the last value written before the error and
+     - The PI record stays at the last value queued before the error and
        never covers the lost CQEs.
    * - B error for a CQ no longer cached
      - The error operation fills the context and sets its error state.
@@ -686,9 +695,9 @@ The STATUS fields are these. ready is 1 once the tag sweep after a core
 reset is done. Because every access fails while the core initialises, a read
 that succeeds always shows ready at 1. idle is 1 when no slot is open or
 draining and no write is outstanding. free slots counts slots neither open
-nor draining (``SLOTS`` when idle), and outstanding writes counts AW
-handshakes not yet answered by a B handshake. PARAMS reads 0x0020_3020 at
-32 slots.
+nor draining (``SLOTS`` when idle), and outstanding writes counts data
+bursts and PI records queued for AW or sent, and not yet answered by a B
+handshake. PARAMS reads 0x0020_3020 at 32 slots.
 
 8 Reset
 =======
@@ -710,8 +719,9 @@ stale or random context can hit, and sets STATUS.ready. The core is then
 ready, and the readies rise between 66 and 72 cycles after ``rst_n`` rises.
 Until then no port accepts a transfer, and every APB access completes with
 PSLVERR and no effect. An APB access in flight when ``rst_n`` falls
-completes with PSLVERR. ``rst_n`` must be held low for at least four
-``clk`` cycles with ``clk`` running.
+completes with PSLVERR, unless the registers answered it before the fall,
+in which case it completes with that answer. ``rst_n`` must be held low for
+at least four ``clk`` cycles with ``clk`` running.
 
 8.2 APB reset
 -------------
@@ -744,8 +754,11 @@ Output                              ``rst_n`` low or   ``presetn`` low alone
 ``axi_awvalid``, ``axi_wvalid``     0                  Unchanged
 ``axi_bready``                      0                  Unchanged
 ``apb_pready``                      Completes accesses 0
-``apb_pslverr``                     1 with PREADY      0
-``apb_prdata``                      0                  0
+``apb_pslverr``                     1 with PREADY,     0
+                                    unless answered
+                                    before the fall
+``apb_prdata``                      0, unless answered 0
+                                    before the fall
 ``scan_out``                        0                  0
 =================================== ================== ========================
 
@@ -765,8 +778,22 @@ Completion, handshake to CQE written (hit)     6 to 8 cycles, counting the
                                                handshake cycle as 1
 Throughput, both ports offering                1,000 completions per 1,000
                                                cycles with 16 cached CQs
-Throughput with events on 10% of completions   441 completions per 1,000
-                                               cycles (a limit, measured)
+Throughput with events on 10% of completions   766 to 777 completions per
+                                               1,000 cycles, measured with 16
+                                               cached CQs, both ports
+                                               offering, B latency 64 and an
+                                               arm doorbell that fires at
+                                               once after every tenth
+                                               completion (not a floor)
+Operation issue to its event on ``ev_valid``   at least 7 cycles
+Event, from the handshake of the completion    at most 48 cycles
+or doorbell (hit) that fires it, or from the
+B response that releases it, to ``ev_valid``,
+with ``ev_ready`` high and no other event
+waiting
+PI record, from the B response after which it  at most 80 cycles
+is due to its AW request, with AWREADY and
+WREADY high
 Timer expiry, tick to arbiter                  at most 17 cycles
 Other operation, head of queue to issue        at most 16 cycles
 Doorbell, handshake to issue                   at most 32 cycles

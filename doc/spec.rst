@@ -522,11 +522,13 @@ One entry stays back for a write-error event and one for the request that
 may arrive from P5 in the next cycle, which the issue credit no longer
 counts. While a write-error event holds its entry, the credit is the free
 entries minus one (section 8.4). Each event holds its entry until the B response of the PI record
-that covers it, more than 128 cycles at the workload's B latency, so the
-table limits the rate of events. With events on 10% of completions at full
-rate, the bench measured 441 completions per 1,000 cycles with 16 entries.
-This is a limit of the design. The full rate of section 17 is measured in
-a window of the workload that raises no events.
+that covers it, at least two B latencies after its CQE, so the table limits
+the rate of events. With both ports offering to 16 cached CQs, a B latency
+of 64 cycles and an arm doorbell that fires at once after every tenth
+completion, the workload run measured 766 to 777 completions per 1,000
+cycles (seeds 1 to 3). The rate falls as the B latency grows. The full rate
+of section 17 is measured in a window of the workload that raises no
+events.
 
 8.4 Write errors
 ----------------
@@ -544,9 +546,10 @@ the stream:
 2. The events waiting on that stream are dropped, as are the events waiting
    on a slot of the CQ that is discarded, and events that fire before the
    error operation has passed.
-3. The safe PI freezes. No further PI record is written for the CQ, so the
-   host never sees a PI that covers CQEs lost by the error, even when a
-   later burst of the same stream is acknowledged OKAY.
+3. The safe PI freezes. No PI record is queued for the CQ after the error,
+   so the host never sees a PI that covers CQEs lost by the error, even
+   when a later burst of the same stream is acknowledged OKAY. A record
+   already queued for AW still goes out and covers only acknowledged data.
 4. The CQ's closed slots are discarded without a write when they reach the
    head of the drain, because their CQ's stream is in error.
 5. An error operation is requested from the front (``error_req_*``). It
@@ -597,12 +600,16 @@ that is while a counter runs, a start or stop is applied or a request is
 held. In other cycles it holds its place and later resumes from there, so
 the idle time before a timer starts does not move the point of the round at
 which its expiry is found. A timer operation names its set and
-way. The tag read in P1 gives its CQ number, and a way that is invalid or no
-longer due makes it a no-operation. The event therefore fires between
-period minus one and period ticks after the context became due, plus up to
+way. The tag read in P1 gives its CQ number. The operation fires an event if
+the context is armed with CQEs pending when it issues, also when an arm and
+a CQE came after the expiry was found. Otherwise, or on an invalid way, it
+is a no-operation. The event therefore fires between
+period minus one and period ticks after the context became armed with CQEs
+pending, plus up to
 17 cycles, plus the wait at the arbiter (section 5.2) and behind the
 expiries found before it.
-An event also fires when the pending count reaches the moderation count.
+An event also fires when a CQE of an armed context brings the pending
+count to at least the moderation count.
 The counters also mark the contexts armed with CQEs pending, which victim
 choice avoids.
 
@@ -1042,7 +1049,7 @@ The decisions below were taken in the models and bind the RTL.
   a requester loses P1 to completions at most seven cycles in a row, within
   the eight that the models' starvation property allows.
 * A B error discards the open slot of the CQ and its closed slots that wait
-  for a stream, and no PI record of the CQ is written after it.
+  for a stream, and no PI record of the CQ is queued after it.
 * The tracker keeps the stream of a CQ with a B error until the error
   operation has passed the pipeline, not only until its last B. Events
   raised in between are dropped.
@@ -1066,7 +1073,8 @@ Run                 Content
                     cached CQs (eight per port) every cycle, all slots
                     draining, B latency up to 128. Prints ``FIGURE
                     completions_per_kilocycle N`` over at least 10,000
-                    cycles, target 1,000. Activity for power
+                    cycles, target 1,000, then the rate with events on 10%
+                    of completions at B latency 64. Activity for power
 +test=partial       One completion per eight cycles
 +test=idle          Reset, configuration, then idle. No macro enabled
 +test=miss          Misses and evictions, two misses in one set while the
