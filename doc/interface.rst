@@ -795,7 +795,8 @@ with ``ev_ready`` high and no other event
 waiting
 PI record, from the B response after which it  at most 80 cycles
 is due to its AW request, with AWREADY and
-WREADY high
+WREADY high and fewer than 48 writes
+outstanding
 Timer expiry, tick to arbiter                  at most 17 cycles
 Other operation, head of queue to issue        at most 16 cycles
 Doorbell, handshake to issue                   at most 32 cycles
