@@ -189,6 +189,8 @@ module aswan_cqc_tb;
   int          valid_stall    = 0;
   int          stream_run     = 1;
   bit          stream_fixed   = 0;
+  bit          stream_rotate  = 0;
+  int          rotate_next    = 0;
   int          tx_run_left    = 0;
   int          rx_run_left    = 0;
   int          tx_current     = 0;
@@ -524,7 +526,13 @@ module aswan_cqc_tb;
   function automatic completion_item_t next_completion(int port);
     completion_item_t item;
     int               cqn;
-    if (port == 0) begin
+    // Both ports take the next CQ of one shared turn
+    if (stream_rotate) begin
+      int cqs[$];
+      cqs = port == 0 ? tx_cqs : rx_cqs;
+      cqn = cqs[rotate_next % cqs.size()];
+      rotate_next++;
+    end else if (port == 0) begin
       if (tx_run_left == 0) begin
         tx_current  = tx_cqs[random_range(0, tx_cqs.size() - 1)];
         tx_run_left = stream_fixed ? stream_run : random_range(1, stream_run);
@@ -1321,6 +1329,7 @@ module aswan_cqc_tb;
       "apb_reset":    run_apb_reset();
       "config":       run_config();
       "many_cqs":     run_many_cqs();
+      "rate_phase":   run_rate_phase();
       default:        fail($sformatf("unknown run %s", test_name));
     endcase
     $display("checked %0d completions, %0d CQEs in memory, %0d PI records, %0d events, %0d evicts, %0d fills",

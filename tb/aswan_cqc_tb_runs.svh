@@ -1,6 +1,6 @@
 // =============================================================================
 // aswan_cqc_tb_runs.svh
-// The twelve bench runs of Aswan-CQC
+// The thirteen bench runs of Aswan-CQC
 // =============================================================================
 
   // ---------------------------------------------------------------------------
@@ -1637,5 +1637,89 @@
                        data_order.size() > 2 ? data_order[2] : -1, expected[0], expected[1], expected[2]));
       end
     end
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // rate_phase: full rate while the lines of the active CQs fill in step
+  // ---------------------------------------------------------------------------
+
+  // Fresh rings, four CQs a set, at PI = CI on one shared line offset or,
+  // with offset -1, at random offsets
+  task automatic rate_cqs(output int all[$], input int count, input int round, input int offset);
+    all.delete();
+    for (int index = 0; index < count; index++) begin
+      int          cqn;
+      logic [23:0] pi;
+      cqn = cqn_in_set(8 + index / 4, 100 + 4 * round + index % 4);
+      pi  = 24'(8 * random_range(0, 511) + (offset < 0 ? random_range(0, 7) : offset));
+      void'(setup_cq(cqn, 12, 0, 0, pi));
+      all.push_back(cqn);
+    end
+    warm(all);
+  endtask
+
+  // Both ports offer every cycle to the CQs in turn. After 400 cycles to
+  // settle, the completions taken in three windows of 1,000 cycles each must
+  // reach 1,000 when the case is required.
+  task automatic measure_rate(input int count, input int offset, input int latency, input int round,
+                              input bit required);
+    int     all[$];
+    int     taken[3];
+    longint first;
+    string  phase;
+    string  note;
+    rate_cqs(all, count, round, offset);
+    b_latency_min  = latency;
+    b_latency_max  = latency;
+    tx_cqs         = all;
+    rx_cqs         = all;
+    stream_rotate  = 1;
+    rotate_next    = 0;
+    progress_check = 1;
+    start_streams();
+    wait_cycles(400);
+    for (int window = 0; window < 3; window++) begin
+      first = handshakes;
+      wait_cycles(1000);
+      taken[window] = int'(handshakes - first);
+    end
+    phase = offset < 0 ? "random" : $sformatf("%0d", offset);
+    note  = required ? "" : " (not required)";
+    $display("rate %0d CQs, line offset %s, B latency %0d: %0d %0d %0d completions per 1000 cycles%s",
+             count, phase, latency, taken[0], taken[1], taken[2], note);
+    if (required) begin
+      foreach (taken[window]) begin
+        if (taken[window] < 1000) begin
+          fail($sformatf("%0d completions in 1000 cycles with %0d CQs in step, B latency %0d",
+                         taken[window], count, latency));
+          break;
+        end
+      end
+    end
+    settle();
+    stream_rotate = 0;
+  endtask
+
+  task automatic run_rate_phase();
+    int round;
+    int latencies[$];
+    apb_write(REG_TICK, 1000);
+    apb_write(REG_AGE, 3);
+    latencies = '{1, 8, 32, 128};
+    round = 0;
+
+    // Case sixteen: interface 9, lines in step at offset 0 and 5, then at random offsets
+    foreach (latencies[index]) begin
+      measure_rate(16, 0, latencies[index], round++, slots - 6 >= 16);
+    end
+    measure_rate(16, 5, 64, round++, slots - 6 >= 16);
+    measure_rate(16, -1, 128, round++, slots - 6 >= 16);
+
+    // Case slots_less_six: interface 5.5, full lines at B latency 128
+    measure_rate(slots - 6, 0, 128, round++, 1);
+    measure_rate(slots - 6, -1, 128, round++, 1);
+    b_latency_min = 1;
+    b_latency_max = 128;
     finish_run();
   endtask
