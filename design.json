@@ -78,8 +78,7 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=config",
-      "+test=many_cqs",
-      "+test=rate_phase"
+      "+test=many_cqs"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1597,7 +1597,6 @@ module aswan_cqc_tb;
       "apb_reset":    run_apb_reset();
       "config":       run_config();
       "many_cqs":     run_many_cqs();
-      "rate_phase":   run_rate_phase();
       default:        fail($sformatf("unknown run %s", test_name));
     endcase
     $display("checked %0d completions, %0d CQEs in memory, %0d PI records, %0d events, %0d evicts, %0d fills",

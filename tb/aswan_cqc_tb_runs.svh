@@ -1,6 +1,6 @@
 // =============================================================================
 // aswan_cqc_tb_runs.svh
-// The thirteen bench runs of Aswan-CQC
+// The twelve bench runs of Aswan-CQC
 // =============================================================================
 
   // ---------------------------------------------------------------------------
@@ -1770,11 +1770,12 @@
                        data_order.size() > 2 ? data_order[2] : -1, expected[0], expected[1], expected[2]));
       end
     end
+    rate_cases();
     finish_run();
   endtask
 
   // ---------------------------------------------------------------------------
-  // rate_phase: full rate while the lines of the active CQs fill in step
+  // Rate cases of many_cqs: full rate while the lines of the active CQs fill in step
   // ---------------------------------------------------------------------------
 
   // Fresh rings, four CQs a set, at PI = CI on one shared line offset or,
@@ -1824,8 +1825,8 @@
     if (required) begin
       foreach (taken[window]) begin
         if (taken[window] < 1000) begin
-          fail($sformatf("%0d completions in 1000 cycles with %0d CQs in step, B latency %0d",
-                         taken[window], count, latency));
+          fail($sformatf("%0d completions in 1000 cycles with %0d CQs at line offset %s, B latency %0d",
+                         taken[window], count, phase, latency));
           break;
         end
       end
@@ -1834,7 +1835,7 @@
     stream_rotate = 0;
   endtask
 
-  task automatic run_rate_phase();
+  task automatic rate_cases();
     int round;
     int latencies[$];
     apb_write(REG_TICK, 1000);
@@ -1854,5 +1855,4 @@
     measure_rate(slots - 6, -1, 128, round++, 1);
     b_latency_min = 1;
     b_latency_max = 128;
-    finish_run();
   endtask
