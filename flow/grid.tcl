@@ -34,12 +34,17 @@ add_pdn_stripe -grid core -layer M6 -width $flow(m6_width) -spacing $flow(m6_spa
 add_pdn_stripe -grid core -layer M7 -width $flow(m7_width) -spacing $flow(m7_spacing) \
   -pitch $flow(m7_pitch) -offset [expr {$flow(m7_pitch) / 2}]
 
-# VDD and VSS straps alternate, each net repeating at the mesh pitch. The
-# bump pitch is an odd multiple of the mesh pitch, so every bump lands on a
-# strap of its own net. M7 then carries current at most half a mesh pitch.
+# VDD and VSS straps alternate, each net repeating at the mesh pitch, and
+# the bump pitch is a whole multiple of the mesh pitch. Every bump centre
+# stands a quarter mesh pitch from a strap of each net, so each 16 um pad
+# covers whole M9 straps of both nets, whichever net it carries. The
+# generator lays VSS at the offset and VDD half a pitch further. M7 then
+# carries current at most half a mesh pitch.
 set mesh_spacing [expr {$flow(mesh_pitch) / 2 - $flow(mesh_width)}]
+set quarter [expr {$flow(bump_first_net) eq "VSS" ? -0.25 : 0.25}]
 foreach axis {x y} core_low [list $core_x0 $core_y0] {
-  set first [expr {fmod($flow(bump_offset_$axis), $flow(mesh_pitch))}]
+  set first [expr {$flow(bump_offset_$axis) + $quarter * $flow(mesh_pitch)}]
+  set first [expr {fmod($first, $flow(mesh_pitch))}]
   if {$first - $flow(mesh_width) / 2 < $core_low} {
     set first [expr {$first + $flow(mesh_pitch)}]
   }
@@ -50,13 +55,13 @@ add_pdn_stripe -grid core -layer M8 -width $flow(mesh_width) -spacing $mesh_spac
 add_pdn_stripe -grid core -layer M9 -width $flow(mesh_width) -spacing $mesh_spacing \
   -pitch $flow(mesh_pitch) -offset [expr {$mesh_first(x) - $core_x0}]
 
-# The mesh leaves a strip of up to 40 um along some core edges without a
-# strap of one net, and cells there would draw that net through the thin
-# layers below M8. Each net gets an extra strap along every core edge that
-# lies more than 0.3 bump pitch from its nearest strap. The generator leaves
-# out, without a warning, a strap that comes within about 2 um of a strap of
-# the other net, so each edge strap walks inward from the edge until it
-# clears every strap of the other net by edge_clearance.
+# Cells along a core edge far from a mesh strap of one net would draw that
+# net through the thin layers below M8. Each net gets an extra strap along
+# every core edge that lies more than 0.3 bump pitch from its nearest strap.
+# The generator leaves out, without a warning, a strap that comes within
+# about 2 um of a strap of the other net, so each edge strap walks inward
+# from the edge until it clears every strap of the other net by
+# edge_clearance.
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 set half_width [expr {$flow(mesh_width) / 2}]
@@ -153,37 +158,49 @@ pdngen
 # ------------------------------------------------------------------------------
 
 # The M9 straps are the block's supply pins. Sign-off feeds each net at its
-# bumps instead, listed here: the grid lays VSS on the first strap pitch and
-# VDD half a bump pitch further, so the bumps follow in both directions. A
-# bump's pad covers its M9 strap over the pad's width, so each bump is fed
-# at five points along the strap. A bump whose strap lies outside the core
-# is left out.
+# bumps instead, listed here. The bumps form one array at the bump pitch
+# from the south-west bump, as many as fit with their pads on the die, with
+# VDD and VSS alternating along rows and columns. Each bump is fed at five
+# points along the pad's height on every M9 strap of its net that lies
+# wholly under its pad, those points inside the core.
 set die [$block getDieArea]
 set die_x1 [expr {[$die xMax] / double($dbu)}]
 set die_y1 [expr {[$die yMax] / double($dbu)}]
-set half_pad [expr {$flow(bump_pad) / 2 - $flow(mesh_width) / 2}]
-set bumps [open $::env(RESULTS)/bumps.toml w]
-puts $bumps "# Written by flow/grid.tcl: the bump feed points of the power grid"
-foreach net_name {VSS VDD} shift [list 0.0 [expr {$flow(bump_pitch) / 2}]] {
-  set start_x [expr {fmod($flow(bump_offset_x) + $shift, $flow(bump_pitch))}]
-  set start_y [expr {fmod($flow(bump_offset_y) + $shift, $flow(bump_pitch))}]
-  set points {}
-  set count 0
-  for {set x $start_x} {$x + $flow(mesh_width) / 2 < $core_x1} {set x [expr {$x + $flow(bump_pitch)}]} {
-    if {$x - $flow(mesh_width) / 2 < $core_x0} {
-      continue
+set half_pad [expr {$flow(bump_pad) / 2}]
+set reach [expr {$half_pad - $flow(mesh_width) / 2}]
+if {$flow(bump_offset_x) < $half_pad || $flow(bump_offset_y) < $half_pad} {
+  error "grid: the south-west bump's pad leaves the die"
+}
+set strap_first [dict create VSS $mesh_first(x) VDD [expr {$mesh_first(x) + $flow(mesh_pitch) / 2}]]
+set other_net [expr {$flow(bump_first_net) eq "VSS" ? "VDD" : "VSS"}]
+set points [dict create VSS {} VDD {}]
+set count [dict create VSS 0 VDD 0]
+set column 0
+for {set x $flow(bump_offset_x)} {$x + $half_pad <= $die_x1} {set x [expr {$x + $flow(bump_pitch)}]} {
+  set row 0
+  for {set y $flow(bump_offset_y)} {$y + $half_pad <= $die_y1} {set y [expr {$y + $flow(bump_pitch)}]} {
+    set net_name [expr {($column + $row) % 2 ? $other_net : $flow(bump_first_net)}]
+    dict incr count $net_name
+    set strap [dict get $strap_first $net_name]
+    while {$strap < $x - $reach - 1e-6} {
+      set strap [expr {$strap + $flow(mesh_pitch)}]
     }
-    for {set y $start_y} {$y < $die_y1} {set y [expr {$y + $flow(bump_pitch)}]} {
-      incr count
+    for {} {$strap <= $x + $reach + 1e-6} {set strap [expr {$strap + $flow(mesh_pitch)}]} {
       foreach step {-1.0 -0.5 0.0 0.5 1.0} {
-        set point_y [expr {$y + $step * $half_pad}]
+        set point_y [expr {$y + $step * $reach}]
         if {$point_y > $core_y0 && $point_y < $core_y1} {
-          lappend points [format {["M9", %.2f, %.2f]} $x $point_y]
+          dict lappend points $net_name [format {["M9", %.3f, %.3f]} $strap $point_y]
         }
       }
     }
+    incr row
   }
-  puts $bumps "sources.$net_name = \[\n  [join $points ",\n  "],\n\]"
-  puts "grid: $count bumps on $net_name, [llength $points] feed points"
+  incr column
+}
+set bumps [open $::env(RESULTS)/bumps.toml w]
+puts $bumps "# Written by flow/grid.tcl: the bump feed points of the power grid"
+foreach net_name {VSS VDD} {
+  puts $bumps "sources.$net_name = \[\n  [join [dict get $points $net_name] ",\n  "],\n\]"
+  puts "grid: [dict get $count $net_name] bumps on $net_name, [llength [dict get $points $net_name]] feed points"
 }
 close $bumps

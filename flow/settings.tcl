@@ -81,9 +81,10 @@ set flow(m7_spacing)         0.160
 set flow(m7_pitch)           5.40
 set flow(mesh_width)         2.00
 set flow(bump_pitch)         50.0
-set flow(mesh_pitch)         [expr {$flow(bump_pitch) / 7}]
-set flow(bump_offset_x)      18.5
-set flow(bump_offset_y)      47.5
+set flow(mesh_pitch)         [expr {$flow(bump_pitch) / 8}]
+set flow(bump_offset_x)      12.0
+set flow(bump_offset_y)      14.0
+set flow(bump_first_net)     VSS
 set flow(bump_pad)           16.0
 set flow(edge_inset)         1.6
 set flow(edge_clearance)     3.0

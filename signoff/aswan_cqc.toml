@@ -85,156 +85,180 @@ output_ns = [0.0, 0.450]
 # Power and IR
 # ------------------------------------------------------------------------------
 
-# Feed points are the bumps on a 50 um pitch, VSS from (18.5, 47.5) um and
-# VDD 25 um further in both directions, each at five points along the M9
-# strap under its 16 um pad, those inside the core. The lists are the file
-# bumps.toml that the grid stage writes (flow/grid.tcl). Macro power is
-# the specification's 4 mW (64x256, 256x64) or 1.5 mW (smaller macros) times
-# the enable duty of the busiest instance of each macro in the full-load
-# window, as the power check measured it on the routed netlist (make
-# check-power writes these figures). The command adds it to the power that
-# each macro's Liberty view gives.
+# Feed points are the 16 bumps of one 50 um array from (12.0, 14.0) um, a
+# VSS bump, with VDD and VSS alternating along rows and columns. Each 16 um
+# pad is fed at five points along 14 um of every M9 strap of its net that it
+# covers, those inside the core. The lists are the file bumps.toml that the
+# grid stage writes (flow/grid.tcl). Macro power is the specification's 4 mW
+# (64x256, 256x64) or 1.5 mW (smaller macros) times the enable duty of the
+# busiest instance of each macro in the full-load window, as the power check
+# measured it on the routed netlist (make check-power writes these figures).
+# The command adds it to the power that each macro's Liberty view gives.
 [power]
 workload = "test=workload"
 sources.VSS = [
-  ["M9", 18.50, 40.50],
-  ["M9", 18.50, 44.00],
-  ["M9", 18.50, 47.50],
-  ["M9", 18.50, 51.00],
-  ["M9", 18.50, 54.50],
-  ["M9", 18.50, 90.50],
-  ["M9", 18.50, 94.00],
-  ["M9", 18.50, 97.50],
-  ["M9", 18.50, 101.00],
-  ["M9", 18.50, 104.50],
-  ["M9", 18.50, 140.50],
-  ["M9", 18.50, 144.00],
-  ["M9", 18.50, 147.50],
-  ["M9", 18.50, 151.00],
-  ["M9", 18.50, 154.50],
-  ["M9", 68.50, 40.50],
-  ["M9", 68.50, 44.00],
-  ["M9", 68.50, 47.50],
-  ["M9", 68.50, 51.00],
-  ["M9", 68.50, 54.50],
-  ["M9", 68.50, 90.50],
-  ["M9", 68.50, 94.00],
-  ["M9", 68.50, 97.50],
-  ["M9", 68.50, 101.00],
-  ["M9", 68.50, 104.50],
-  ["M9", 68.50, 140.50],
-  ["M9", 68.50, 144.00],
-  ["M9", 68.50, 147.50],
-  ["M9", 68.50, 151.00],
-  ["M9", 68.50, 154.50],
-  ["M9", 118.50, 40.50],
-  ["M9", 118.50, 44.00],
-  ["M9", 118.50, 47.50],
-  ["M9", 118.50, 51.00],
-  ["M9", 118.50, 54.50],
-  ["M9", 118.50, 90.50],
-  ["M9", 118.50, 94.00],
-  ["M9", 118.50, 97.50],
-  ["M9", 118.50, 101.00],
-  ["M9", 118.50, 104.50],
-  ["M9", 118.50, 140.50],
-  ["M9", 118.50, 144.00],
-  ["M9", 118.50, 147.50],
-  ["M9", 118.50, 151.00],
-  ["M9", 118.50, 154.50],
-  ["M9", 168.50, 40.50],
-  ["M9", 168.50, 44.00],
-  ["M9", 168.50, 47.50],
-  ["M9", 168.50, 51.00],
-  ["M9", 168.50, 54.50],
-  ["M9", 168.50, 90.50],
-  ["M9", 168.50, 94.00],
-  ["M9", 168.50, 97.50],
-  ["M9", 168.50, 101.00],
-  ["M9", 168.50, 104.50],
-  ["M9", 168.50, 140.50],
-  ["M9", 168.50, 144.00],
-  ["M9", 168.50, 147.50],
-  ["M9", 168.50, 151.00],
-  ["M9", 168.50, 154.50],
+  ["M9", 10.438, 7.000],
+  ["M9", 10.438, 10.500],
+  ["M9", 10.438, 14.000],
+  ["M9", 10.438, 17.500],
+  ["M9", 10.438, 21.000],
+  ["M9", 16.688, 7.000],
+  ["M9", 16.688, 10.500],
+  ["M9", 16.688, 14.000],
+  ["M9", 16.688, 17.500],
+  ["M9", 16.688, 21.000],
+  ["M9", 10.438, 107.000],
+  ["M9", 10.438, 110.500],
+  ["M9", 10.438, 114.000],
+  ["M9", 10.438, 117.500],
+  ["M9", 10.438, 121.000],
+  ["M9", 16.688, 107.000],
+  ["M9", 16.688, 110.500],
+  ["M9", 16.688, 114.000],
+  ["M9", 16.688, 117.500],
+  ["M9", 16.688, 121.000],
+  ["M9", 60.438, 57.000],
+  ["M9", 60.438, 60.500],
+  ["M9", 60.438, 64.000],
+  ["M9", 60.438, 67.500],
+  ["M9", 60.438, 71.000],
+  ["M9", 66.688, 57.000],
+  ["M9", 66.688, 60.500],
+  ["M9", 66.688, 64.000],
+  ["M9", 66.688, 67.500],
+  ["M9", 66.688, 71.000],
+  ["M9", 60.438, 157.000],
+  ["M9", 60.438, 160.500],
+  ["M9", 60.438, 164.000],
+  ["M9", 60.438, 167.500],
+  ["M9", 60.438, 171.000],
+  ["M9", 66.688, 157.000],
+  ["M9", 66.688, 160.500],
+  ["M9", 66.688, 164.000],
+  ["M9", 66.688, 167.500],
+  ["M9", 66.688, 171.000],
+  ["M9", 110.438, 7.000],
+  ["M9", 110.438, 10.500],
+  ["M9", 110.438, 14.000],
+  ["M9", 110.438, 17.500],
+  ["M9", 110.438, 21.000],
+  ["M9", 116.688, 7.000],
+  ["M9", 116.688, 10.500],
+  ["M9", 116.688, 14.000],
+  ["M9", 116.688, 17.500],
+  ["M9", 116.688, 21.000],
+  ["M9", 110.438, 107.000],
+  ["M9", 110.438, 110.500],
+  ["M9", 110.438, 114.000],
+  ["M9", 110.438, 117.500],
+  ["M9", 110.438, 121.000],
+  ["M9", 116.688, 107.000],
+  ["M9", 116.688, 110.500],
+  ["M9", 116.688, 114.000],
+  ["M9", 116.688, 117.500],
+  ["M9", 116.688, 121.000],
+  ["M9", 160.438, 57.000],
+  ["M9", 160.438, 60.500],
+  ["M9", 160.438, 64.000],
+  ["M9", 160.438, 67.500],
+  ["M9", 160.438, 71.000],
+  ["M9", 166.688, 57.000],
+  ["M9", 166.688, 60.500],
+  ["M9", 166.688, 64.000],
+  ["M9", 166.688, 67.500],
+  ["M9", 166.688, 71.000],
+  ["M9", 160.438, 157.000],
+  ["M9", 160.438, 160.500],
+  ["M9", 160.438, 164.000],
+  ["M9", 160.438, 167.500],
+  ["M9", 160.438, 171.000],
+  ["M9", 166.688, 157.000],
+  ["M9", 166.688, 160.500],
+  ["M9", 166.688, 164.000],
+  ["M9", 166.688, 167.500],
+  ["M9", 166.688, 171.000],
 ]
 sources.VDD = [
-  ["M9", 43.50, 15.50],
-  ["M9", 43.50, 19.00],
-  ["M9", 43.50, 22.50],
-  ["M9", 43.50, 26.00],
-  ["M9", 43.50, 29.50],
-  ["M9", 43.50, 65.50],
-  ["M9", 43.50, 69.00],
-  ["M9", 43.50, 72.50],
-  ["M9", 43.50, 76.00],
-  ["M9", 43.50, 79.50],
-  ["M9", 43.50, 115.50],
-  ["M9", 43.50, 119.00],
-  ["M9", 43.50, 122.50],
-  ["M9", 43.50, 126.00],
-  ["M9", 43.50, 129.50],
-  ["M9", 43.50, 165.50],
-  ["M9", 43.50, 169.00],
-  ["M9", 43.50, 172.50],
-  ["M9", 43.50, 176.00],
-  ["M9", 93.50, 15.50],
-  ["M9", 93.50, 19.00],
-  ["M9", 93.50, 22.50],
-  ["M9", 93.50, 26.00],
-  ["M9", 93.50, 29.50],
-  ["M9", 93.50, 65.50],
-  ["M9", 93.50, 69.00],
-  ["M9", 93.50, 72.50],
-  ["M9", 93.50, 76.00],
-  ["M9", 93.50, 79.50],
-  ["M9", 93.50, 115.50],
-  ["M9", 93.50, 119.00],
-  ["M9", 93.50, 122.50],
-  ["M9", 93.50, 126.00],
-  ["M9", 93.50, 129.50],
-  ["M9", 93.50, 165.50],
-  ["M9", 93.50, 169.00],
-  ["M9", 93.50, 172.50],
-  ["M9", 93.50, 176.00],
-  ["M9", 143.50, 15.50],
-  ["M9", 143.50, 19.00],
-  ["M9", 143.50, 22.50],
-  ["M9", 143.50, 26.00],
-  ["M9", 143.50, 29.50],
-  ["M9", 143.50, 65.50],
-  ["M9", 143.50, 69.00],
-  ["M9", 143.50, 72.50],
-  ["M9", 143.50, 76.00],
-  ["M9", 143.50, 79.50],
-  ["M9", 143.50, 115.50],
-  ["M9", 143.50, 119.00],
-  ["M9", 143.50, 122.50],
-  ["M9", 143.50, 126.00],
-  ["M9", 143.50, 129.50],
-  ["M9", 143.50, 165.50],
-  ["M9", 143.50, 169.00],
-  ["M9", 143.50, 172.50],
-  ["M9", 143.50, 176.00],
-  ["M9", 193.50, 15.50],
-  ["M9", 193.50, 19.00],
-  ["M9", 193.50, 22.50],
-  ["M9", 193.50, 26.00],
-  ["M9", 193.50, 29.50],
-  ["M9", 193.50, 65.50],
-  ["M9", 193.50, 69.00],
-  ["M9", 193.50, 72.50],
-  ["M9", 193.50, 76.00],
-  ["M9", 193.50, 79.50],
-  ["M9", 193.50, 115.50],
-  ["M9", 193.50, 119.00],
-  ["M9", 193.50, 122.50],
-  ["M9", 193.50, 126.00],
-  ["M9", 193.50, 129.50],
-  ["M9", 193.50, 165.50],
-  ["M9", 193.50, 169.00],
-  ["M9", 193.50, 172.50],
-  ["M9", 193.50, 176.00],
+  ["M9", 7.312, 57.000],
+  ["M9", 7.312, 60.500],
+  ["M9", 7.312, 64.000],
+  ["M9", 7.312, 67.500],
+  ["M9", 7.312, 71.000],
+  ["M9", 13.562, 57.000],
+  ["M9", 13.562, 60.500],
+  ["M9", 13.562, 64.000],
+  ["M9", 13.562, 67.500],
+  ["M9", 13.562, 71.000],
+  ["M9", 7.312, 157.000],
+  ["M9", 7.312, 160.500],
+  ["M9", 7.312, 164.000],
+  ["M9", 7.312, 167.500],
+  ["M9", 7.312, 171.000],
+  ["M9", 13.562, 157.000],
+  ["M9", 13.562, 160.500],
+  ["M9", 13.562, 164.000],
+  ["M9", 13.562, 167.500],
+  ["M9", 13.562, 171.000],
+  ["M9", 57.312, 7.000],
+  ["M9", 57.312, 10.500],
+  ["M9", 57.312, 14.000],
+  ["M9", 57.312, 17.500],
+  ["M9", 57.312, 21.000],
+  ["M9", 63.562, 7.000],
+  ["M9", 63.562, 10.500],
+  ["M9", 63.562, 14.000],
+  ["M9", 63.562, 17.500],
+  ["M9", 63.562, 21.000],
+  ["M9", 57.312, 107.000],
+  ["M9", 57.312, 110.500],
+  ["M9", 57.312, 114.000],
+  ["M9", 57.312, 117.500],
+  ["M9", 57.312, 121.000],
+  ["M9", 63.562, 107.000],
+  ["M9", 63.562, 110.500],
+  ["M9", 63.562, 114.000],
+  ["M9", 63.562, 117.500],
+  ["M9", 63.562, 121.000],
+  ["M9", 107.312, 57.000],
+  ["M9", 107.312, 60.500],
+  ["M9", 107.312, 64.000],
+  ["M9", 107.312, 67.500],
+  ["M9", 107.312, 71.000],
+  ["M9", 113.562, 57.000],
+  ["M9", 113.562, 60.500],
+  ["M9", 113.562, 64.000],
+  ["M9", 113.562, 67.500],
+  ["M9", 113.562, 71.000],
+  ["M9", 107.312, 157.000],
+  ["M9", 107.312, 160.500],
+  ["M9", 107.312, 164.000],
+  ["M9", 107.312, 167.500],
+  ["M9", 107.312, 171.000],
+  ["M9", 113.562, 157.000],
+  ["M9", 113.562, 160.500],
+  ["M9", 113.562, 164.000],
+  ["M9", 113.562, 167.500],
+  ["M9", 113.562, 171.000],
+  ["M9", 157.312, 7.000],
+  ["M9", 157.312, 10.500],
+  ["M9", 157.312, 14.000],
+  ["M9", 157.312, 17.500],
+  ["M9", 157.312, 21.000],
+  ["M9", 163.562, 7.000],
+  ["M9", 163.562, 10.500],
+  ["M9", 163.562, 14.000],
+  ["M9", 163.562, 17.500],
+  ["M9", 163.562, 21.000],
+  ["M9", 157.312, 107.000],
+  ["M9", 157.312, 110.500],
+  ["M9", 157.312, 114.000],
+  ["M9", 157.312, 117.500],
+  ["M9", 157.312, 121.000],
+  ["M9", 163.562, 107.000],
+  ["M9", 163.562, 110.500],
+  ["M9", 163.562, 114.000],
+  ["M9", 163.562, 117.500],
+  ["M9", 163.562, 121.000],
 ]
 macro_mw.fakeram7_64x256     = 1.995
 macro_mw.fakeram_256x64      = 4.000
