@@ -26,42 +26,49 @@ origin can meet together, because the mirrored offsets differ by 8 nm modulo
 swap the pin sides. Mirrored copies are therefore not allowed.
 
 The block's supply pins are its M9 straps, and it is fed at the points where
-the chip's bumps land on them. The bump lattice has a pitch of 50 um for each
-net, with VDD bumps 25 um from the VSS bumps in both directions. The table
-below gives the bump centres that the block was signed off with, relative to
-its origin.
+the chip's bumps land on them. The bumps form one array on a 50 um pitch,
+VDD and VSS alternating along its rows and columns. The table below gives
+the bump centres that the block was signed off with, relative to its
+origin.
 
-======= ================================== =====================================
-Net     x (um)                             y (um)
-======= ================================== =====================================
-VSS     18.5, 68.5, 118.5, 168.5           47.5, 97.5, 147.5
-VDD     43.5, 93.5, 143.5, 193.5           22.5, 72.5, 122.5, 172.5
-======= ================================== =====================================
+============ ========== ========== ========== ==========
+Row y (um)   x = 12     x = 62     x = 112    x = 162
+============ ========== ========== ========== ==========
+164          VDD        VSS        VDD        VSS
+114          VSS        VDD        VSS        VDD
+64           VDD        VSS        VDD        VSS
+14           VSS        VDD        VSS        VDD
+============ ========== ========== ========== ==========
 
-An instance's origin must therefore lie 18.5 um west and 47.5 um south of a
-VSS bump centre, and a multiple of 0.192 um from the origin of the chip's
-tracks, so that its pins stay on them. Offsetting it by 25 um in one
-direction only would put VDD straps under VSS bumps.
+An instance's origin must therefore lie 12 um west and 14 um south of a VSS
+bump centre of the chip's array, and a multiple of 0.192 um from the origin
+of the chip's tracks, so that its pins stay on them. Offsetting it by 50 um
+in one direction only would swap VDD and VSS at every bump.
 
 The outline of 213.192 x 177.660 um is not a multiple of the bump pitch. A
-second instance keeps its bumps when its origin is offset from the first by
-a multiple of 50 um in x and in y. It keeps its pins on the chip's tracks
-only when the offset is also a multiple of 0.192 um, and the smallest offset
-that is both is 600 um. The placements below follow from these two rules.
+second instance keeps its bump map when its origin is offset from the first
+by 50a um in x and 50b um in y with a + b even. It keeps its pins on the
+chip's tracks only when the offset is also a multiple of 0.192 um, and the
+smallest offset that is both is 600 um. The placements below follow from
+these two rules.
 
 ===================================== ============ ========== ======================
 Second instance                       Offset (um)  Gap (um)   Pins on chip tracks
 ===================================== ============ ========== ======================
-East of the first, bumps only         250 in x     36.808     No, M5 and M7 off
+East of the first, bumps only         300 in x     86.808     No, M7 off
 North of the first, bumps only        200 in y     22.340     No, M4 off
 East of the first, bumps and tracks   600 in x     386.808    Yes
 North of the first, bumps and tracks  600 in y     422.340    Yes
 ===================================== ============ ========== ======================
 
-At 250 um the pins of the second instance are 16 nm off the chip's tracks,
-and at 200 um its M4 pins are 32 nm off. If the chip's router accepts such
-pins, the closer placements can be used. The keep-out and the pin sides are
-the same in both instances.
+At 300 um the M7 pins of the second instance are 32 nm off the chip's
+tracks, and at 200 um its M4 pins are 32 nm off. If the chip's router
+accepts such pins, the closer placements can be used. An offset of 250 um
+in x (a gap of 36.808 um, pins 16 nm off on M5 and M7) swaps VDD and VSS at
+every bump of the second instance. Each bump site covers whole straps of
+both nets (section 10), so the grid can be fed that way, but the drop of
+that map has not been computed. The keep-out and the pin sides are the same
+in both instances.
 
 3 Clocks and resets
 ===================
@@ -203,25 +210,28 @@ connects on M1 to M7 from outside the block's north or east edge.
 ========
 
 The supply is 0.7 V at TT. The M8 and M9 mesh meets the bumps of section 2.
-The block's supply pins are its M9 straps, 2 um wide on a pitch of 50 / 7 um
-per net, and at the positions of section 2 each bump lands on a strap of its
-own net, so the chip's bump map must keep them.
+The block's supply pins are its M9 straps, 2 um wide on a pitch of 6.25 um
+(50 / 8) per net. Every bump site of section 2 lies a quarter of that pitch
+from a strap of each net, so its 16 um pad covers two whole M9 straps of
+each net, and the chip must join each bump to the straps of its own net
+only.
 
 The limit on static drop is 3% per rail at 1.25 times full load, and it
 covers the block's grid and the chip's grid above the bumps together. The
 block's own drop, from the bump to the worst cell pin, is given below with
-what it leaves for the chip (release 1.0, run r23; the 1.25 x figure is the
-full-load drop scaled linearly).
+what it leaves for the chip (run r24b on the routed layout of release 1.0
+with this grid and bump map; the 1.25 x figure is the full-load drop scaled
+linearly).
 
 ====== ============= ============== ===================== =========================
 Rail   Full load     1.25 x         Left for the chip     Worst at
 ====== ============= ============== ===================== =========================
-VDD    1.65%         2.06%          0.94% (6.6 mV)        Tag macro ``u_tag2``
-VSS    1.68%         2.10%          0.90% (6.3 mV)        Tag macro ``u_tag0``
+VDD    1.87%         2.34%          0.66% (4.7 mV)        Tag macro ``u_tag0``
+VSS    1.96%         2.45%          0.55% (3.9 mV)        Tag macro ``u_tag0``
 ====== ============= ============== ===================== =========================
 
 The chip's grid between the bump and the block's straps must therefore drop
-no more than 6.3 mV on either rail at 1.25 times the block's full load. The
+no more than 3.9 mV on either rail at 1.25 times the block's full load. The
 full load includes the configured macro power, an estimate (``doc/power.rst``).
 
 The process and voltage monitor reaches the keep-out on M1 to M7 from

@@ -841,9 +841,9 @@ border the keep-out. ``clk`` sits at the centre of the north edge.
 =============
 
 The grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and an M8 and M9
-mesh under bumps on a 50 um pitch with VDD and VSS alternating. The layers
-below M8 stop at the keep-out. Signals use M1 to M7, and M8 and M9 carry
-only power.
+mesh under one array of bumps on a 50 um pitch, VDD and VSS alternating
+along its rows and columns. The layers below M8 stop at the keep-out.
+Signals use M1 to M7, and M8 and M9 carry only power.
 
 The static IR limit is 3% per rail at 1.25 times full-load power. Static
 drop is linear in load, so that is 3% / 1.25 = 2.4% at full load, the limit
@@ -872,26 +872,46 @@ M5       0.120        4.32         Vertical straps, vias to the macros' M4
 M6       0.288        8.64         Horizontal straps
 M7       0.544        5.40         Vertical straps, below the width of the
                                    narrowest macro (6.08 um)
-M8, M9   2.000        10.0         Mesh, the widest strap that the rules
-                                   allow, at the bump pitch divided by five
+M8, M9   2.000        6.25         Mesh, the widest strap that the rules
+                                   allow, at the bump pitch divided by eight
 ======== ============ ============ ==========================================
+
+The mesh pitch is the finest whole fraction of the bump pitch that keeps the
+1.0 um gap that the rules require between 2 um straps. At 50 / 8 = 6.25 um
+the straps of the two nets stand 3.125 um apart with a gap of 1.125 um,
+and 50 / 9 would leave 0.78 um.
 
 Over the tag, context and slot-address macros, M5 and M6 straps stand at a
 pitch of 1.08 um, so that each macro reaches M7 through dozens of vias of each
 net. An M7 strap of each net crosses every such macro. The larger data
 macros keep the core grid's M5 straps.
 
-The bump pitch is an odd multiple of the mesh pitch, so every bump lands on
-a mesh strap of its own net. VSS bumps stand at x = 18.5 + 50i um and
-y = 47.5 + 50j um from the die origin, and VDD bumps 25 um further in both
-directions, which gives 12 VSS and 16 VDD bumps. That places a bump of each
-net within 18 um of the centre of the tag macro column, and a VDD row and a
-VSS row across the data macros in the south. A bump's 16 um pad lands on its
-M9 strap, so sign-off feeds each bump at five points along 14 um of that
-strap, those inside the core. With a mesh strap of each net within 10 um of
-every core edge, the edge straps of the grid script are not needed; the
-script still adds one where an edge lies more than 15 um from a strap of a
-net.
+Four columns and four rows of bumps fit with their 16 um pads on the die
+(3 x 50 + 16 = 166 um against 213.2 and 177.7 um), which gives 8 VSS and 8
+VDD bumps. The array is set towards the south-west corner, so that its top
+row crosses the north-west macros with the tag column between a VDD bump at
+x = 12 um and a VSS bump at x = 62 um. The table below gives the net of each
+bump centre, measured from the die origin.
+
+============ ========== ========== ========== ==========
+Row y (um)   x = 12     x = 62     x = 112    x = 162
+============ ========== ========== ========== ==========
+164          VDD        VSS        VDD        VSS
+114          VSS        VDD        VSS        VDD
+64           VDD        VSS        VDD        VSS
+14           VSS        VDD        VSS        VDD
+============ ========== ========== ========== ==========
+
+Every bump centre stands a quarter mesh pitch (1.5625 um) from an M9 strap
+of each net, and the bump pitch is eight mesh pitches, so each pad covers
+two whole M9 straps of each net, whatever its place in the array. A bump is
+joined to the straps of its own net only. Sign-off feeds it at five points
+along 14 um of each of them, those inside the core, 160 points in all. With
+this map the worst rail drops 1.96% at full load, 2.45% at 1.25 times
+(run r24b, each rail in the integration notes, section 10). With a mesh
+strap of each net within 10 um of every core edge, the edge straps of the
+grid script are not needed; the script still adds one where an edge lies
+more than 15 um from a strap of a net.
 
 16 Timing budgets
 =================

@@ -55,7 +55,7 @@ comes from the same rebuild.
 | Placed worst setup slack, `func` at SS | -50 ps or better | +21.6 ps after detailed placement | rebuild r23 | yes |
 | Hold at FF and SS, every mode | 0 ps (6 ps kept for flat timing) | +9.7 ps at FF in both modes, +24.7 ps at SS | sign-off r23, slack | yes |
 | Slew, capacitance and port buffers | Liberty and SDC | 13 of 13 | sign-off r23, electrical | yes |
-| Static IR drop per rail | 3% at 1.25 x full load (2.4% at full load) | 1.65% on VDD and 1.68% on VSS at full load, at the tag macros; 2.06% and 2.10% scaled to 1.25 x | sign-off r23, ir; own check | yes |
+| Static IR drop per rail | 3% at 1.25 x full load (2.4% at full load) | 1.87% on VDD and 1.96% on VSS at full load, at the tag macros; 2.34% and 2.45% scaled to 1.25 x; fed from 16 bumps of one 50 um array, VDD and VSS alternating, mesh at 6.25 um | r24b, power and ir on the release 1.0 layout with this grid; own check | yes |
 | Clock skew at port registers | 50 ps | 17.8 ps (SS), 0 of 4,220 over | sign-off r23, clocks | yes |
 | Clock slew at registers (TT) | 60 ps | 27.2 ps | sign-off r23, clocks | yes |
 | DRC and LVS | no class beyond a stock block's | drc 3 of 3 (0 violations), lvs 7 of 7 | sign-off r23, drc and lvs | yes |
@@ -101,9 +101,10 @@ floorplan, grid, scan, placement, clock tree, routing, ECO, GDS and hand-off
 view stages; the own checks with their failing cases; CI with coverage and
 mutants; partial-load power, which store gates below the unit gates brought
 from 49.7% to about 31% of full load (`runs/r10_store_gates.rst`); static
-IR, which a 2 um mesh on a 50/7 um pitch, closer straps over the small
-macros and bumps placed near the tag column brought from 9.0% to 1.7%
-(`runs/r14_grid_mesh.rst`); port skew, which the clock stage's bypass of
+IR, which a 2 um mesh, closer straps over the small macros and bumps placed
+near the tag column brought from 9.0% to 1.7% (`runs/r14_grid_mesh.rst`),
+and which is 1.96% on one 50 um bump array with the mesh at 6.25 um
+(`runs/r24_bump_array.rst`); port skew, which the clock stage's bypass of
 late single-load buffers keeps under the limit (`runs/r14_grid_mesh.rst`,
 section 4); the setup of the paths from `axi_wready` into the data macros,
 which failed by 38.1 ps on layout r16b and passes since each macro is
@@ -194,7 +195,7 @@ Open:
   static and dynamic macros are clocked 21.5 to 62.9 ps after their
   registers, with chains at their shortest (`doc/spec.rst`, section 16).
 - Two instances keep both their bumps and their pins on the chip's tracks
-  only 600 um apart; the closer placements of 250 or 200 um need pin access
+  only 600 um apart; the closer placements of 300 or 200 um need pin access
   off the tracks (`doc/integration.rst`, section 2).
 
 The design is larger than the plan's estimates: 17,214 flops and 79,333
