@@ -78,7 +78,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=config",
-      "+test=many_cqs"
+      "+test=many_cqs",
+      "+test=context_change"
     ]
   },
   "spec": "doc/spec.rst",

@@ -10,7 +10,7 @@ BENCH_FILES   := tb/macros/macro_trace_pkg.sv $(sort $(wildcard tb/macros/fake*.
                  tb/cqc_model_pkg.sv tb/$(BENCH_TOP).sv
 BENCH_DEPS    := $(BENCH_RTL) $(BENCH_FILES) $(wildcard tb/*.svh)
 BENCH_RUNS    := workload partial idle miss arm overflow backpressure berror \
-                 core_reset apb_reset config many_cqs
+                 core_reset apb_reset config many_cqs context_change
 BENCH_THREADS ?= 3
 BENCH_CFLAGS  ?= -O1
 BENCH_SEED    ?= 1

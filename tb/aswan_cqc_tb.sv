@@ -213,6 +213,7 @@ module aswan_cqc_tb;
   int          slow_cqn       = -1;
   int          slow_latency   = 0;
   int          held_record_cqn = -1;
+  int          held_burst_cqn = -1;
 
   // context store and events
   int          store_stall    = 0;
@@ -266,6 +267,8 @@ module aswan_cqc_tb;
   longint       fill_answered[int];
   longint       doorbell_taken[int];
   longint       event_left[int];
+  int           evicts_taken[int];
+  int           events_taken[int];
   longint       accepted_at[int];
   int           data_order[$];
   longint       data_issued[int];
@@ -734,6 +737,7 @@ module aswan_cqc_tb;
     if (cs_req_valid && cs_req_ready) begin
       if (cs_req_evict) begin
         bit command;
+        evicts_taken[int'(cs_req_cqn)] = evicts_taken.exists(int'(cs_req_cqn)) ? evicts_taken[int'(cs_req_cqn)] + 1 : 1;
         command = int'(cs_req_cqn) == command_cqn;
         evict_seen(cs_req_cqn, cs_req_data, command, issue_window_start(int'(cs_req_cqn)));
         if (command) command_cqn = -1;
@@ -815,6 +819,9 @@ module aswan_cqc_tb;
         if (burst.owner != null && burst.record && int'(burst.cqn) == held_record_cqn) begin
           latency = 1000000;
         end
+        if (burst.owner != null && !burst.record && int'(burst.cqn) == held_burst_cqn) begin
+          latency = 1000000;
+        end
         burst.ready_cycle = cycle + latency;
         responses.push_back(burst);
       end
@@ -839,6 +846,7 @@ module aswan_cqc_tb;
                577'({ev_eqn, ev_cqn, ev_kind}));
     if (ev_valid && ev_ready) begin
       event_left[int'(ev_cqn)] = cycle;
+      events_taken[int'(ev_cqn)] = events_taken.exists(int'(ev_cqn)) ? events_taken[int'(ev_cqn)] + 1 : 1;
       event_seen(ev_eqn, ev_cqn, ev_kind);
     end
     if (ev_valid && !ev_ready) begin
@@ -996,6 +1004,16 @@ module aswan_cqc_tb;
       end
     end
     held_record_cqn = -1;
+  endfunction
+
+  // The held data bursts answer from the next cycle on.
+  function automatic void release_bursts();
+    foreach (responses[index]) begin
+      if (responses[index].owner != null && !responses[index].record && responses[index].cqn == held_burst_cqn) begin
+        responses[index].ready_cycle = cycle;
+      end
+    end
+    held_burst_cqn = -1;
   endfunction
 
   // One response of any stream whose oldest write is due, so streams reorder.
@@ -1321,6 +1339,7 @@ module aswan_cqc_tb;
       "apb_reset":    run_apb_reset();
       "config":       run_config();
       "many_cqs":     run_many_cqs();
+      "context_change": run_context_change();
       default:        fail($sformatf("unknown run %s", test_name));
     endcase
     $display("checked %0d completions, %0d CQEs in memory, %0d PI records, %0d events, %0d evicts, %0d fills",

@@ -1,6 +1,6 @@
 // =============================================================================
 // aswan_cqc_tb_runs.svh
-// The twelve bench runs of Aswan-CQC
+// The bench runs of Aswan-CQC
 // =============================================================================
 
   // ---------------------------------------------------------------------------
@@ -1013,8 +1013,8 @@
     slow_cqn = -1;
 
     // Case error_after_evict: the failing CQ is evicted before its error returns; the
-    // error operation fills it again, and from then on its CQEs are dropped and no PI
-    // record moves
+    // error operation fills it, sets its error state and writes it back, and from
+    // then on its CQEs are dropped and no PI record moves
     slow_cqn     = evicted;
     slow_latency = 900;
     error_cqn    = evicted;
@@ -1032,8 +1032,8 @@
     end
     wait_for_error(evicted, 1200);
     wait_cycles(300);
-    if (!(cached.exists(evicted) && cached[evicted])) begin
-      fail("the error of an uncached CQ did not fill its context");
+    if (!stored_error(evicted) || (cached.exists(evicted) && cached[evicted])) begin
+      fail("the error operation of an uncached CQ did not fill its context, set its error state and write it back");
     end
     for (int index = 0; index < 6; index++) queue_completion(index % 2, evicted);
     queue_doorbell(evicted, queues[evicted].state.pi - 24'd2, 1);
@@ -1637,5 +1637,316 @@
                        data_order.size() > 2 ? data_order[2] : -1, expected[0], expected[1], expected[2]));
       end
     end
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // context_change: the documented context change with work of the CQ pending
+  // ---------------------------------------------------------------------------
+
+  // CMD = invalidate, then CMD busy polled until it clears
+  task automatic invalidate_and_wait(input int cqn, input int limit = 400);
+    logic [31:0] data;
+    int          polls;
+    command_cqn = cqn;
+    apb_write(REG_CMD, {2'd2, 14'h0, 16'(cqn)});
+    polls = 0;
+    do begin
+      apb_read(REG_CMD, data);
+      polls++;
+    end while (data[31] && polls < limit);
+    if (data[31]) begin
+      fail($sformatf("invalidate of CQ %0h stays busy", cqn));
+    end
+  endtask
+
+  // STATUS.idle polled until it rises. The CQ must then be out of the cache
+  // with nothing of it pending, and every operation taken before the CMD
+  // write must be in the context written back and in host memory.
+  task automatic wait_idle_and_check(input int cqn, input string name, input int limit = 400);
+    logic [31:0]  data;
+    int           polls;
+    cq_model      model;
+    ctx_dynamic_t stored;
+    polls = 0;
+    do begin
+      apb_read(REG_STATUS, data);
+      polls++;
+    end while (!data[2] && polls < limit);
+    if (!data[2]) begin
+      fail($sformatf("%s: STATUS.idle never rose after the invalidate of CQ %0h", name, cqn));
+    end
+    model  = queues[cqn];
+    stored = ctx_dynamic_t'(store[cqn][127:64]);
+    if (cached[cqn] || fill_pending[cqn]) begin
+      fail($sformatf("%s: CQ %0h still cached or filling after invalidate, busy and idle", name, cqn));
+    end
+    if (!model.write_error && !model.state.error) begin
+      if (model.waiting_tx.size() + model.waiting_rx.size() != 0) begin
+        fail($sformatf("%s: %0d CQEs of CQ %0h taken before the invalidate are not in host memory at idle",
+                       name, model.waiting_tx.size() + model.waiting_rx.size(), cqn));
+      end
+      if (stored.pi != model.state.pi || stored.ci != model.state.ci) begin
+        fail($sformatf("%s: the store holds PI %0h CI %0h of CQ %0h at idle, the operations before the invalidate give PI %0h CI %0h",
+                       name, stored.pi, stored.ci, cqn, model.state.pi, model.state.ci));
+      end
+    end
+    wait_for_event_queue(cqn, 200);
+  endtask
+
+  // Software's rewrite: a new ring with PI = CI, then four completions for it
+  task automatic rewrite_and_use(input int cqn, input logic [23:0] pi = 24'd0, input int log2_size = 10);
+    void'(setup_cq(cqn, log2_size, 0, 0, pi));
+    for (int index = 0; index < 4; index++) queue_completion(index % 2, cqn);
+    wait_cycles(400);
+  endtask
+
+  // Errors found by one case of a run
+  function automatic void case_result(string name, int unsigned errors_before);
+    $display("CASE %s %s (%0d errors)", name, error_count == errors_before ? "pass" : "FAIL",
+             error_count - errors_before);
+  endfunction
+
+  task automatic run_context_change();
+    int unsigned errors_before;
+    int     filled;
+    int     errored;
+    int     fills[$];
+    int     evictors[$];
+    int     moved;
+    int     in_set[$];
+    int     victim;
+    int     cached_cq;
+    int     missing;
+    int     waited;
+    int     round;
+    int     doubled;
+    int     latencies[$];
+
+    apb_write(REG_TICK, 64);
+    apb_write(REG_AGE, 2);
+
+    // Case fill_pending: a completion to an uncached CQ waits for a fill that
+    // the store holds 300 cycles while the CQ is invalidated
+    errors_before = error_count;
+    filled = cqn_in_set(1, 1);
+    void'(setup_cq(filled, 10));
+    fill_latency_min = 300;
+    fill_latency_max = 300;
+    queue_completion(0, filled);
+    waited = 0;
+    while (!fill_offered.exists(filled) && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(4);
+    invalidate_and_wait(filled);
+    wait_idle_and_check(filled, "fill_pending");
+    fill_latency_min = 1;
+    fill_latency_max = 64;
+    rewrite_and_use(filled, 24'd40);
+
+    case_result("fill_pending", errors_before);
+
+    // Case error_waiting: the CQ is evicted with a burst outstanding, both miss
+    // status registers are busy with held fills when its write error returns,
+    // and software invalidates it while its error operation waits
+    errors_before = error_count;
+    errored = cqn_in_set(2, 1);
+    void'(setup_cq(errored, 10));
+    for (int tag = 2; tag < 6; tag++) begin
+      evictors.push_back(cqn_in_set(2, tag));
+      void'(setup_cq(cqn_in_set(2, tag), 10));
+    end
+    fills = '{cqn_in_set(3, 1), cqn_in_set(4, 1)};
+    foreach (fills[index]) void'(setup_cq(fills[index], 10));
+    warm('{errored});
+    held_burst_cqn = errored;
+    error_cqn      = errored;
+    error_bursts   = 1;
+    for (int index = 0; index < 8; index++) queue_completion(0, errored);
+    wait_cycles(100);
+    foreach (evictors[index]) warm('{evictors[index]});
+    if (cached[errored] || queues[errored].outstanding == 0) begin
+      fail("set-up error_waiting: the CQ was not evicted with its burst outstanding");
+    end
+    fill_latency_min = 400;
+    fill_latency_max = 400;
+    foreach (fills[index]) queue_completion(index, fills[index]);
+    wait_cycles(40);
+    release_bursts();
+    wait_for_error(errored, 300);
+    wait_cycles(20);
+    fill_latency_min = 1;
+    fill_latency_max = 64;
+    invalidate_and_wait(errored);
+    wait_idle_and_check(errored, "error_waiting", 600);
+    rewrite_and_use(errored);
+    error_cqn = -1;
+
+    case_result("error_waiting", errors_before);
+
+    // Case error_late: the CQ is invalidated with its last burst outstanding,
+    // and that burst fails after CMD busy has cleared
+    errors_before = error_count;
+    moved = cqn_in_set(5, 1);
+    void'(setup_cq(moved, 10));
+    warm('{moved});
+    held_burst_cqn = moved;
+    error_cqn      = moved;
+    error_bursts   = 1;
+    for (int index = 0; index < 8; index++) queue_completion(0, moved);
+    wait_cycles(100);
+    if (queues[moved].outstanding == 0) begin
+      fail("set-up error_late: the burst of the CQ is not outstanding");
+    end
+    invalidate_and_wait(moved);
+    release_bursts();
+    wait_for_error(moved, 300);
+    wait_idle_and_check(moved, "error_late");
+    rewrite_and_use(moved);
+    error_cqn = -1;
+
+    case_result("error_late", errors_before);
+
+    // Case writeback_waiting: a miss picks the CQ as victim while the store
+    // refuses requests, and the CQ is invalidated with its write-back waiting
+    errors_before = error_count;
+    for (int tag = 1; tag < 6; tag++) begin
+      in_set.push_back(cqn_in_set(6, tag));
+      void'(setup_cq(cqn_in_set(6, tag), 10));
+    end
+    foreach (in_set[index]) if (index < 4) warm('{in_set[index]});
+    store_hold = 1;
+    queue_completion(0, in_set[4]);
+    waited = 0;
+    while (!(cs_req_valid && cs_req_evict) && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    victim = int'(cs_req_cqn);
+    if (!(cs_req_valid && cs_req_evict)) begin
+      fail("set-up writeback_waiting: no write-back waits at the store");
+    end
+    fork
+      begin
+        wait_cycles(300);
+        store_hold = 0;
+      end
+      begin
+        invalidate_and_wait(victim);
+        wait_idle_and_check(victim, "writeback_waiting");
+      end
+    join
+    rewrite_and_use(victim);
+
+    case_result("writeback_waiting", errors_before);
+
+    // Case completion_behind: a completion to a cached CQ waits behind a miss
+    // of its port while the CQ is invalidated
+    errors_before = error_count;
+    cached_cq = cqn_in_set(7, 1);
+    missing   = cqn_in_set(8, 1);
+    void'(setup_cq(cached_cq, 10));
+    void'(setup_cq(missing, 10));
+    warm('{cached_cq});
+    fill_latency_min = 300;
+    fill_latency_max = 300;
+    queue_completion(0, missing);
+    queue_completion(0, cached_cq);
+    wait_cycles(20);
+    invalidate_and_wait(cached_cq);
+    wait_idle_and_check(cached_cq, "completion_behind");
+    fill_latency_min = 1;
+    fill_latency_max = 64;
+    rewrite_and_use(cached_cq, 24'd100);
+
+    case_result("completion_behind", errors_before);
+
+    // Case doorbell_behind: a CI update of a cached CQ waits behind a doorbell
+    // that misses, and must not reach the rewritten context
+    errors_before = error_count;
+    cached_cq = cqn_in_set(9, 1);
+    missing   = cqn_in_set(10, 1);
+    void'(setup_cq(cached_cq, 6, 0, 0, 24'd20));
+    void'(setup_cq(missing, 10));
+    warm('{cached_cq});
+    for (int index = 0; index < 8; index++) queue_completion(index % 2, cached_cq);
+    wait_cycles(300);
+    fill_latency_min = 300;
+    fill_latency_max = 300;
+    queue_doorbell(missing, queues[missing].state.ci, 0);
+    queue_doorbell(cached_cq, queues[cached_cq].state.pi - 24'd2, 0);
+    wait_cycles(20);
+    invalidate_and_wait(cached_cq);
+    wait_idle_and_check(cached_cq, "doorbell_behind");
+    fill_latency_min = 1;
+    fill_latency_max = 64;
+    rewrite_and_use(cached_cq, 24'd200, 6);
+
+    case_result("doorbell_behind", errors_before);
+
+    // Case hold_release: an armed victim with CQEs pending is invalidated while
+    // a miss in its set looks for a victim. The completion is placed at every
+    // spacing from the CMD write across the evict's P1, at three store
+    // latencies. Each round must write the CQ back once and fire one event.
+    errors_before = error_count;
+    latencies = '{1, 24, 64};
+    round     = 0;
+    doubled   = 0;
+    foreach (latencies[choice]) begin
+      for (int spacing = 24; spacing < 48; spacing++) begin
+        int           set;
+        int           cqns[$];
+        ctx_dynamic_t state;
+        int           writebacks;
+        int           events;
+        set = 20 + round % 40;
+        cqns.delete();
+        for (int tag = 0; tag < 5; tag++) begin
+          cqns.push_back(cqn_in_set(set, 16 + round * 5 + tag));
+        end
+        state         = '0;
+        state.pi      = 24'd12;
+        state.ci      = 24'd12;
+        state.armed   = 1;
+        state.pending = 6'd3;
+        void'(program_cq(16'(cqns[0]), make_static(10, random_range(0, 255), 20, 0), state));
+        for (int tag = 1; tag < 5; tag++) void'(setup_cq(cqns[tag], 10));
+        for (int tag = 0; tag < 4; tag++) warm('{cqns[tag]});
+        for (int tag = 1; tag < 4; tag++) queue_doorbell(cqns[tag], queues[cqns[tag]].state.ci, 0);
+        wait_cycles(60);
+        fill_latency_min = latencies[choice];
+        fill_latency_max = latencies[choice];
+        @(posedge pclk);
+        fork
+          command(2, cqns[0]);
+          begin
+            wait_cycles(spacing);
+            queue_completion(0, cqns[4]);
+          end
+        join
+        wait_cycles(300);
+        writebacks = evicts_taken.exists(cqns[0]) ? evicts_taken[cqns[0]] : 0;
+        events     = events_taken.exists(cqns[0]) ? events_taken[cqns[0]] : 0;
+        if (writebacks != 1 || events != 1) begin
+          doubled++;
+          fail($sformatf("hold_release: latency %0d spacing %0d: CQ %0h written back %0d times with %0d events",
+                         latencies[choice], spacing, cqns[0], writebacks, events));
+        end
+        if (cached[cqns[0]]) begin
+          fail($sformatf("hold_release: CQ %0h still cached after its invalidate", cqns[0]));
+        end
+
+        // empty the set for a later round
+        foreach (cqns[index]) if (cached[cqns[index]]) command(2, cqns[index]);
+        wait_cycles(20);
+        round++;
+      end
+    end
+    $display("hold_release: %0d rounds, %0d with a second write-back or event", round, doubled);
+    fill_latency_min = 1;
+    fill_latency_max = 64;
+    case_result("hold_release", errors_before);
     finish_run();
   endtask
