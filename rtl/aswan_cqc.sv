@@ -212,6 +212,8 @@ module aswan_cqc
   logic        command_grant;
   logic        command_done_lookup;
   logic        command_done_pipeline;
+  logic        command_retry;
+  logic        store_idle;
   logic [1:0]  completion_count;
   logic        overflow_pulse;
   logic        miss_pulse;
@@ -270,7 +272,9 @@ module aswan_cqc
     .command_req_cqn   (command_req_cqn),
     .command_grant     (command_grant),
     .command_done      (command_done_lookup | command_done_pipeline),
+    .command_retry     (command_retry),
     .back_idle         (back_idle),
+    .store_idle        (store_idle),
     .free_slots        (free_slots),
     .outstanding       (outstanding),
     .completion_count  (completion_count),
@@ -528,6 +532,8 @@ module aswan_cqc
     .decision_source    (decision_source),
     .decision_kind      (decision_kind),
     .command_done       (command_done_lookup),
+    .command_retry      (command_retry),
+    .store_idle         (store_idle),
     .evict_req_valid    (evict_req_valid),
     .evict_req_tag      (evict_req_tag),
     .evict_req_cqn      (evict_req_cqn),

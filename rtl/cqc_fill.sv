@@ -35,6 +35,8 @@ module cqc_fill
   output logic [1:0]          decision_source,
   output logic [1:0]          decision_kind,
   output logic                command_done,
+  output logic                command_retry,
+  output logic                store_idle,
 
   // Evict operations
   output logic                evict_req_valid,
@@ -87,8 +89,7 @@ module cqc_fill
   localparam logic [2:0] MSHR_READY   = 3'd3;
   localparam logic [2:0] MSHR_FILLING = 3'd4;
 
-  // Each miss status register and the invalidate hold own at most one request
-  // entry at a time, and three entries never run out
+  // Every evict waits for a free request entry at issue
   localparam int QUEUE_DEPTH = 3;
 
   // ---------------------------------------------------------------------------
@@ -110,6 +111,16 @@ module cqc_fill
   logic             hold_valid;
   logic [CQN_W-1:0] hold_cqn;
   logic [1:0]       hold_way;
+  logic [1:0]       hold_after;
+  logic             hold_issued;
+
+  // Write-back of a CQ that an error operation filled
+  logic             error_refill;
+  logic             error_hold_valid;
+  logic [CQN_W-1:0] error_hold_cqn;
+  logic [1:0]       error_hold_way;
+  logic [1:0]       error_hold_after;
+  logic             error_hold_issued;
 
   // ---------------------------------------------------------------------------
   // Filled ways kept for the missed source
@@ -176,6 +187,9 @@ module cqc_fill
     end
     if (hold_valid && hold_cqn[5:0] == p3_cqn[5:0]) begin
       held[hold_way] = 1'b1;
+    end
+    if (error_hold_valid && error_hold_cqn[5:0] == p3_cqn[5:0]) begin
+      held[error_hold_way] = 1'b1;
     end
     kept = '0;
     for (int source = 0; source < 4; source++) begin
@@ -250,38 +264,80 @@ module cqc_fill
   // ---------------------------------------------------------------------------
 
   // An entry that a miss status register holds is already on its way out
+  logic [1:0] entry_match;
+
   always_comb begin
-    entry_held = 1'b0;
     for (int index = 0; index < 2; index++) begin
-      if (mshr_busy[index] && mshr_cqn[index][5:0] == p3_cqn[5:0] && mshr_way[index] == p3_way) begin
-        entry_held = 1'b1;
-      end
+      entry_match[index] = mshr_busy[index] & (mshr_cqn[index][5:0] == p3_cqn[5:0])
+                         & (mshr_way[index] == p3_way);
     end
   end
 
+  logic error_entry;
+
+  assign error_entry = error_hold_valid & (error_hold_cqn[5:0] == p3_cqn[5:0]) & (error_hold_way == p3_way);
+  assign entry_held  = (|entry_match) | error_entry;
+
+  // An invalidate that finds its entry held by a miss, or its CQ waiting for a
+  // fill, looks up again once that miss status register is free. Only then is
+  // the write-back of the miss taken on cs_, or the fill written.
+  logic inval_waits;
+  logic inval_missed;
+  logic command_wait;
+  logic command_wait_index;
+  logic command_wait_error;
+
+  assign inval_waits  = inval_lookup & (p3_hit ? entry_held : (|mshr_match));
+  assign inval_missed = inval_lookup & ~p3_hit & ~(|mshr_match);
+
+  always_ff @(posedge clk_gated) begin
+    if (reset) begin
+      command_wait <= 1'b0;
+    end else if (inval_waits) begin
+      command_wait <= 1'b1;
+    end else if (command_retry) begin
+      command_wait <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (inval_waits) begin
+      command_wait_index <= p3_hit ? entry_match[1] : mshr_match[1];
+      command_wait_error <= p3_hit & error_entry;
+    end
+  end
+
+  assign command_retry = command_wait & (command_wait_error ? ~error_hold_valid : ~mshr_busy[command_wait_index]);
+
   // An invalidate that acts is done once its evict request has been taken
   logic command_sent;
-
-  assign command_done = (inval_lookup & (~p3_hit | entry_held)) | command_sent;
 
   // ---------------------------------------------------------------------------
   // Evict requests
   // ---------------------------------------------------------------------------
 
-  logic evict_hold, evict_mshr0, evict_mshr1;
+  // Tag 2'b10 marks the evict of an invalidate and 2'b11 the write-back after
+  // an error operation. Neither queues a fill.
+  logic evict_hold, evict_error, evict_mshr0, evict_mshr1;
 
-  assign evict_hold  = hold_valid;
-  assign evict_mshr0 = ~evict_hold & (mshr_state[0] == MSHR_EVICT);
-  assign evict_mshr1 = ~evict_hold & ~evict_mshr0 & (mshr_state[1] == MSHR_EVICT);
+  assign evict_hold  = hold_valid & ~hold_issued;
+  assign evict_error = ~evict_hold & error_hold_valid & ~error_hold_issued;
+  assign evict_mshr0 = ~evict_hold & ~evict_error & (mshr_state[0] == MSHR_EVICT);
+  assign evict_mshr1 = ~evict_hold & ~evict_error & ~evict_mshr0 & (mshr_state[1] == MSHR_EVICT);
 
   always_comb begin
-    evict_req_valid    = evict_hold | evict_mshr0 | evict_mshr1;
+    evict_req_valid    = evict_hold | evict_error | evict_mshr0 | evict_mshr1;
     evict_req_tag      = 2'b10;
     evict_req_cqn      = hold_cqn;
     evict_req_way      = hold_way;
     evict_req_victim   = 1'b1;
     evict_req_fill_cqn = hold_cqn;
-    if (!evict_hold) begin
+    if (evict_error) begin
+      evict_req_tag      = 2'b11;
+      evict_req_cqn      = error_hold_cqn;
+      evict_req_way      = error_hold_way;
+      evict_req_fill_cqn = error_hold_cqn;
+    end else if (!evict_hold) begin
       evict_req_tag      = {1'b0, evict_mshr1};
       evict_req_cqn      = mshr_victim_cqn[evict_mshr1];
       evict_req_way      = mshr_way[evict_mshr1];
@@ -290,13 +346,22 @@ module cqc_fill
     end
   end
 
+  // The hold stays for two cycles after the grant. A lookup that read the
+  // tags in the evict's P1 cycle or the one before reaches its victim choice
+  // in that time and still sees the way valid.
+  assign hold_issued = |hold_after;
+
   always_ff @(posedge clk_gated) begin
     if (reset) begin
       hold_valid <= 1'b0;
-    end else if (evict_grant && evict_hold) begin
-      hold_valid <= 1'b0;
-    end else if (inval_lookup && p3_hit && !entry_held) begin
-      hold_valid <= 1'b1;
+      hold_after <= '0;
+    end else begin
+      hold_after <= {hold_after[0], evict_grant & evict_hold};
+      if (hold_after[1]) begin
+        hold_valid <= 1'b0;
+      end else if (inval_lookup && p3_hit && !entry_held) begin
+        hold_valid <= 1'b1;
+      end
     end
   end
 
@@ -304,6 +369,54 @@ module cqc_fill
     if (inval_lookup && p3_hit && !entry_held) begin
       hold_cqn <= p3_cqn;
       hold_way <= p3_way;
+    end
+  end
+
+  // An error operation that had to fill its CQ writes it back once it has
+  // set the error state, so the CQ is not left cached. An invalidate may have
+  // written the CQ back before its last write failed, and software then
+  // rewrites the context in the store.
+  logic error_lookup;
+  logic error_to_hold;
+
+  assign error_lookup  = p3_valid & (p3_op == OP_ERROR);
+  assign error_to_hold = error_lookup & p3_hit & error_refill & ~error_hold_valid
+                       & ~(hold_valid & (hold_cqn[5:0] == p3_cqn[5:0]) & (hold_way == p3_way));
+
+  always_ff @(posedge clk_gated) begin
+    if (reset) begin
+      error_refill <= 1'b0;
+    end else if (error_lookup) begin
+      error_refill <= 1'b0;
+    end else begin
+      for (int index = 0; index < 2; index++) begin
+        if (mshr_done[index] && mshr_source[index] == 2'd3) begin
+          error_refill <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign error_hold_issued = |error_hold_after;
+
+  always_ff @(posedge clk_gated) begin
+    if (reset) begin
+      error_hold_valid <= 1'b0;
+      error_hold_after <= '0;
+    end else begin
+      error_hold_after <= {error_hold_after[0], evict_grant & evict_error};
+      if (error_hold_after[1]) begin
+        error_hold_valid <= 1'b0;
+      end else if (error_to_hold) begin
+        error_hold_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (error_to_hold) begin
+      error_hold_cqn <= p3_cqn;
+      error_hold_way <= p3_way;
     end
   end
 
@@ -394,7 +507,7 @@ module cqc_fill
             end
           end
           MSHR_EVICT: begin
-            if (evict_grant && !evict_hold && evict_mshr1 == 1'(index)) begin
+            if (evict_grant && !evict_hold && !evict_error && evict_mshr1 == 1'(index)) begin
               mshr_state[index] <= MSHR_WAIT;
             end
           end
@@ -474,7 +587,7 @@ module cqc_fill
       if (queue_push && queue_slot == 3'(index)) begin
         queue_evict[index]    <= store_evict;
         queue_fill[index]     <= store_fill;
-        queue_command[index]  <= store_command & ~store_fill;
+        queue_command[index]  <= store_command & ~store_fill & ~store_mshr;
         queue_cqn[index]      <= store_evict ? store_evict_cqn : store_fill_cqn;
         queue_fill_cqn[index] <= store_fill_cqn;
         queue_data[index]     <= store_evict ? store_data : '0;
@@ -499,7 +612,68 @@ module cqc_fill
   assign miss_pulse   = request_sent & ~queue_evict[0];
   assign command_sent = request_sent & queue_command[0];
 
+  // ---------------------------------------------------------------------------
+  // Invalidates that find nothing cached
+  // ---------------------------------------------------------------------------
+
+  // An invalidate that finds nothing cached is done once the write-backs
+  // queued ahead of it have been taken on cs_. Evicts in P4 and P5 at its
+  // lookup reach the queue within two cycles, so the count is taken then.
+  logic [1:0] drain_delay;
+  logic [1:0] drain_left;
+  logic [1:0] queue_evicts;
+  logic       evict_sent;
+  logic [1:0] drain_count;
+  logic       drain_done;
+
+  always_comb begin
+    queue_evicts = '0;
+    for (int index = 0; index < QUEUE_DEPTH; index++) begin
+      if (3'(index) < queue_count && queue_evict[index]) begin
+        queue_evicts = queue_evicts + 2'd1;
+      end
+    end
+  end
+
+  assign evict_sent  = request_sent & queue_evict[0];
+  assign drain_count = drain_delay[1] ? queue_evicts : drain_left;
+  assign drain_done  = (drain_delay[1] | (drain_left != 2'd0)) & (drain_count == 2'(evict_sent));
+
+  assign command_done = drain_done | command_sent;
+
+  always_ff @(posedge clk_gated) begin
+    if (reset) begin
+      drain_delay <= '0;
+      drain_left  <= '0;
+    end else begin
+      drain_delay <= {drain_delay[0], inval_missed};
+      if (drain_delay[1] || drain_left != 2'd0) begin
+        drain_left <= drain_count - 2'(evict_sent);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Status and activity
+  // ---------------------------------------------------------------------------
+
+  // Nothing waits at the store and no fill is pending, for STATUS.idle
+  logic store_idle_next;
+
+  assign store_idle_next = ~(|mshr_busy) & ~hold_valid & ~error_hold_valid & ~error_refill
+                         & (queue_count_next == 3'd0)
+                         & ~response_valid_next & (order_count == 2'd0);
+
+  always_ff @(posedge clk_gated) begin
+    if (reset) begin
+      store_idle <= 1'b0;
+    end else begin
+      store_idle <= store_idle_next;
+    end
+  end
+
   assign active = reset | p3_valid | cs_rsp_valid | store_push | (|mshr_busy) | hold_valid
+                | error_hold_valid | error_refill | command_wait | (|drain_delay) | (drain_left != 2'd0) | (store_idle != store_idle_next)
                 | (|keep_valid)
                 | response_valid | (queue_count != 3'd0) | (order_count != 2'd0)
                 | (cs_rsp_ready != core_ready);

@@ -426,6 +426,53 @@ module cqc_ingress
   assign credit_evict       = credit_event_other & (evict_free > 0);
 
   // ---------------------------------------------------------------------------
+  // Commands behind the operations taken before them
+  // ---------------------------------------------------------------------------
+
+  // A command issues only once every completion, doorbell and error operation
+  // taken before it has passed the P2 commit, so none of them can miss after
+  // an invalidate and act on a context that software has rewritten. The queue
+  // positions are marked in the first cycle of the request.
+  logic       command_seen;
+  logic       tx_before, rx_before, db_before, error_before;
+  logic [2:0] tx_mark, rx_mark;
+  logic [1:0] db_mark;
+  logic       command_behind;
+
+  always_ff @(posedge clk_gated) begin
+    if (reset) begin
+      command_seen <= 1'b0;
+      tx_before    <= 1'b0;
+      rx_before    <= 1'b0;
+      db_before    <= 1'b0;
+      error_before <= 1'b0;
+    end else begin
+      command_seen <= command_req_valid;
+      if (command_req_valid && !command_seen) begin
+        tx_before    <= tx_write != tx_commit;
+        rx_before    <= rx_write != rx_commit;
+        db_before    <= db_write != db_commit;
+        error_before <= error_valid;
+      end else begin
+        tx_before    <= tx_before & (tx_commit != tx_mark);
+        rx_before    <= rx_before & (rx_commit != rx_mark);
+        db_before    <= db_before & (db_commit != db_mark);
+        error_before <= error_before & error_valid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (command_req_valid && !command_seen) begin
+      tx_mark <= tx_write;
+      rx_mark <= rx_write;
+      db_mark <= db_write;
+    end
+  end
+
+  assign command_behind = ~command_seen | tx_before | rx_before | db_before | error_before;
+
+  // ---------------------------------------------------------------------------
   // Requests
   // ---------------------------------------------------------------------------
 
@@ -451,7 +498,7 @@ module cqc_ingress
   assign other_request[REQ_FILL]    = fill_req_valid;
   assign other_request[REQ_EVICT]   = evict_req_valid & credit_evict;
   assign other_request[REQ_TIMER]   = timer_req_valid & credit_event_other;
-  assign other_request[REQ_COMMAND] = command_req_valid & (~command_req_inval | credit_event_other);
+  assign other_request[REQ_COMMAND] = command_req_valid & ~command_behind & (~command_req_inval | credit_event_other);
   assign other_request[REQ_ERROR]   = error_valid & ~error_issued & ~blocked[SOURCE_ERR];
   assign other_request[REQ_DB]      = db_pending & ~blocked[SOURCE_DB] & credit_event_other;
 
@@ -732,7 +779,7 @@ module cqc_ingress
                 | cpl_tx_valid | cpl_rx_valid | db_valid | error_req_valid
                 | (tx_write != tx_commit) | (rx_write != rx_commit)
                 | (db_write != db_commit) | error_valid | (|blocked)
-                | fill_req_valid | evict_req_valid | timer_req_valid | command_req_valid
+                | fill_req_valid | evict_req_valid | timer_req_valid | command_req_valid | command_seen
                 | decision_valid
                 | (accept_enable & ~ready_goal) | waits_counted
                 | (cpl_tx_ready != ready_goal) | (cpl_rx_ready != ready_goal)

@@ -33,9 +33,11 @@ module cqc_regs
   output logic [15:0] command_req_cqn,
   input  logic        command_grant,
   input  logic        command_done,
+  input  logic        command_retry,
 
   // Status
   input  logic        back_idle,
+  input  logic        store_idle,
   input  logic [6:0]  free_slots,
   input  logic [5:0]  outstanding,
 
@@ -74,7 +76,7 @@ module cqc_regs
       REG_CMD:      read_value = {command_busy, 31'b0};
       REG_STATUS: begin
         read_only  = 1'b1;
-        read_value = {10'b0, outstanding, 2'b0, free_slots[5:0], 5'b0, back_idle, command_busy, core_ready};
+        read_value = {10'b0, outstanding, 2'b0, free_slots[5:0], 5'b0, back_idle & store_idle, command_busy, core_ready};
       end
       REG_PARAMS: begin
         read_only  = 1'b1;
@@ -158,6 +160,9 @@ module cqc_regs
       end else begin
         if (command_grant) begin
           command_req_valid <= 1'b0;
+        end
+        if (command_retry) begin
+          command_req_valid <= 1'b1;
         end
         if (command_done) begin
           command_busy <= 1'b0;

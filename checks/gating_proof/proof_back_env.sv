@@ -40,9 +40,11 @@ module proof_regs_command
   output logic [15:0] command_req_cqn,
   input  logic        command_grant,
   input  logic        command_done_free,
+  input  logic        command_retry_free,
 
   // Status and counted events
   input  logic        back_idle,
+  input  logic        store_idle,
   input  logic [6:0]  free_slots,
   input  logic [5:0]  outstanding,
   input  logic [1:0]  completion_count,
@@ -53,10 +55,11 @@ module proof_regs_command
 );
 
   logic regs_active, regs_clk;
-  logic command_owed, command_done;
+  logic command_owed, command_done, command_retry;
 
-  // Done monitor
-  assign command_done = command_done_free & command_owed;
+  // Done and retry monitor
+  assign command_done  = command_done_free & command_owed;
+  assign command_retry = command_retry_free & command_owed & ~command_req_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
