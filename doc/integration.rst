@@ -175,6 +175,10 @@ requests only, in order, with the 128-bit context. A fill that follows an
 evict of the same CQ must return what the evict wrote. To change a context,
 software invalidates the cached copy with the CMD register, waits for CMD
 busy to clear and for STATUS.idle, and then rewrites the context in the
+store. Busy clears once the completions and doorbells taken before the CMD
+write have acted on the context and the context has been written back.
+STATUS.idle then also covers the CQ's outstanding writes, an error operation
+that one of them caused, and every fill or write-back still waiting at the
 store. The block drives every ``cs_`` output from a flop, and
 ``cs_rsp_ready`` is low during a core reset and the tag sweep after it.
 

@@ -467,7 +467,8 @@ write error. CNT_WERR counts every one. The first write error of a stream:
 4. discards the CQ's data not yet sent on AW, including its open slot and
    every CQE of the CQ issued before the error operation below,
 5. issues an error operation that sets the CQ's error state, filling the
-   context first (with an evict of a victim if needed) if it is not cached.
+   context first (with an evict of a victim if needed) if it is not cached
+   and then writing it back, so the CQ is not left cached.
 
 Later write errors of the same stream only count. The stream stays held
 until the error operation has passed and nothing of the CQ is left on it (no
@@ -509,12 +510,15 @@ status registers are busy, a missing operation waits until one frees.
 CNT_MISS counts fill requests.
 
 To change a context, software invalidates the cached copy (CMD command 2),
-waits until CMD busy clears, then rewrites the context in the store. No
-completion or doorbell for the CQ may arrive in between, because it would
-fill the old context again. Writes of the CQ that are still outstanding
-finish after the invalidate, so software waits for STATUS.idle before it
-reuses the ring. This is the only way to leave the overflow and error
-states.
+waits until CMD busy clears and STATUS.idle is 1, then rewrites the context
+in the store. When busy clears, every completion and doorbell taken before
+the CMD write has acted on the context, the context has been written back on
+``cs_`` and the CQ is not cached. Writes of the CQ that are still outstanding
+finish after the invalidate. When STATUS.idle is 1 they have been answered,
+and an error operation that one of them caused has written the CQ back. No
+completion or doorbell for the CQ may arrive between the CMD write and the
+rewrite, because it would fill the old context again. This is the only way
+to leave the overflow and error states.
 
 5.9 Arbitration bounds
 ----------------------
@@ -589,8 +593,8 @@ the order follows the handshakes.
        again. Only when no other way is left is it evicted, and its
        operation then misses and fills again.
    * - Command on an uncached CQ
-     - No effect and no fill. If a fill for the CQ is pending, the command
-       waits for it and then acts.
+     - No effect and no fill. If a fill for the CQ is pending, an
+       invalidate waits for it and then acts.
    * - Age or credit close against a CQE to the same slot
      - Order free. The CQE either joins the slot or opens a new one. Host
        memory ends the same.
@@ -603,7 +607,8 @@ the order follows the handshakes.
      - The PI record stays at the last value written before the error and
        never covers the lost CQEs.
    * - B error for a CQ no longer cached
-     - The error operation fills the context and sets its error state.
+     - The error operation fills the context, sets its error state and
+       writes the context back.
    * - B error while CTRL.ENABLE is 0
      - The error operation is taken and issues as usual.
    * - Event against the last B of its CQ's stream
@@ -665,12 +670,17 @@ operations finish, fills, evicts, timer, command and error operations still
 issue, slots still close by age and drain, and events still leave. A new TICK value applies from the next tick, and a new AGE value from
 the next tick of every slot.
 
-The CMD commands are listed below. A command takes effect when its operation
-passes the pipeline, in issue order with the traffic. CMD busy is set by the
-write. A flush clears it once its operation has passed P5. An invalidate
-clears it once its evict request has been taken on ``cs_``, or after its
-lookup when the CQ is not cached or a miss is already evicting its entry.
-An invalidate waits for event room, because its evict can fire an event.
+The CMD commands are listed below. A command issues only after every
+completion, doorbell and error operation taken before the CMD write has
+passed its tag compare, and takes effect when its operation passes the
+pipeline. CMD busy is set by the write. A flush clears it once its
+operation has passed P5. An invalidate clears it once its evict request has
+been taken on ``cs_``. If a fill for the CQ is pending, or a miss or an
+error operation is already writing the entry back, the invalidate waits
+until that is done and looks the CQ up again. When the CQ is not cached,
+busy clears once every write-back queued ahead of the invalidate has been
+taken on ``cs_``. An invalidate waits for event room, because its evict can
+fire an event.
 
 ======= ========== ============================================================
 Command Name       Effect on a cached CQ
@@ -685,7 +695,8 @@ Command Name       Effect on a cached CQ
 The STATUS fields are these. ready is 1 once the tag sweep after a core
 reset is done. Because every access fails while the core initialises, a read
 that succeeds always shows ready at 1. idle is 1 when no slot is open or
-draining and no write is outstanding. free slots counts slots neither open
+draining, no write is outstanding, no stream is held, no fill is pending and
+no request waits for ``cs_``. free slots counts slots neither open
 nor draining (``SLOTS`` when idle), and outstanding writes counts AW
 handshakes not yet answered by a B handshake. PARAMS reads 0x0020_3020 at
 32 slots.

@@ -552,7 +552,8 @@ the stream:
 5. An error operation is requested from the front (``error_req_*``). It
    passes the pipeline like any operation, misses and fills the context
    first if the CQ is not cached, sets the CQ's error state, and discards
-   every slot of the CQ, the open one included.
+   every slot of the CQ, the open one included. A context that it filled is
+   then written back, with the error state, so the CQ is not left cached.
 6. The stream stays held until the error operation has passed P5 and
    nothing of the CQ is left on it (no burst or PI record outstanding or
    queued). Only then does it free, so no CQE of the CQ issued before the
@@ -622,7 +623,8 @@ the same order. The victim is chosen in this order:
 3. a not-recently-used way,
 4. any way but the last way used.
 
-A way held by a miss status register or by an invalidate is never chosen,
+A way held by a miss status register, an invalidate or an error write-back
+is never chosen,
 and neither is the last way used in the set (2 bits per set). A way filled
 for a miss is kept until the operation that missed on it issues again,
 unless no other way is left, which needs misses of three sources in one set
@@ -645,8 +647,8 @@ tag in P1, closes the victim's open slot, fires a completion event if the
 victim is armed with CQEs pending, and in P5 puts the 128-bit context
 (dynamic half above static half) into the request queue with the fill
 request behind it. Into an invalid way, only the fill request is queued.
-The request queue to ``cs_`` has three entries, one for each miss status
-register and one for an invalidate. An entry holds an evict, a fill or
+The request queue to ``cs_`` has three entries, and an evict issues only
+while one is free. An entry holds an evict, a fill or
 both, and entry 0 drives the port from its flops, evict first. The store
 serves requests in order. The fill response is held in one register
 (``cs_rsp_ready`` is low while it is full, in reset and during the tag
@@ -656,12 +658,21 @@ way's counter if the context is due. The miss status register frees in
 that P5, and the missed source issues again. Operations of other sources
 continue unless they target a CQ with a fill pending.
 
-An invalidate command passes the pipeline once as a lookup. If the CQ hits
-in a way that no miss status register holds, an evict operation with close
-follows from the fill unit, ahead of the evicts of misses. It waits for
-event credit like any evict, and CMD busy clears once its evict request has
-been taken on ``cs_``. A later miss to the same CQ queues its fill behind
-that write-back, so the fill returns the written-back context.
+An invalidate command issues once the completions, doorbells and error
+operation taken before the CMD write have passed P2, and passes the pipeline
+as a lookup. If the CQ hits in a way that nothing else holds, an evict
+operation with close follows from the fill unit, ahead of the evicts of
+misses. It waits for event credit like any evict, and CMD busy clears once
+its evict request has been taken on ``cs_``. The way stays held for two
+cycles after the evict's grant, because a lookup that read the tags in the
+evict's P1 or the cycle before chooses its victim in that time. If a miss
+status register holds the entry or fills the CQ, or an error write-back
+holds the entry, the invalidate looks up again once it is free. If the CQ is
+not cached, busy clears once the write-backs queued ahead have been taken on
+``cs_``. A later miss to the same CQ queues its fill behind the
+invalidate's write-back, so the fill returns the written-back context. An
+error operation that filled its CQ is followed in the same way by an evict,
+which writes the error state back.
 
 A CQ's stream, slots and waiting events do not depend on its cache entry. A
 victim with writes outstanding keeps its stream, and its PI records and
