@@ -1113,7 +1113,11 @@ Run                 Content
 +test=idle          Reset, configuration, then idle. No macro enabled
 +test=miss          Misses and evictions, two misses in one set while the
                     first fill is outstanding, a hot CQ never evicted, a send
-                    miss while the receive port streams at full rate
+                    miss while the receive port streams at full rate. The
+                    context change of interface 5.8 with a fill, an error
+                    operation, a write-back or completions and doorbells of
+                    the CQ pending, and a miss that reads the tags as the
+                    invalidate's evict issues
 +test=arm           Arm races, moderation count and timer, arm after drain,
                     expiry after the slot aged out, expiry search held
                     across idle gaps
@@ -1132,7 +1136,10 @@ Run                 Content
 +test=config        Registers, counters, PSLVERR cases, flush and invalidate
                     against traffic
 +test=many_cqs      40 active CQs with B latency 128, forward progress and
-                    every CQE in memory
+                    every CQE in memory, pressure closes. Full rate with 16
+                    cached CQs whose lines fill in step or at random offsets,
+                    B latency 1 to 128, and with ``SLOTS`` - 6 CQs at B
+                    latency 128
 =================== ===========================================================
 
 The slot tests also run with ``SLOTS`` at 16 and 48 outside the sign-off
