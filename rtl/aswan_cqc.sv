@@ -121,6 +121,10 @@ module aswan_cqc
   logic ingress_clk, pipeline_clk, fill_clk, timer_clk, regs_clk, apb_clk;
   logic coalesce_clk, drain_clk, order_clk, event_clk;
 
+  // Port readies and valids before their reset gates
+  logic tx_ready, rx_ready, doorbell_ready;
+  logic aw_valid, w_valid, event_out_valid;
+
   cqc_clock_gate u_gate_ingress (
     .clk       (clk),
     .enable    (ingress_enable),
@@ -278,19 +282,18 @@ module aswan_cqc
     .free_slots        (free_slots),
     .outstanding       (outstanding),
     .completion_count  (completion_count),
-    .event_pulse       (ev_valid & ev_ready),
+    .event_pulse       (event_out_valid & ev_ready),
     .overflow_pulse    (overflow_pulse),
     .miss_pulse        (miss_pulse),
     .werr_pulse        (werr_pulse)
   );
 
-  assign completion_count = 2'(cpl_tx_valid & cpl_tx_ready) + 2'(cpl_rx_valid & cpl_rx_ready);
+  assign completion_count = 2'(cpl_tx_valid & tx_ready) + 2'(cpl_rx_valid & rx_ready);
 
   // ---------------------------------------------------------------------------
   // Ingress and arbiter
   // ---------------------------------------------------------------------------
 
-  logic             tx_ready, rx_ready, doorbell_ready;
   logic             error_req_valid, error_req_ready;
   logic [15:0]      error_req_cqn;
   logic             fill_req_valid, fill_req_mshr, fill_grant;
@@ -635,7 +638,6 @@ module aswan_cqc
   logic [5:0]        issue_entry;
   logic              event_valid, event_ready;
   logic              response_ready;
-  logic              aw_valid, w_valid, event_out_valid;
   logic [7:0]        event_eqn;
   logic [15:0]       event_cqn;
   logic [1:0]        event_kind;
