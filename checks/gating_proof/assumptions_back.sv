@@ -4,16 +4,18 @@
 // =============================================================================
 
 // -----------------------------------------------------------------------------
-// Command done after its grant
+// Command done or retry after its grant
 // -----------------------------------------------------------------------------
 
-// The register case passes a done only while a granted command is owed one
+// The register case passes a done or a retry only while a granted command is
+// owed one, and never both in one cycle
 module regs_command_assumption (
   input  logic clk,
   input  logic reset,
   input  logic command_req_valid,
   input  logic command_grant,
-  input  logic command_done
+  input  logic command_done,
+  input  logic command_retry
 );
 
   logic command_owed;
@@ -23,7 +25,7 @@ module regs_command_assumption (
       command_owed <= 1'b0;
     end else if (command_grant & command_req_valid) begin
       command_owed <= 1'b1;
-    end else if (command_done) begin
+    end else if (command_done | command_retry) begin
       command_owed <= 1'b0;
     end
   end
@@ -32,6 +34,8 @@ module regs_command_assumption (
     if (!reset) begin
       assert (!command_done || command_owed)
         else $error("command done with no granted command waiting for it");
+      assert (!command_retry || (command_owed && !command_done))
+        else $error("command retry with no granted command waiting for it, or with a done");
     end
   end
 

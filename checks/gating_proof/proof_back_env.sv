@@ -4,12 +4,14 @@
 // =============================================================================
 
 // -----------------------------------------------------------------------------
-// Registers, command done after its grant
+// Registers, command done or retry after its grant
 // -----------------------------------------------------------------------------
 
-// A command's done comes from the operation that its grant put in P1, so it
-// can only follow the grant, once. The monitor passes a done only while a
-// granted command is owed one and drops any other.
+// A command's done or retry comes from the operation that its grant put in
+// P1, so exactly one of them follows each grant. A retry raises the request
+// again and is answered only after the next grant. The monitor passes a done
+// or a retry only while a granted command is owed one, and a done before a
+// retry of the same cycle.
 module proof_regs_command
   import cqc_pkg::*;
 #(
@@ -59,14 +61,14 @@ module proof_regs_command
 
   // Done and retry monitor
   assign command_done  = command_done_free & command_owed;
-  assign command_retry = command_retry_free & command_owed & ~command_req_valid;
+  assign command_retry = command_retry_free & command_owed & ~command_done_free;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       command_owed <= 1'b0;
     end else if (command_grant & command_req_valid) begin
       command_owed <= 1'b1;
-    end else if (command_done) begin
+    end else if (command_done | command_retry) begin
       command_owed <= 1'b0;
     end
   end

@@ -5,7 +5,7 @@
 # ==============================================================================
 #
 # The unit-gate proofs take the inputs of some units as the top is believed to
-# give them: the back cases by assumptions R1 and T1 to T5 (assumptions_back.sv),
+# give them: the back cases by assumptions R1, R2 and T1 to T5 (assumptions_back.sv),
 # the fill, ingress and pipeline cases by the wrappers' models F1 to F10
 # (assumptions_front.sv). This script builds the bench with both files bound
 # into the design and runs every bench run on the given seeds. A run passes
@@ -32,6 +32,8 @@ ASSUMPTIONS = [os.path.join(HERE, "assumptions_back.sv"), os.path.join(HERE, "as
 
 # R1: the register unit's command done also follows any waiting command
 # request, granted or not.
+# R2: the fill unit's invalidate keeps waiting after its retry, so the retry
+# repeats before the command is granted again.
 # F2: the lookup no longer kills an operation in P1 whose source rewinds in
 # that cycle, so the killed operation is answered in P2.
 # T4: the drain reports each issue on the stream next to its own, so the
@@ -41,6 +43,10 @@ FAILING_CASES = [
      "from": ".command_done      (command_done_lookup | command_done_pipeline),",
      "to": ".command_done      (command_done_lookup | command_done_pipeline | command_req_valid),",
      "run": "config", "message": "command done with no granted command waiting for it"},
+    {"name": "bad_r2", "assumption": "R2", "file": "rtl/cqc_fill.sv",
+     "from": "    end else if (command_retry) begin\n      command_wait <= 1'b0;",
+     "to": "    end else if (1'b0) begin\n      command_wait <= 1'b0;",
+     "run": "miss", "message": "command retry with no granted command waiting for it"},
     {"name": "bad_f2", "assumption": "F2", "file": "rtl/cqc_lookup.sv",
      "from": "assign p1_enter      = p1_valid & ~kill_p1;",
      "to": "assign p1_enter      = p1_valid;",
