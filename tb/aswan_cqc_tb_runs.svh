@@ -1944,6 +1944,15 @@
     apb_write(REG_TICK, 64);
     apb_write(REG_AGE, 2);
 
+    // The cases set up their CQs as on an empty cache, and the miss cases
+    // before them leave CQs cached whose contexts the set-ups rewrite
+    begin
+      int left[$];
+      foreach (cached[cqn]) if (cached[cqn]) left.push_back(cqn);
+      foreach (left[index]) command(2, left[index]);
+      settle();
+    end
+
     // Case fill_pending: a completion to an uncached CQ waits for a fill that
     // the store holds 300 cycles while the CQ is invalidated
     errors_before = error_count;
