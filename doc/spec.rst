@@ -67,8 +67,9 @@ end. While the core is in reset or initialising, every core ready and valid
 output is low and every APB access completes with PSLVERR and no effect,
 so no port accepts a transfer while the logic behind it is in reset. The
 flops behind those outputs reset only at the next clock edge, so each output
-is also gated with the core synchronizer's output, which clears as soon as
-``rst_n`` falls.
+is also gated with the core synchronizer's second flop, which clears as soon
+as ``rst_n`` falls. The gate takes the flop ahead of the test-mode bypass, so
+in func mode ``rst_n`` reaches no register but through the synchronizer.
 
 An APB reset alone abandons an APB access in flight and leaves the core
 registers, counters and traffic unchanged. Both edges of ``presetn`` reach

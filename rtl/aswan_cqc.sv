@@ -90,6 +90,7 @@ module aswan_cqc
   // ---------------------------------------------------------------------------
 
   logic core_reset_n;
+  logic core_synced_n;
   logic apb_reset_n;
   logic reset;
 
@@ -97,14 +98,16 @@ module aswan_cqc
     .clk         (clk),
     .reset_in_n  (rst_n),
     .test_mode   (test_mode),
-    .reset_out_n (core_reset_n)
+    .reset_out_n (core_reset_n),
+    .synced_n    (core_synced_n)
   );
 
   cqc_reset_sync u_apb_reset_sync (
     .clk         (pclk),
     .reset_in_n  (presetn),
     .test_mode   (test_mode),
-    .reset_out_n (apb_reset_n)
+    .reset_out_n (apb_reset_n),
+    .synced_n    ()
   );
 
   assign reset = ~core_reset_n;
@@ -827,18 +830,19 @@ module aswan_cqc
   // ---------------------------------------------------------------------------
 
   // The flops behind these outputs reset at the first clock edge after rst_n
-  // falls, one edge late. The synchronizer's output clears at once, so each
-  // is gated with it. The tracker also raises its B ready before the tag
-  // sweep ends, so that ready waits for the sweep as well.
-  assign cpl_tx_ready = tx_ready & core_reset_n;
-  assign cpl_rx_ready = rx_ready & core_reset_n;
-  assign db_ready     = doorbell_ready & core_reset_n;
-  assign ev_valid     = event_out_valid & core_reset_n;
-  assign cs_req_valid = store_request_valid & core_reset_n;
-  assign cs_rsp_ready = store_response_ready & core_reset_n;
-  assign axi_awvalid  = aw_valid & core_reset_n;
-  assign axi_wvalid   = w_valid & core_reset_n;
-  assign axi_bready   = response_ready & sweep_done & core_reset_n;
+  // falls, one edge late. The synchronizer's flop clears at once, so each is
+  // gated with it, taken ahead of the test bypass, whose mux would otherwise
+  // give rst_n a path into the core's registers. The tracker also raises its
+  // B ready before the tag sweep ends, so that ready waits for the sweep too.
+  assign cpl_tx_ready = tx_ready & core_synced_n;
+  assign cpl_rx_ready = rx_ready & core_synced_n;
+  assign db_ready     = doorbell_ready & core_synced_n;
+  assign ev_valid     = event_out_valid & core_synced_n;
+  assign cs_req_valid = store_request_valid & core_synced_n;
+  assign cs_rsp_ready = store_response_ready & core_synced_n;
+  assign axi_awvalid  = aw_valid & core_synced_n;
+  assign axi_wvalid   = w_valid & core_synced_n;
+  assign axi_bready   = response_ready & sweep_done & core_synced_n;
 
   // ---------------------------------------------------------------------------
   // Activity of each unit

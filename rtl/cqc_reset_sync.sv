@@ -7,7 +7,8 @@ module cqc_reset_sync (
   input  logic clk,
   input  logic reset_in_n,
   input  logic test_mode,
-  output logic reset_out_n
+  output logic reset_out_n,
+  output logic synced_n
 );
 
   logic first_stage;
@@ -25,5 +26,8 @@ module cqc_reset_sync (
   end
 
   assign reset_out_n = test_mode ? reset_in_n : second_stage;
+
+  // The synchronizer's own output, without the test bypass
+  assign synced_n = second_stage;
 
 endmodule
