@@ -439,11 +439,13 @@ open slot. The slot closes, and then drains as one burst, on the first of:
 * it is the oldest open slot and free plus draining slots fall below six.
 
 Closed slots drain one at a time, the oldest allocated first among those
-that close in the same cycle. The block sustains one completion per cycle
-while at most ``SLOTS`` - 6 CQs (26 at 32 slots) are active with full lines
-and the B latency is at most 128 cycles. With more active CQs lines close
-early and throughput falls, but every accepted CQE is still written or
-dropped as specified.
+that close in the same cycle. With full lines and B latency up to 128
+cycles, the block sustains one completion per cycle for 16 active CQs whose
+lines fill at different times. When their lines fill in step (fresh rings
+at PI = CI), it takes 895 to 902 per 1,000 cycles, and 26 active CQs take
+645 to 696 in step and 819 to 938 at random line offsets (bench many_cqs,
+seeds 1 and 2). With more active CQs lines close early and throughput falls,
+but every accepted CQE is still written or dropped as specified.
 
 5.6 PI records
 --------------
@@ -791,6 +793,9 @@ Completion, handshake to CQE written (hit)     6 to 8 cycles, counting the
                                                handshake cycle as 1
 Throughput, both ports offering                1,000 completions per 1,000
                                                cycles with 16 cached CQs
+                                               whose lines fill at different
+                                               times; 895 to 902 with their
+                                               lines in step
 Throughput with events on 10% of completions   766 to 777 completions per
                                                1,000 cycles, measured with 16
                                                cached CQs, both ports

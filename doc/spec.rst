@@ -440,9 +440,13 @@ completion to be issued, each of which may need a new slot (section 5.3).
 With at least six slots free or draining, the draining ones free within a
 burst time and the issue credit never waits on an age counter. Without this
 rule, 32 cached CQs with one CQE each would hold every slot open, no
-completion could issue, and slots would close only by age, ticks later. Full
-throughput therefore holds while at most ``SLOTS`` minus six CQs are active
-with full lines (26 at 32 slots). With more, lines close early, and
+completion could issue, and slots would close only by age, ticks later. The
+credit counts each completion in flight as a new slot although most join
+open ones, so full throughput holds for 16 active CQs with full lines only
+while their lines fill at different times: with lines in step the drain
+frees a slot about every eight cycles, free slots fall to two, and issue
+takes 895 to 902 per 1,000 cycles. 26 active CQs take 645 to 696 in step
+and 819 to 938 at random line offsets (interface 5.5). With more, lines close early, and
 throughput is bounded by the tracker's outstanding writes over the B
 latency. For example, half-full lines with one PI record per burst allow
 48 / 128 writes per cycle, 0.19 bursts of four CQEs, or 0.75 completions per
@@ -1026,7 +1030,9 @@ Streams 32                       one per active CQ with       8.1
                                  rate
 Slot credit 6                    P1 to P5 plus the            7
                                  completion to issue
-Active CQs at full rate 26       32 slots - 6                 7
+Active CQs at full rate 16       measured, lines filling at   7
+                                 different times (26 for
+                                 32 slots - 6 not met)
 Completion latency 6 to 8        C0 + 0 to 2 wait + P1 to P5  5.6
 Wait limit 4, issue within 16    4 + 3 + 8 cycles of loss     5.2
 Forwarding match 3               P4, P5, first write-back     5.4
