@@ -123,29 +123,96 @@ because a completion usually issues in the cycle
 after its handshake, before the match of its entry has been registered, and
 because the readies still count the accepted completions as new slots.
 
-5 Open
+5 Second attempt: a credit for completions that join
+=====================================================
+
+This attempt is not in the design. Its RTL change is kept as
+``r24_full_rate_join_credit.patch`` beside this record (``git apply`` on
+commit b12a419, written by ``git diff`` of the RTL of its branch). The
+ingress judges, every cycle, the two oldest unissued completions
+of each queue against the slot match array of the coalescer. A completion
+is sure to join when its CQ has an open slot, no operation of the CQ and
+no timer operation stands in P2 to P5. A completion picked on that
+judgement enters the count in flight as joining, and only completions that
+may open a slot are counted against ``free_slots``. The readies count a
+waiting completion as joining only when no other candidate has its CQ. Age
+and pressure closes spare the open slot of every candidate, and the slot
+of a joining completion in P2 and P3 by its index (P4 was already spared
+by CQ). The compare reads the queue and slot flops and ends in flops, and
+the arbiter itself is unchanged. The count in flight moved from the context
+unit into the ingress.
+
+A check in the top level stops a run when a completion counted as joining
+takes a new slot. The coalescer check ``CQE written with no free slot`` was
+shown to stop a Verilator run on a build in which every completion was
+counted as joining (issue credit broken on purpose, not in the tree)::
+
+    [10347000] %Error: cqc_coalesce.sv:600: Assertion failed in aswan_cqc_tb.dut.u_coalesce: CQE written with no free slot
+    %Error: rtl/cqc_coalesce.sv:600: Verilog $stop
+
+Commands, on commit b12a419 with the patch applied::
+
+    make build/tb/verilator/Vaswan_cqc_tb
+    build/tb/verilator/Vaswan_cqc_tb +test=many_cqs +seed=1 +period_ns=1
+
+The windows of the rate cases are listed below.
+
+============================== ====================== ======================
+Case (windows per 1,000)       Before                 After
+============================== ====================== ======================
+16 CQs, offset 0, B 1          895 895 895            946 952 944
+16 CQs, offset 0, B 8          895 895 895            954 964 959
+16 CQs, offset 0, B 32         895 895 895            946 955 944
+16 CQs, offset 0, B 128        900 902 902            962 974 973
+16 CQs, offset 5, B 64         895 895 895            953 964 958
+16 CQs, random, B 128          1000 1000 1000         1000 1000 1000
+26 CQs, offset 0, B 128        688 696 644            729 771 710
+26 CQs, random, B 128          880 870 877            961 948 951
+Workload FIGURE                1000                   1000
+============================== ====================== ======================
+
+6 Open
 ======
 
-Fault 3 of the issue is not mended. ``rate_phase`` stays in the bench runs
-and fails on this RTL. A mend in the issue credit alone needs the match of
-the completion against the open slots in its handshake cycle (C0), carried
-with its queue entry, and readies that count only the entries without an
-open slot. It must also handle a match that goes stale when another
-operation of the same CQ, or any timer operation, issues ahead of the
-entry, without breaking the two-cycle bound of interface 9. That design
-was not built. The alternative, a drain that frees a full line in four
-cycles, lies outside the issue credit.
+Fault 3 is still not mended, and ``many_cqs`` still fails at 16 CQs in
+step. A per-cycle trace of the credit (16 CQs, offset 0, B latency 1) shows
+why. At the end of each round that opens 16 lines, ``free_slots`` falls to
+one or two. Both readies then fall, because the completions accepted in
+that cycle are still on the ports and count as possible new slots, although
+they are the second CQEs of their lines. Issue runs at about one completion
+every two cycles for some ten cycles of every 128. Judging those
+completions needs their CQ number compared in the handshake cycle, which
+the timing of the input ports does not allow, or a deeper drain.
 
-At 26 CQs in step, by the drain rate of section 3 (one slot every eight
-cycles, the first 17 cycles after the first close), the 26 new lines would
-open while about 22 old ones still drain, 48 slots in all. This is a count,
-not a run. The interface 5.5 figure (one completion per cycle with
-``SLOTS`` - 6 active CQs with full lines) therefore cannot hold for lines in
-step at 32 slots with this drain, whatever the credit. How many CQs in step
-reach full rate was not measured.
+The 26-CQ figures above are measured with the patch. The interface 5.5 and
+specification 7 figure (one completion per cycle with ``SLOTS`` - 6 active
+CQs) is not met for lines in step. The documents state the counts measured
+on the design without the patch (interface 5.5 and 9, specification 7 and
+17).
 
-Not run on this record: ``make bench-slots`` and seeds 3 and 4 on the
-trial, synthesis of the trial, and a bad credit to show that the
-coalescer's assertion ``CQE written with no free slot`` stops a Verilator
-run (a small test design showed that Verilator stops on a failed immediate
-assertion without ``--assert``).
+With the patch, ``miss`` failed at seeds 3 and 4 in cases error_late and
+doorbell_behind, whose set-ups rewrote the context of a CQ that an earlier
+case had left cached. The same failure showed on the design without the
+patch; the cases now start by invalidating every cached CQ, and ``miss``
+passes at seeds 1 to 8 in the design.
+
+``core_reset`` failed at seed 1 with the patch on its set-up check: no
+event was waiting on ``ev_valid`` at any fall of ``rst_n`` (``never high at
+an edge before rst_n fell: ev_valid``). This was not investigated; it does
+not show without the patch.
+
+``make bench BENCH_THREADS=4`` at seed 1 with the patch::
+
+    pass  workload, partial, idle, miss, arm, overflow, backpressure,
+          berror, apb_reset, config
+    FAIL  core_reset: BENCH FAIL set-up: never high at an edge before rst_n fell: ev_valid (1 errors)
+    FAIL  many_cqs: BENCH FAIL 946 completions in 1000 cycles with 16 CQs at line offset 0, B latency 1 (7 errors)
+    FIGURE completions_per_kilocycle 1000
+
+Seeds 2 to 4 of workload, backpressure and berror pass, and miss passes at
+seed 2.
+
+Not run: ``make bench-slots``, seeds 2 to 4 of many_cqs, synthesis and
+timing of the new compare, and a check that the two-cycle bound of
+interface 9 holds under doorbells of the same CQ (the bench's latency
+checks passed in the runs that passed).
