@@ -528,23 +528,14 @@ module aswan_cqc_tb;
   // Event and PI record latency watch
   // ---------------------------------------------------------------------------
 
-  // Events are timed from the later of the handshake that fires them and the
-  // B response that releases them, to the first cycle of ev_valid, counting
-  // only completions and doorbells that hit, with ev_ready high and no other
-  // event offered in between. PI records are timed from the B response after
-  // which they are due to the first cycle of their AW request, counting only
-  // those with AWREADY and WREADY high meanwhile. The pipeline is read only
-  // to learn which operation fired an event.
+  // Events are timed from the later of the hit handshake that fires them and
+  // the B response that releases them, to the first cycle of ev_valid, with
+  // ev_ready high and no other event offered in between. The model names the
+  // firing operation and the PI the event waits for. PI records are timed from
+  // the B response after which they are due to the first cycle of their AW
+  // request, counting only those with AWREADY and WREADY high meanwhile.
   localparam int EVENT_BOUND  = 48;
   localparam int RECORD_BOUND = 80;
-
-  typedef struct {
-    longint      handshake;
-    longint      fired;
-    longint      released;
-    logic [23:0] pi;
-    logic [1:0]  kind;
-  } timed_event_t;
 
   typedef struct {
     longint      cycle;
@@ -558,34 +549,33 @@ module aswan_cqc_tb;
 
   int             event_bound  = EVENT_BOUND;
   int             record_bound = RECORD_BOUND;
-  longint         db_handshakes[$];
-  timed_event_t   fired_events[int][$];
+  int             missed_cqn[3];
   cq_model        timed_model[int];
   data_ack_t      data_acks[int][$];
   logic [23:0]    record_last[int];
   longint         record_acked[int];
   record_offer_t  record_offers[$];
-  bit             unhit_serials[int];
   burst_record    current_response_seen;
-  longint         watch_reset     = -1;
-  longint         aw_offer_start  = 0;
-  longint         aw_refused_last = -1;
-  longint         w_refused_last  = -1;
-  longint         ev_refused_last = -1;
-  longint         ev_offer_last   = -1;
-  bit             watch_aw_valid  = 0;
-  bit             watch_aw_ready  = 0;
-  bit             watch_ev_valid  = 0;
-  bit             watch_ev_ready  = 0;
-  int             event_worst     = -1;
-  int             event_worst_any = -1;
-  int unsigned    events_timed    = 0;
-  int unsigned    events_untimed  = 0;
-  int unsigned    events_unmatched = 0;
-  int             record_worst     = -1;
-  int             record_worst_any = -1;
-  int unsigned    records_timed    = 0;
-  int unsigned    records_untimed  = 0;
+  longint         watch_reset       = -1;
+  longint         aw_offer_start    = 0;
+  longint         aw_refused_last   = -1;
+  longint         w_refused_last    = -1;
+  longint         ev_refused_last   = -1;
+  longint         ev_offer_start    = -1;
+  longint         ev_offer_previous = -1;
+  bit             watch_aw_valid    = 0;
+  bit             watch_aw_ready    = 0;
+  bit             watch_ev_valid    = 0;
+  bit             watch_ev_ready    = 0;
+  int             event_worst       = -1;
+  int             event_worst_any   = -1;
+  int unsigned    events_timed      = 0;
+  int unsigned    events_untimed    = 0;
+  int unsigned    events_unmatched  = 0;
+  int             record_worst      = -1;
+  int             record_worst_any  = -1;
+  int unsigned    records_timed     = 0;
+  int unsigned    records_untimed   = 0;
 
   initial begin
     void'($value$plusargs("event_bound=%d", event_bound));
@@ -604,7 +594,6 @@ module aswan_cqc_tb;
     if (!queues.exists(cqn)) return;
     if (!timed_model.exists(cqn) || timed_model[cqn] != queues[cqn]) begin
       timed_model[cqn] = queues[cqn];
-      fired_events[cqn].delete();
       data_acks[cqn].delete();
       record_last[cqn]  = queues[cqn].published;
       record_acked[cqn] = -1;
@@ -615,45 +604,42 @@ module aswan_cqc_tb;
   function automatic void latency_handshakes();
     if (watch_reset != reset_fall) begin
       watch_reset = reset_fall;
-      db_handshakes.delete();
-      fired_events.delete();
       timed_model.delete();
       data_acks.delete();
       record_last.delete();
       record_acked.delete();
       record_offers.delete();
-      unhit_serials.delete();
     end
     current_response_seen = (axi_bvalid && axi_bready) ? current_response : null;
-    if (db_valid && db_ready) begin
-      db_handshakes.push_back(operation_hits(int'(db_cqn), 2) ? cycle : -1);
-    end
-    if (cpl_tx_valid && cpl_tx_ready && !operation_hits(int'(cpl_tx_cqn), 0)) begin
-      unhit_serials[int'(cpl_tx_cqe[31:0])] = 1;
-    end
-    if (cpl_rx_valid && cpl_rx_ready && !operation_hits(int'(cpl_rx_cqn), 1)) begin
-      unhit_serials[int'(cpl_rx_cqe[31:0])] = 1;
-    end
+    missed_cqn = '{-1, -1, -1};
+    if (cpl_tx_valid && cpl_tx_ready && !operation_hits(int'(cpl_tx_cqn), 0)) missed_cqn[0] = int'(cpl_tx_cqn);
+    if (cpl_rx_valid && cpl_rx_ready && !operation_hits(int'(cpl_rx_cqn), 1)) missed_cqn[1] = int'(cpl_rx_cqn);
+    if (db_valid && db_ready && !operation_hits(int'(db_cqn), 2)) missed_cqn[2] = int'(db_cqn);
   endfunction
 
+  // Events of the model that no hit fired, or that wait for a PI record no B
+  // covered, count as unmatched.
   function automatic void time_event(int cqn, logic [1:0] kind);
-    timed_event_t timed;
+    event_entry_t timed;
     longint       start;
     int           latency;
-    if (!fired_events.exists(cqn) || fired_events[cqn].size() == 0 || fired_events[cqn][0].kind != kind) begin
+    if (!event_matched) begin
       events_unmatched++;
-      if (fired_events.exists(cqn)) fired_events[cqn].delete();
       return;
     end
-    timed = fired_events[cqn].pop_front();
-    if (timed.handshake < 0) begin
+    timed = matched_event;
+    if (timed.handshake < 0 || (queues.exists(cqn) && queues[cqn].write_error)) begin
       events_untimed++;
       return;
     end
+    if (timed.released < 0) begin
+      events_unmatched++;
+      return;
+    end
     start   = timed.released > timed.handshake ? timed.released : timed.handshake;
-    latency = int'(cycle - start);
+    latency = int'(ev_offer_start - start);
     if (latency > event_worst_any) event_worst_any = latency;
-    if (ev_refused_last >= start || ev_offer_last >= start) begin
+    if (ev_refused_last >= start || ev_offer_previous >= start) begin
       events_untimed++;
       return;
     end
@@ -712,42 +698,35 @@ module aswan_cqc_tb;
 
   // Called after the bench has handled the cycle
   function automatic void latency_watch();
-    // events fired in P4
-    if (dut.p4_op.valid) begin
-      longint handshake;
-      int     cqn;
-      handshake = -1;
-      cqn       = int'(dut.p4_op.cqn);
-      if (dut.p4_op.op == cqc_pkg::OP_DB) begin
-        if (db_handshakes.size() > 0) handshake = db_handshakes.pop_front();
-      end else if (dut.p4_op.op == cqc_pkg::OP_CPL && dut.p4_cqe[47:32] == dut.p4_op.cqn &&
-                   accepted_at.exists(int'(dut.p4_cqe[31:0]))) begin
-        if (!unhit_serials.exists(int'(dut.p4_cqe[31:0]))) handshake = accepted_at[int'(dut.p4_cqe[31:0])];
-        unhit_serials.delete(int'(dut.p4_cqe[31:0]));
-      end
-      if (dut.p4_op.event_valid && dut.p4_op.event_kind != EV_WRITE_ERR &&
-          !(queues.exists(cqn) && queues[cqn].write_error)) begin
-        watch_cq(cqn);
-        fired_events[cqn].push_back('{handshake, cycle, -1, dut.p4_op.event_pi, dut.p4_op.event_kind});
+    // events fired by operations that missed
+    foreach (missed_cqn[port]) begin
+      if (missed_cqn[port] >= 0 && queues.exists(missed_cqn[port])) begin
+        cq_model model;
+        model = queues[missed_cqn[port]];
+        foreach (model.events[index]) begin
+          if (model.events[index].handshake == cycle && model.events[index].source == port) begin
+            model.events[index].handshake = -1;
+          end
+        end
       end
     end
 
     // releases and acknowledgements
-    if (axi_bvalid && axi_bready && current_response_seen != null) begin
+    if (axi_bvalid && axi_bready && current_response_seen != null && current_response_seen.owner != null) begin
       burst_record burst;
       int          cqn;
       burst = current_response_seen;
       cqn   = burst.cqn;
       watch_cq(cqn);
-      if (axi_bresp[1]) begin
-        fired_events[cqn].delete();
-      end else if (timed_model.exists(cqn) && timed_model[cqn] == burst.owner) begin
-        foreach (fired_events[cqn][index]) begin
-          if (fired_events[cqn][index].released < 0 && burst.record &&
-              mod_at_most(fired_events[cqn][index].pi, burst.record_value)) begin
-            fired_events[cqn][index].released = cycle;
+      if (!axi_bresp[1] && burst.record) begin
+        foreach (burst.owner.events[index]) begin
+          if (burst.owner.events[index].released < 0 &&
+              mod_at_most(burst.owner.events[index].record_pi, burst.record_value)) begin
+            burst.owner.events[index].released = cycle;
           end
         end
+      end
+      if (!axi_bresp[1] && timed_model.exists(cqn) && timed_model[cqn] == burst.owner) begin
         if (burst.record) begin
           record_acked[cqn] = cycle;
         end else if (burst.indices.size() > 0) begin
@@ -756,11 +735,12 @@ module aswan_cqc_tb;
       end
     end
 
-    // events offered
+    // events offered, timed at their handshake
     if (ev_valid && !(watch_ev_valid && !watch_ev_ready)) begin
-      if (ev_kind != EV_WRITE_ERR) time_event(int'(ev_cqn), ev_kind);
-      ev_offer_last = cycle;
+      ev_offer_previous = ev_offer_start;
+      ev_offer_start    = cycle;
     end
+    if (ev_valid && ev_ready && ev_kind != EV_WRITE_ERR) time_event(int'(ev_cqn), ev_kind);
     if (ev_valid && !ev_ready) ev_refused_last = cycle;
     watch_ev_valid = ev_valid;
     watch_ev_ready = ev_ready;

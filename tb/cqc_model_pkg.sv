@@ -121,6 +121,10 @@ package cqc_model_pkg;
     longint      fired;
     longint      earliest;
     longint      deadline;
+    longint      handshake;
+    int          source;
+    logic [23:0] record_pi;
+    longint      released;
   } event_entry_t;
 
   // ---------------------------------------------------------------------------
@@ -167,6 +171,10 @@ package cqc_model_pkg;
     longint       reissue_clear;
     int           op_serial;
 
+    // handshake and port of the operation being stepped, -1 for a replay or timer
+    longint       step_handshake;
+    int           step_source;
+
     bit           write_error;
     longint       write_error_cycle;
 
@@ -199,6 +207,8 @@ package cqc_model_pkg;
       reissue_from      = -1;
       reissue_clear     = -1;
       op_serial         = 0;
+      step_handshake    = -1;
+      step_source       = -1;
       stream            = -1;
       ops_since_fill    = 0;
       accepted          = 0;
@@ -259,6 +269,10 @@ package cqc_model_pkg;
       entry.fired    = cycle;
       entry.earliest = earliest;
       entry.deadline = cycle + (quiet() ? AT_ONCE_LIMIT : EVENT_LIMIT) + deadline_slack;
+      entry.handshake = step_handshake;
+      entry.source    = step_source;
+      entry.record_pi = state.pi;
+      entry.released  = mod_at_most(state.pi, published) ? cycle : -1;
       if (kind == EV_COMPLETION && recent_activity()) begin
         entry.deadline = cycle + EVENT_LIMIT;
       end
@@ -280,6 +294,12 @@ package cqc_model_pkg;
     // State change of one operation, also used to replay operations after an evict
     function automatic void step(int op, logic [23:0] ci, bit arm, longint when = -1);
       op_serial++;
+      if (when >= 0 || !(op == OP_ACCEPTED || op == OP_DROPPED || op == OP_DOORBELL)) begin
+        step_handshake = -1;
+      end else begin
+        step_handshake = cycle;
+      end
+      if (op == OP_DOORBELL) step_source = 2;
       case (op)
         OP_ACCEPTED: begin
           // a doorbell event may issue after this CQE and then waits for its PI record
@@ -327,6 +347,9 @@ package cqc_model_pkg;
                 event_entry_t extra;
                 extra          = events[events.size() - 1];
                 extra.optional = 1;
+
+                // either event may come second, so the copy names no firing handshake
+                extra.handshake = -1;
                 events.push_back(extra);
               end
             end else if (!state.armed) begin
@@ -347,6 +370,7 @@ package cqc_model_pkg;
         default: ;
       endcase
       snapshot(op, ci, arm, when);
+      step_handshake = -1;
     endfunction
 
     // The timer operation may have issued before operations handshaked shortly
@@ -422,6 +446,7 @@ package cqc_model_pkg;
     // Returns 1 when the CQE is expected in host memory
     function automatic bit completion(int port, logic [255:0] data);
       cqe_entry_t entry;
+      step_source = port;
       ops_since_fill++;
       if (state.error || write_error) begin
         return 0;
@@ -642,10 +667,15 @@ package cqc_model_pkg;
     end
   endfunction
 
+  // expected event that the last event on the port matched
+  event_entry_t matched_event;
+  bit           event_matched = 0;
+
   function automatic void event_seen(logic [7:0] eqn, logic [15:0] cqn, logic [1:0] kind);
     cq_model model;
     int      match;
     count_events++;
+    event_matched = 0;
     if (!queues.exists(int'(cqn))) begin
       fail($sformatf("event kind %0d for unknown CQ %0h", kind, cqn));
       return;
@@ -704,6 +734,8 @@ package cqc_model_pkg;
       fail($sformatf("event of CQ %0h for PI %0h left before a PI record covering it (published %0h)",
                      cqn, model.events[match].pi, model.published));
     end
+    matched_event = model.events[match];
+    event_matched = 1;
     for (int index = 0; index <= match; index++) begin
       void'(model.events.pop_front());
     end
