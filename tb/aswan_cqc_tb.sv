@@ -531,7 +531,10 @@ module aswan_cqc_tb;
   // Events are timed from the later of the hit handshake that fires them and
   // the B response that releases them, to the first cycle of ev_valid, with
   // ev_ready high and no other event offered in between. The model names the
-  // firing operation and the PI the event waits for. PI records are timed from
+  // firing operation and the PIs the event may wait for, because CQEs of the
+  // other ports can issue between the handshake and the issue of that
+  // operation. The last B before the offer that covers another of those PIs
+  // is taken as the release. PI records are timed from
   // the B response after which they are due to the first cycle of their AW
   // request, counting only those with AWREADY and WREADY high meanwhile.
   localparam int EVENT_BOUND  = 48;
@@ -720,9 +723,15 @@ module aswan_cqc_tb;
       watch_cq(cqn);
       if (!axi_bresp[1] && burst.record) begin
         foreach (burst.owner.events[index]) begin
-          if (burst.owner.events[index].released < 0 &&
-              mod_at_most(burst.owner.events[index].record_pi, burst.record_value)) begin
-            burst.owner.events[index].released = cycle;
+          event_entry_t waiting;
+          bit           releases;
+          waiting  = burst.owner.events[index];
+          releases = waiting.released < 0 ? mod_at_most(waiting.record_pi, burst.record_value) :
+                     mod_less(waiting.released_pi, burst.record_value) &&
+                     mod_less(waiting.released_pi, waiting.record_pi_top);
+          if (releases) begin
+            burst.owner.events[index].released    = cycle;
+            burst.owner.events[index].released_pi = burst.record_value;
           end
         end
       end

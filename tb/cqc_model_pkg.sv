@@ -18,10 +18,11 @@ package cqc_model_pkg;
   int unsigned slots        = 32;
 
   // Bounds taken from the interface description
-  localparam int DOORBELL_WINDOW = 72;
-  localparam int AT_ONCE_LIMIT   = 100;
-  localparam int EVENT_LIMIT     = 6000;
-  localparam int HIT_LATENCY     = 7;
+  localparam int DOORBELL_WINDOW  = 72;
+  localparam int AT_ONCE_LIMIT    = 100;
+  localparam int EVENT_LIMIT      = 6000;
+  localparam int HIT_LATENCY      = 7;
+  localparam int COMPLETION_ISSUE = 2;
 
   // added to event deadlines where the bench stalls ev_ready
   int          deadline_slack  = 0;
@@ -124,6 +125,8 @@ package cqc_model_pkg;
     longint      handshake;
     int          source;
     logic [23:0] record_pi;
+    logic [23:0] record_pi_top;
+    logic [23:0] released_pi;
     longint      released;
   } event_entry_t;
 
@@ -271,8 +274,10 @@ package cqc_model_pkg;
       entry.deadline = cycle + (quiet() ? AT_ONCE_LIMIT : EVENT_LIMIT) + deadline_slack;
       entry.handshake = step_handshake;
       entry.source    = step_source;
-      entry.record_pi = state.pi;
-      entry.released  = mod_at_most(state.pi, published) ? cycle : -1;
+      entry.record_pi     = state.pi;
+      entry.record_pi_top = state.pi;
+      entry.released_pi   = published;
+      entry.released      = mod_at_most(state.pi, published) ? cycle : -1;
       if (kind == EV_COMPLETION && recent_activity()) begin
         entry.deadline = cycle + EVENT_LIMIT;
       end
@@ -309,6 +314,16 @@ package cqc_model_pkg;
             end
           end
           state.pi = state.pi + 1;
+
+          // An operation of another port handshaked shortly before may issue
+          // after this CQE, and its event then waits for a record of this PI.
+          foreach (events[index]) begin
+            if (step_handshake >= 0 && events[index].handshake >= 0 && events[index].source != step_source &&
+                cycle <= events[index].handshake + (events[index].source == 2 ? DOORBELL_WINDOW : COMPLETION_ISSUE)) begin
+              events[index].record_pi_top = state.pi;
+            end
+          end
+
           if (state.pending == 0) begin
             timer_start   = cycle;
             timer_running = state.armed && layout.mod_period != 0;
