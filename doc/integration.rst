@@ -200,7 +200,7 @@ store. The block drives every ``cs_`` output from a flop, and
 
 Each instance has 16 scan chains, with inputs ``scan_in[15:0]`` and outputs
 ``scan_out[15:0]`` on the east edge. Chains 0 to 14 are on ``clk`` and hold
-at most 1,143 flops each, and chain 15 is on ``pclk`` and holds 68. The four
+at most 1,146 flops each, and chain 15 is on ``pclk`` and holds 68. The four
 flops of the reset synchronizers are not scanned. In scan shift mode
 ``scan_en`` and ``test_mode`` are both 1 and both clocks run at 100 MHz,
 with 3 ns budgets at the ports. Chains invert, because the ASAP7 scan flop
@@ -229,19 +229,18 @@ only.
 The limit on static drop is 3% per rail at 1.25 times full load, and it
 covers the block's grid and the chip's grid above the bumps together. The
 block's own drop, from the bump to the worst cell pin, is given below with
-what it leaves for the chip (run r24b on the routed layout of release 1.0
-with this grid and bump map; the 1.25 x figure is the full-load drop scaled
-linearly).
+what it leaves for the chip (sign-off run r25; the 1.25 x figure is the
+full-load drop scaled linearly).
 
 ====== ============= ============== ===================== =========================
 Rail   Full load     1.25 x         Left for the chip     Worst at
 ====== ============= ============== ===================== =========================
-VDD    1.87%         2.34%          0.66% (4.7 mV)        Tag macro ``u_tag0``
-VSS    1.96%         2.45%          0.55% (3.9 mV)        Tag macro ``u_tag0``
+VDD    1.94%         2.42%          0.58% (4.0 mV)        Tag macro ``u_tag0``
+VSS    2.04%         2.55%          0.45% (3.2 mV)        Tag macro ``u_tag0``
 ====== ============= ============== ===================== =========================
 
 The chip's grid between the bump and the block's straps must therefore drop
-no more than 3.9 mV on either rail at 1.25 times the block's full load. The
+no more than 3.2 mV on either rail at 1.25 times the block's full load. The
 full load includes the configured macro power, an estimate (``doc/power.rst``).
 
 The process and voltage monitor reaches the keep-out on M1 to M7 from

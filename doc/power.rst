@@ -5,11 +5,11 @@ Aswan-CQC Power Note
 1 Power at three loads
 ======================
 
-Power is given for the routed netlist of release 1.0 (layout r23) at TT
+Power is given for the routed netlist of layout r25 at TT
 (0.7 V, 25 C), with the activity of three bench runs: idle (no traffic,
 4,000 cycles), partial (one completion per eight cycles, 7,600 cycles) and
 full load (the workload run, one completion per cycle, 10,000 cycles). The
-figures come from the own power check (``make checks``) of run r23, which
+figures come from the own power check (``make checks``) of run r25, which
 annotates the bench activity on every net and splits standard-cell power
 by cell class. The clock tree is every buffer, inverter and clock gate
 between a clock port and the registers, including each macro's own clock
@@ -18,13 +18,13 @@ chain.
 ============ ========= ========== =========== ======== ========= ===========
 Load         Total     Clock tree Registers   Logic    Leakage   Of full load
 ============ ========= ========== =========== ======== ========= ===========
-Idle         0.61 mW   0.44 mW    0.04 mW     0.005 mW 0.13 mW   2.5%
-Partial      7.73 mW   3.89 mW    2.79 mW     0.92 mW  0.13 mW   31.9%
-Full load    24.23 mW  9.32 mW    9.23 mW     5.56 mW  0.13 mW   100%
+Idle         0.58 mW   0.42 mW    0.04 mW     0.006 mW 0.11 mW   2.4%
+Partial      7.67 mW   3.86 mW    2.80 mW     0.90 mW  0.11 mW   31.8%
+Full load    24.14 mW  9.34 mW    9.21 mW     5.49 mW  0.11 mW   100%
 ============ ========= ========== =========== ======== ========= ===========
 
 The limits are 15% of full load in idle and 35% at partial load, for
-standard cells. Idle is 2.5% and partial load 31.9%, so both are met. At
+standard cells. Idle is 2.4% and partial load 31.8%, so both are met. At
 partial load the coalescer's and the tracker's unit gates are open most of
 the time, and the store gates below them (section 12 of the specification)
 keep their slot and stream storage stopped.
@@ -34,7 +34,8 @@ keep their slot and stream storage stopped.
 
 The twelve SRAM macros have only a typical Liberty view, so every macro
 figure below is an estimate. Two figures are given, and neither is a
-measurement of a memory.
+measurement of a memory. The Liberty column is from run r25; the
+configured column was computed on run r23 and not again.
 
 ============ ================================ ====================================
 Load         Liberty power of the macros      Configured power times enable duty
@@ -51,7 +52,7 @@ charge most of it to the clock pin. The configured power counts 4 mW for a
 times the enable duty that the run measured. For IR, the sign-off
 configuration gives each macro its configured power at the full-load duty
 (21.3 mW for the twelve), and the sign-off command adds it to the Liberty
-power. The IR load of 82.3 mW therefore counts the macros twice in part,
+power. The IR load of 84.1 mW (run r25) therefore counts the macros twice in part,
 which is on the safe side.
 
 No macro is enabled in the idle run. The clocks of the four data macros and
@@ -64,32 +65,33 @@ cost of the chains is not in the figures above.
 3 Clock gating and cells
 ========================
 
-The figures below come from the own gating check of run r23 on the routed
+The figures below come from the own gating check of run r25 on the routed
 netlist and the idle run.
 
 =============================== ============== =============================
 Figure                          Value          Limit
 =============================== ============== =============================
-Flops behind a clock gate       99.8% (17,181  at least 92%
-                                of 17,214)
+Flops behind a clock gate       99.8% (17,226  at least 92%
+                                of 17,259)
 Flops clocked in idle           33             about 100
 Macro enables in the idle run   0              0
-SLVT cells                      7.4% (5,851    at most 35%
-                                of 78,998)
+SLVT cells                      5.8% (4,614    at most 35%
+                                of 79,612)
 =============================== ============== =============================
 
 4 Static IR drop
 ================
 
 Static drop is computed by the sign-off command at the full-load workload
-(82.3 mW with the macros, TT), from the bumps to every cell pin, and scaled
-linearly to 1.25 times that load by the own IR check (run r23).
+(84.1 mW with the macros, TT), from the 16 bumps of the 50 um array
+(integration notes, section 2) to every cell pin, and scaled linearly to
+1.25 times that load by the own IR check (run r25).
 
 ====== =========== ============ ====== ===================================
 Rail   Full load   1.25 x       Limit  Peak
 ====== =========== ============ ====== ===================================
-VDD    1.65%       2.06%        3%     Tag macro ``u_tag2`` (31.3, 155.2 um)
-VSS    1.68%       2.10%        3%     Tag macro ``u_tag0`` (31.3, 171.2 um)
+VDD    1.94%       2.42%        3%     Tag macro ``u_tag0`` (31.3, 171.6 um)
+VSS    2.04%       2.55%        3%     Tag macro ``u_tag0`` (31.3, 171.2 um)
 ====== =========== ============ ====== ===================================
 
 The drop peaks at the tag macros in the north-west corner, which draw the

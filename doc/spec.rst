@@ -779,8 +779,8 @@ reads, one each per CQE.
 Full scan has 16 chains, 15 on ``clk`` and one on ``pclk`` (chain 15), so no
 chain changes clock. The four flops of the two reset synchronizers have an
 asynchronous reset, are bypassed by ``test_mode`` and stay off the chains.
-Synthesis gives 17,211 flops, of which 68 are on ``pclk``, so the 17,139
-scan flops on ``clk`` make balanced chains of at most 1,143 flops. The
+Synthesis gives 17,255 scan flops, of which 68 are on ``pclk``, so the
+17,187 on ``clk`` make balanced chains of at most 1,146 flops. The
 chain length is derived again from the flop count of each netlist. The
 first plan's 900 followed from an estimate of 13,500 flops. ``scan_en``
 drives the clock gates' test enable and is buffered as a tree. ``test_mode``
@@ -933,8 +933,8 @@ of each net, and the bump pitch is eight mesh pitches, so each pad covers
 two whole M9 straps of each net, whatever its place in the array. A bump is
 joined to the straps of its own net only. Sign-off feeds it at five points
 along 14 um of each of them, those inside the core, 160 points in all. With
-this map the worst rail drops 1.96% at full load, 2.45% at 1.25 times
-(run r24b, each rail in the integration notes, section 10). With a mesh
+this map the worst rail drops 2.04% at full load, 2.55% at 1.25 times
+(run r25, each rail in the integration notes, section 10). With a mesh
 strap of each net within 10 um of every core edge, the edge straps of the
 grid script are not needed; the script still adds one where an edge lies
 more than 15 um from a strap of a net.
@@ -1047,7 +1047,7 @@ Event queue 8                    one event per eight          8.3
 Store request queue 3            two miss status registers    10
                                  and an invalidate
 IR 2.4% at full load             3% / 1.25                    15
-Chain length 1,143               17,139 flops on clk / 15     13
+Chain length 1,146               17,187 flops on clk / 15     13
 ================================ ============================ =================
 
 The first plan estimated 13,500 flops and about 50,000 placed cells.
