@@ -36,6 +36,10 @@ r21   47217c1   ECO, sign-off   +25.0     0          +7.3   0         0     79,3
 r22   47217c1   placement       +21.6     0          n/a    n/a       n/a   71,838  54.7      r22_channel_blockage.rst (flow 2482e1e)
 r22   47217c1   ECO, sign-off   +33.1     0          +9.7   0         0     78,998  56.7      r22_channel_blockage.rst (flow 2482e1e)
 r23   47217c1   ECO, sign-off   +33.1     0          +9.7   0         0     78,998  56.7      r23_release.rst (release 1.0, commit 97de8a8)
+r24a  47217c1   IR only         n/a       n/a        n/a    n/a       n/a   78,998  56.7      r24_bump_array.rst (layout r23, one 50 um bump array)
+r24b  47217c1   IR only         n/a       n/a        n/a    n/a       n/a   78,998  56.7      r24_bump_array.rst (layout r23 with the 6.25 um mesh)
+r25a  b12a419   ECO, sign-off   +17.3     0          +10.1  4         0     79,179  56.6      r25_signoff.rst (section 2, failed crossings)
+r25   d89aa15   ECO, sign-off   +31.0     0          +10.2  1         0     79,612  56.7      r25_signoff.rst (not signed off: full-rate fault open)
 ===== ========= =============== ========= ========== ====== ========= ===== ======= ========= =====================================
 
 In a row whose stage names sign-off, the slack and hold are sign-off's own
@@ -50,5 +54,10 @@ on the build of record r23, and are kept as they were written.
 Records that made no layout are these: ``r07_function.rst`` for the bench,
 coverage and mutants with the cases added for survivors and findings, and
 ``r17_gating_proof.rst`` for the proofs that the store gates and unit gates
-keep each unit's function, and ``r20_gating_sim.rst`` for the bench with
-every clock gate open.
+keep each unit's function, ``r20_gating_sim.rst`` for the bench with
+every clock gate open, and ``r24_context_change.rst``,
+``r24_reset_readies.rst`` and ``r24_full_rate.rst`` for the faults of the
+design issue after release 1.0, each with its bench cases on the release
+RTL and after the mend. ``r24_full_rate_join_credit.patch`` is the RTL of
+a trial that is not in the design, written by ``git diff`` as that record
+says.
