@@ -10,7 +10,7 @@ events leave only after the record that covers them. The block is one flat
 level, `aswan_cqc`, in ASAP7 at 1.0 GHz with twelve SRAM macros; the NIC
 carries two instances.
 
-![Routed layout of release 1.0](runs/pictures/r23_routed.png)
+![Routed layout r25](runs/pictures/r25_routed.png)
 
 The routed layout is 213.192 x 177.660 um: tag, static, dynamic and slot
 address macros in the north-west, the four data macros as two mirrored pairs
@@ -20,169 +20,156 @@ cells as grey texture, the full placement blockages in the two data macro
 channels (hatched) and the signal wiring on M1 to M7, horizontal layers in
 warm and vertical layers in cool colours. M8 (horizontal) and M9 (vertical)
 carry the power mesh under the bumps and are left out. The global-route
-congestion map is `runs/pictures/r23_congestion.png`.
+congestion map is `runs/pictures/r25_congestion.png`.
 
-**Status: release 1.0, commit 97de8a8, signed off.** A clone of that
-commit built every stage into an empty build folder, and on that layout
-`make signoff` ended with `SIGNOFF PASS aswan_cqc: 27 passed` and every own check passing, and
-`make release` (the release bars, nothing open) ended with
-`SIGNOFF PASS aswan_cqc: 29 passed`. Both judge the outline goal of the locked limits. The
-release run was made from a checkout beside the locked files and passed the
-lock check; the recorded run's checkout had none beside it, so its lock
-check reads N/A (record r23, `runs/r23_release.rst`). The layout is
-equal byte for byte to layout r22. Later commits add proof cases for
-mutant survivors (`make gating-proof`, outside the sign-off's inputs), the
-documents and the records of this run. The RTL was frozen at commit 97884ea;
-six faults found after the freeze (findings B1 to B6) were fixed in
-a0be8d5, 95de0c6, cd8fc49, 29b1f8a, d44d966 and 47217c1.
+**Status: not signed off.** Release 1.0 (commit 97de8a8, record r23) is the
+last release. The mends of the design faults found after it are laid out
+once, as layout r25 (RTL d89aa15), and judged by one whole sign-off run
+with `--record` at commit 78028fc (`make signoff`, record r25,
+`runs/r25_signoff.rst`). That run ended `SIGNOFF FAIL aswan_cqc (not
+signed off): 24 passed; failed: gatesim; open: bench, coverage, mutants`.
+Everything that failed or stayed open is one fault that is not mended: with
+the lines of 16 active CQs filling in step, the block takes 895 to 902
+completions per 1,000 cycles instead of 1,000, and the bench run `many_cqs`
+fails on it on the RTL and on both netlists; coverage and mutants need
+every run to pass, so neither was measured on this RTL. The two gate-level
+items went onto the pending list after the run (commit d6ba131). Every own
+check passed on the run's report. No release run was made, because the
+release bars allow nothing open. Later commits change only the bench's
+latency check (96b2194), the pending list and the records.
 
-The block is handed over with the views of `make views` (GDS, abstract LEF,
-timing models per corner, netlist, SPEF per corner, SDC of both modes), the
-power note `doc/power.rst`, the integration notes for two instances
-`doc/integration.rst`, the margins by class `runs/r23_margins.txt` and the
-timing models against the block `runs/r23_timing_model.txt`.
+The hand-off views of `make views` (GDS, abstract LEF, timing models per
+corner, netlist, SPEF per corner, SDC of both modes) were written from
+layout r25 and the abstract's read-back passed. The power note
+`doc/power.rst`, the integration notes `doc/integration.rst`, the margins
+by class `runs/r23_margins.txt` and the timing models against the block
+`runs/r23_timing_model.txt` were written for release 1.0; the margins and
+timing models were not made again for layout r25.
 
 ## Targets and results
 
-Every figure below comes from release 1.0, commit 97de8a8: its whole
-sign-off run r23 (`make signoff`), the own checks of the same run on the
-routed netlist, and the bench runs named in each row. The placement figure
-comes from the same rebuild.
+Every figure below comes from layout r25: its whole sign-off run r25
+(`make signoff`, commit 78028fc), the own checks on that run's report, and
+the bench runs named in each row, unless the row names release 1.0 (r23).
 
 | Target | Limit | Measured | Source | Met |
 |---|---|---|---|---|
-| Clock period at SS (0.63 V, 100 C), 5% OCV | 1.0 ns | +33.1 ps worst setup slack | sign-off r23, slack | yes |
-| Placed worst setup slack, `func` at SS | -50 ps or better | +21.6 ps after detailed placement | rebuild r23 | yes |
-| Hold at FF and SS, every mode | 0 ps (6 ps kept for flat timing) | +9.7 ps at FF in both modes, +24.7 ps at SS | sign-off r23, slack | yes |
-| Slew, capacitance and port buffers | Liberty and SDC | 13 of 13 | sign-off r23, electrical | yes |
-| Static IR drop per rail | 3% at 1.25 x full load (2.4% at full load) | 1.87% on VDD and 1.96% on VSS at full load, at the tag macros; 2.34% and 2.45% scaled to 1.25 x; fed from 16 bumps of one 50 um array, VDD and VSS alternating, mesh at 6.25 um | r24b, power and ir on the release 1.0 layout with this grid; own check | yes |
-| Clock skew at port registers | 50 ps | 17.8 ps (SS), 0 of 4,220 over | sign-off r23, clocks | yes |
-| Clock slew at registers (TT) | 60 ps | 27.2 ps | sign-off r23, clocks | yes |
-| DRC and LVS | no class beyond a stock block's | drc 3 of 3 (0 violations), lvs 7 of 7 | sign-off r23, drc and lvs | yes |
-| Outline | at most 37,876 um2 | 37,875.7 um2 (213.192 x 177.660 um) | sign-off r23, goals | yes |
-| Completions per 1,000 cycles at full load | 1,000 | 1,000 on seeds 1 to 16 | bench workload | yes |
-| Completion to buffer write | 8 cycles | assertion holds on every timed hit, seeds 1 to 16; `berror` times 4,777 of 4,787 hits over seeds 1 to 12 (10 behind a drop that the ports cannot place) | bench | yes |
-| Idle standard-cell power | at most 15% of full load | 2.5% (0.61 of 24.23 mW, TT) | own check, r23 | yes |
-| Power at one completion per 8 cycles | at most 35% of full load | 31.9% (7.73 of 24.23 mW, TT) | own check, r23 | yes |
-| Flops behind clock gates | at least 92% | 99.8% (17,181 of 17,214) | own check, r23 | yes |
-| Flops clocked in idle | about 100 | 33 | own check, r23 | yes |
-| Macros enabled in the idle run | 0 | 0 | own check, r23 | yes |
-| SLVT share of cells | at most 35% | 7.4% | own check, r23 | yes |
-| Scan chains shifted | 16 | 16 of 16 clean (14 clk chains of 1,143 flops and one of 1,140, one pclk chain of 68) | own check, r23 | yes |
-| Control outputs unknown after reset | 0 | 0 on RTL and routed netlist | own check, r23 | yes |
-| Lines and branches covered | 90% each | 99.3% and 97.6% | sign-off r23, coverage | yes |
-| Mutants caught | 85% of all, 70% of control | 27 of 30 (90%), 19 of 20 (95%) | sign-off r23, mutants | yes |
-| Timing models against the block | at most 2 ps kinder | 0.37 ps at most, every port group and corner | `make model-record`, r23 | yes |
-| Placed cells | about 50,000 (estimate) | 71,838 placed, 78,998 routed | rebuild r23 | estimate exceeded |
+| Clock period at SS (0.63 V, 100 C), 5% OCV | 1.0 ns | +31.0 ps worst setup slack | sign-off r25, slack | yes |
+| Placed worst setup slack, `func` at SS | -50 ps or better | +12.0 ps after detailed placement | flow r25 | yes |
+| Hold at FF and SS, every mode | 0 ps (6 ps kept for flat timing) | +10.2 ps at FF, +23.3 ps at SS | sign-off r25, slack | yes |
+| Slew, capacitance and port buffers | Liberty and SDC | 13 of 13 | sign-off r25, electrical | yes |
+| Static IR drop per rail | 3% at 1.25 x full load (2.4% at full load) | 1.94% on VDD and 2.04% on VSS at full load, at the tag macro `u_tag0`; 2.42% and 2.55% at 1.25 x; fed from 16 bumps of one 50 um array, VDD and VSS alternating, mesh at 6.25 um | sign-off r25, ir; own check | yes |
+| Clock skew at port registers | 50 ps | 15.7 ps (SS), 0 of 4,225 over | sign-off r25, clocks | yes |
+| Clock slew at registers (TT) | 60 ps | 27.0 ps | sign-off r25, clocks | yes |
+| DRC and LVS | no class beyond a stock block's | drc 3 of 3 (0 violations), lvs 7 of 7 | sign-off r25, drc and lvs | yes |
+| Outline | at most 37,876 um2 | 37,875.7 um2 (213.192 x 177.660 um) | sign-off r25, goals | yes |
+| Completions per 1,000 cycles, both ports offering, 16 CQs | 1,000 | 1,000 in the workload run (CQs drawn at random); 895 to 902 with the lines of 16 CQs filling in step | bench workload and many_cqs | no |
+| Completion to buffer write | 8 cycles | assertion holds on every timed hit in every run of sign-off r25 | bench | yes |
+| Context change of interface 5.8 with work of the CQ pending | CQ out, new context used | seven cases of `miss` pass at seeds 1 to 8 and fail on release 1.0 | bench miss | yes |
+| Readies and valids while `rst_n` is low | low at every rising edge | eight resets inside a cycle, idle and at full load | bench core_reset | yes |
+| Idle standard-cell power | at most 15% of full load | 2.4% (0.58 of 24.14 mW, TT) | own check, r25 | yes |
+| Power at one completion per 8 cycles | at most 35% of full load | 31.8% (7.67 of 24.14 mW, TT) | own check, r25 | yes |
+| Flops behind clock gates | at least 92% | 99.8% (17,226 of 17,259) | own check, r25 | yes |
+| Flops clocked in idle | about 100 | 33 | own check, r25 | yes |
+| Macros enabled in the idle run | 0 | 0 | own check, r25 | yes |
+| SLVT share of cells | at most 35% | 5.8% | own check, r25 | yes |
+| Scan chains shifted | 16 | 16 of 16 clean (14 clk chains of 1,146 flops and one of 1,143, one pclk chain of 68) | own check, r25 | yes |
+| Control outputs unknown after reset | 0 | 0 on RTL and routed netlist | own check, r25 | yes |
+| Lines and branches covered | 90% each | not measured: a run fails; 99.3% and 97.6% on the RTL of release 1.0 | sign-off r25 and r23, coverage | open |
+| Mutants caught | 85% of all, 70% of control | not measured: a run fails; 27 of 30 and 19 of 20 on the RTL of release 1.0 | sign-off r25 and r23, mutants | open |
+| Timing models against the block | at most 2 ps kinder | 0.37 ps at most, on release 1.0 only | `make model-record`, r23 | not made for r25 |
+| Placed cells | about 50,000 (estimate) | 73,024 placed, 79,612 routed | flow r25 | estimate exceeded |
 
-Clock insertion, the mean arrival at the registers, is 249.1, 184.6 and
-149.3 ps on `clk` and 107.8, 77.8 and 61.2 ps on `pclk` at SS, TT and FF
-(sign-off r23); utilization after the ECO is 56.7%. The design is one flat
-level, so flat timing across a hierarchy does not apply inside it. The
-margins of every class, with the worst three paths or items of each, are in
-`runs/r23_margins.txt`.
+Clock insertion on `clk` spans 129.4 to 248.0 ps and on `pclk` 72.7 to
+90.9 ps in the routed DEF (own check, r25); utilization after the ECO is
+56.7%. The design is one flat level, so flat timing across a hierarchy does
+not apply inside it.
 
 ## Closed and open
 
 RTL freeze: commit 97884ea. The outline was fixed at that commit's netlist
 (213.192 x 177.660 um) and coverage runs in CI from then on. Later RTL
-changes need a reason from a report, a review or a failing test. Six
-were made (`doc/design_review.rst`, section 5): a0be8d5 fixes finding B1
-and 95de0c6 finding B2, each found by a failing bench run; cd8fc49 (B3),
-d44d966 (B5) and 47217c1 (B6) fix unit clock gates that closed a cycle
-early, each found by a failing proof of that gate; and 29b1f8a (B4) fixes
-one found by the bench run with every gate open (`make gating-sim`).
+changes need a reason from a report, a review or a failing test. Six were
+made before release 1.0 (`doc/design_review.rst`, section 5), findings B1
+to B6. After it, the design issue's faults were mended as follows, each
+with a bench case that fails on release 1.0 and passes on layout r25:
 
-Closed: the specification, interface, review table and integration notes
-(`doc/`); the protocol models (`make model`); the full RTL at `SLOTS` = 32;
-the bench with twelve runs, passing on seeds 1 to 16, and at `SLOTS` = 16
-and 48 (`make bench-slots`); the constraints of both modes; synthesis,
-floorplan, grid, scan, placement, clock tree, routing, ECO, GDS and hand-off
-view stages; the own checks with their failing cases; CI with coverage and
-mutants; partial-load power, which store gates below the unit gates brought
-from 49.7% to about 31% of full load (`runs/r10_store_gates.rst`); static
-IR, which a 2 um mesh, closer straps over the small macros and bumps placed
-near the tag column brought from 9.0% to 1.7% (`runs/r14_grid_mesh.rst`),
-and which is 1.96% on one 50 um bump array with the mesh at 6.25 um
-(`runs/r24_bump_array.rst`); port skew, which the clock stage's bypass of
-late single-load buffers keeps under the limit (`runs/r14_grid_mesh.rst`,
-section 4); the setup of the paths from `axi_wready` into the data macros,
-which failed by 38.1 ps on layout r16b and passes since each macro is
-clocked through a chain of its own from the root of its clock net
-(`runs/r16_post_freeze_fixes.rst`); the placed slack, which a density
-blockage in the data macro channels had cost 490 ps at legalization and
-which a full blockage there brought to +21.6 ps
-(`runs/r22_channel_blockage.rst`);
-release 1.0, with the outline goal in the locked limits, one rebuild from a
-clean clone, the whole run with its figures recorded and the release run on
-the same layout, the margins of every class, the hand-off views of both
-modes with a read-back of the abstract, timing models that read no port more
-kindly than the block, the power note and the integration notes for two
-instances (`runs/r23_release.rst`); the bench's timing of CQEs after a write
-error, where the model now predicts which are dropped, with its failing case
-`make bench-late-drop`;
-findings B1 to B6, each with a run or proof that failed before its fix
-(`runs/r19_b3_fix.rst` for B3, `runs/r21_b4_b6_fix.rst` for B4 to B6);
-the mutant bar, with mutant 6 caught by case recent_pair, mutant 3 by
-case expiry_reload (`runs/r07_function.rst`, sections 5 and 7) and mutant
-112 by case own_fill (`runs/r21_b4_b6_fix.rst`, section 3);
-the store gates, which a proof from reset shows to keep the function of
-each of the four units that hold them, and the unit gates of the drain,
-event, APB, pipeline and timer units, proved the same way, with those of
-the fill, ingress, register and coalescer units proved under stated
-assumptions (`make gating-proof`, `runs/r17_gating_proof.rst`); the
-proof's wrappers' models and assumptions as assertions on the bench
-(`make assumption-sim`); the bench
-with every clock gate open, equal port by port with the gated design on
-48 runs (`make gating-sim`, `runs/r20_gating_sim.rst`); and survivor 91,
-proved unobservable at the coalescer's outputs under the operations that
-the context unit builds (`runs/r17_gating_proof.rst`, section 8).
+- Context change with work of the CQ pending (faults 1a to 1d): an
+  invalidate waits for a pending fill or error operation of its CQ and then
+  writes back, a command issues only after the completions and doorbells
+  taken before its CMD write, an error operation that filled its CQ writes
+  it back, and CMD busy and STATUS.idle cover write-backs not yet taken on
+  `cs_` (commit 36c26cd, `runs/r24_context_change.rst`; cases in `miss`).
+- One write-back and one event for an invalidate met by a miss in the same
+  set (fault 2): the invalidate's hold on its way lasts until its tag write
+  is seen (commit 36c26cd; case hold_release in `miss`).
+- Readies and valids low at every edge while `rst_n` is low (fault 4): each
+  is gated with the core reset synchronizer's second flop (commits d2a57d3
+  and d89aa15, `runs/r24_reset_readies.rst`; cases in `core_reset`).
+- IR fed from one 50 um bump array, VDD and VSS alternating (fault 5): the
+  grid's mesh moved to 6.25 um so that each pad covers two straps of its
+  own net (commit 0db4b1e, `runs/r24_bump_array.rst`).
+- The documents: statements false of the design and gaps of the interface
+  (commits 2f5d754, 84b2d25, 8e4cd8d, 22b0189), with bench checks of the
+  event and PI record bounds of interface 9 (commits 5dc400c, 2c3bd13,
+  96b2194).
+
+Closed before release 1.0 and unchanged since: the specification,
+interface, review table and integration notes (`doc/`); the protocol
+models (`make model`); synthesis, floorplan, grid, scan, placement, clock
+tree, routing, ECO, GDS and hand-off view stages; the own checks with their
+failing cases; CI; partial-load power (`runs/r10_store_gates.rst`); port
+skew (`runs/r14_grid_mesh.rst`, section 4); the paths from `axi_wready`
+into the data macros (`runs/r16_post_freeze_fixes.rst`); the placed slack
+(`runs/r22_channel_blockage.rst`); findings B1 to B6
+(`runs/r19_b3_fix.rst`, `runs/r21_b4_b6_fix.rst`); the store and unit gate
+proofs (`make gating-proof`, `runs/r17_gating_proof.rst`), of which the
+fill, ingress and register cases were run again on the RTL of layout r25
+and hold (section 10 there); the bench with every clock gate open, equal
+port by port with the gated design on 48 of 48 runs on the RTL of layout
+r25 (`make gating-sim`, `runs/r25_signoff.rst`, section 4).
 
 Open:
 
-- Mutant survivors 7, 28 and 29 over all modules and 91 in control logic
-  (`runs/r07_function.rst`, sections 5 and 6, and `runs/r21_b4_b6_fix.rst`,
-  section 3); the bar is met without them. Mutant 28 is proved
-  unobservable with every input free only at 4 and 8 streams; at the
-  design's size no engine answered in 3,600 s. Mutant 7 is proved
-  unobservable on the context unit only under the rule that fills and the
-  arrays carry the reserved bits at 0; that every read which can be written
-  back returns data the unit wrote is not proved
-  (`runs/r17_gating_proof.rst`, section 9).
-  Mutant 91 is proved unobservable at the coalescer's outputs only under
-  the operations that the context unit builds. Mutant 29 shows at the
-  ports only as ready timing that the interface leaves free, by a probe
-  that was not kept (`runs/r21_b4_b6_fix.rst`, section 3).
-- The same probe showed that the tracker's event credit dips by one for a
-  cycle when a write-error event leaves, so the ingress holds
-  `cpl_rx_ready` low one cycle longer than needed. It is within the
-  interface and was left as it is.
-- Case expiry_reload aims at a one-cycle window from latencies that show at
-  no port. The `arm` run fails when none of its four rounds issues the
-  first timer operation on aim (60 of 64 rounds were on aim over seeds 1
-  to 16), but whether the second load fell between the CQE and the
-  doorbell shows at no port.
+- Full rate with lines in step (fault 3 of the design issue): with the
+  lines of 16 active CQs filling in step, the issue credit counts every
+  completion in P1 to P5 as a new slot while the drain frees a slot about
+  every eight cycles, and the block takes 895 to 902 completions per 1,000
+  cycles; 26 active CQs take 645 to 696 in step and 819 to 938 at random
+  offsets. Two attempts at the credit did not reach 1,000 (the second,
+  946 to 974, is kept as a patch beside `runs/r24_full_rate.rst`). The
+  bench run `many_cqs` fails on it, and with it the sign-off's bench,
+  gatesim, coverage and mutants checks (`signoff/pending`). Interface 5.5
+  and 9 and specification 7 and 17 state the figures measured.
+- `make assumption-sim`: no assumption fires, but the failing case of
+  assumption R2 no longer stops on its assertion in `miss` seed 1 since the
+  context-change cases start from an empty cache (`runs/r25_signoff.rst`,
+  section 4). The R2 check is therefore not seen to fail on the present
+  bench.
+- The bench's event latency check takes the last record B that may release
+  an event as its start, since the ports do not show when a doorbell
+  issues; it can miss a late event whose release came earlier.
+- Coverage, mutants, the margins by class and the timing models were not
+  measured on the RTL and layout of r25. The 26 gate-proof cases were not
+  run together.
+- Mutant survivors 7, 28 and 29 over all modules and 91 in control logic,
+  as on release 1.0 (`runs/r07_function.rst`, sections 5 and 6,
+  `runs/r21_b4_b6_fix.rst`, section 3, and `runs/r17_gating_proof.rst`,
+  sections 8 and 9): 28 proved unobservable only at 4 and 8 streams, 7 only
+  under the rule that reserved bits stay 0, 91 only under the operations
+  that the context unit builds, 29 shown only as ready timing that the
+  interface leaves free.
+- The tracker's event credit dips by one for a cycle when a write-error
+  event leaves, so the ingress holds `cpl_rx_ready` low one cycle longer
+  than needed; it is within the interface.
+- Case expiry_reload aims at a one-cycle window that shows at no port.
 - The bench's hit timing still holds a port after a dropped CQE that was
-  taken while an older completion of its port waited for a fill, because
-  nothing at the ports shows when such a drop issues. In `berror` this
-  leaves 10 of 4,787 hits untimed over seeds 1 to 12, against 112 before
-  the model predicted drops (`runs/r23_release.rst`, section 7).
-- The tracker's unit gate is not proved at the design's size. After the
-  fix of B6 its two cases with the coalescer and the drain gave no verdict
-  in 3,600 s, and a bounded search found no difference within 7 cycles of
-  reset (`runs/r17_gating_proof.rst`, section 7.5). The tracker alone is
-  proved by induction with asserted invariants at 4 streams, 8 entries and
-  16 slots only, under input assumptions T2 to T5; at 8 streams and at
-  full size the induction gave no answer, and the B6 fault is found at
-  every size (section 7.7).
-- The proofs of the fill, ingress and register gates, and of the tracker
-  at reduced size, rest on wrappers and on assumptions that are not
-  proved. R1, the tracker's T1 to T5 and the wrappers' models F1 to F10
-  hold as assertions on the bench's runs (`make assumption-sim`,
-  `runs/r17_gating_proof.rst`, sections 7.6 and 7.7), which is evidence,
-  not a proof. The bench never puts F8 to the test.
-  `make gating-sim` is evidence too: no bench run reaches B3, B5 or B6, so
-  a gate fault of that kind can pass it.
+  taken while an older completion of its port waited for a fill (10 of
+  4,787 hits in `berror` over seeds 1 to 12 on release 1.0).
+- The tracker's unit gate is not proved at the design's size, and the
+  proofs of the fill, ingress and register gates rest on wrappers and
+  assumptions that are checked only in simulation (`make
+  assumption-sim`); the bench never puts F8 to the test.
 - The IR figures rest on each macro's Liberty power plus the configured
   macro power, which sign-off adds; the macros' views are typical only, so
   macro timing, power and IR are estimates.
@@ -190,19 +177,18 @@ Open:
   view are empty and `make views-gds` fails; chip integration must merge
   the memories' own layout.
 - The data and slot-address macros are clocked in idle with their enables
-  low, because each macro's clock chain starts at the root of its net; the
-  views give no power for such edges (`doc/power.rst`, section 2). The tag,
-  static and dynamic macros are clocked 21.5 to 62.9 ps after their
-  registers, with chains at their shortest (`doc/spec.rst`, section 16).
+  low, and the tag, static and dynamic macros are clocked after their
+  registers (`doc/power.rst`, section 2, `doc/spec.rst`, section 16; figures
+  of release 1.0).
 - Two instances keep both their bumps and their pins on the chip's tracks
   only 600 um apart; the closer placements of 300 or 200 um need pin access
   off the tracks (`doc/integration.rst`, section 2).
 
-The design is larger than the plan's estimates: 17,214 flops and 79,333
+The design is larger than the plan's estimates: 17,259 flops and 79,612
 routed cells against 13,500 and about 50,000. `SLOTS` = 16 would come
 nearest the cell estimate but gives 894 completions per 1,000 cycles against
 the goal of 1,000 (`runs/r03_slots_choice.rst`). Scan therefore uses 15 clk
-chains of up to 1,143 flops and one pclk chain of 68, where the plan
+chains of up to 1,146 flops and one pclk chain of 68, where the plan
 allowed 900.
 
 ## Building and testing
@@ -228,7 +214,7 @@ minutes.
 
 | Target | What it does |
 |---|---|
-| `make bench` | the twelve bench runs in the simulator under sign-off |
+| `make bench` | the twelve bench runs in the simulator under sign-off (`many_cqs` fails on the open full-rate fault) |
 | `make model` | the two Murphi protocol models (outside CI, about six minutes) |
 | `make synth`, `make equiv` | synthesis at SS and equivalence of a netlist with the RTL |
 | `make place`, `make gds` | the flow to placement, or to the routed GDS |
