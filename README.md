@@ -77,7 +77,7 @@ the bench runs named in each row, unless the row names release 1.0 (r23).
 | Control outputs unknown after reset | 0 | 0 on RTL and routed netlist | own check, r25 | yes |
 | Lines and branches covered | 90% each | not measured: a run fails; 99.3% and 97.6% on the RTL of release 1.0 | sign-off r25 and r23, coverage | open |
 | Mutants caught | 85% of all, 70% of control | not measured: a run fails; 27 of 30 and 19 of 20 on the RTL of release 1.0 | sign-off r25 and r23, mutants | open |
-| Timing models against the block | at most 2 ps kinder | 0.37 ps at most, on release 1.0 only | `make model-record`, r23 | not made for r25 |
+| Timing models against the block | at most 2 ps kinder | input setup of `cpl_rx_valid` and `cpl_tx_valid` 6.4 to 17.2 ps kinder in the model at every corner; every other port group within 3.3 ps, none kinder by more than 0.6 ps (`runs/r25_timing_model.txt`) | `make model-record`, r25 | no |
 | Placed cells | about 50,000 (estimate) | 73,024 placed, 79,612 routed | flow r25 | estimate exceeded |
 
 Clock insertion on `clk` spans 129.4 to 248.0 ps and on `pclk` 72.7 to
@@ -149,8 +149,17 @@ Open:
 - The bench's event latency check takes the last record B that may release
   an event as its start, since the ports do not show when a doorbell
   issues; it can miss a late event whose release came earlier.
-- Coverage, mutants, the margins by class and the timing models were not
-  measured on the RTL and layout of r25. The 26 gate-proof cases were not
+- The timing models written from layout r25 read the input setup of
+  `cpl_rx_valid` and `cpl_tx_valid` 6.4 to 17.2 ps more kindly than the
+  block at every corner (`make model-record`, `runs/r25_timing_model.txt`);
+  on release 1.0 they agreed within 0.37 ps. The cause was not found. A
+  chip that times these inputs from the views must keep that margin.
+- The bench's event latency bound (48 cycles) failed once at `SLOTS` = 16,
+  in `backpressure` seed 31 (49 cycles), in `make bench-slots`; the
+  interface states the bound for the 32-slot block, and the case was not
+  traced. `many_cqs` fails there too on the full-rate fault (611 per 1,000
+  at 16 slots, 455 at 48).
+- Coverage and mutants were not measured on the RTL of r25. The 26 gate-proof cases were not
   run together.
 - Mutant survivors 7, 28 and 29 over all modules and 91 in control logic,
   as on release 1.0 (`runs/r07_function.rst`, sections 5 and 6,
