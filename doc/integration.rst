@@ -110,21 +110,20 @@ low for four ``pclk`` cycles with ``pclk`` running.
 The chip's clock tree must balance its sinks against the block's clock
 insertion delay. Port budgets count from the mean clock arrival at the
 block's registers, which the table below gives per corner, measured from the
-clock port at the sign-off of release 1.0 (run r23). The port registers
-arrive within the spread shown of that mean.
+clock port at sign-off run r25. The port registers arrive within the
+spread shown of that mean.
 
 ======= ============= ============= ============= =============================
 Clock   SS (ps)       TT (ps)       FF (ps)       Port registers against mean
 ======= ============= ============= ============= =============================
-clk     249.1         184.6         149.3         -14.5 to +17.8 ps at SS
-pclk    107.8         77.8          61.2          within 2.0 ps
+clk     260.0         193.7         157.3         within 15.7 ps at SS
+pclk    91.7          67.5          53.8          within 1.4 ps
 ======= ============= ============= ============= =============================
 
-The block keeps a hold margin of 9.7 ps at FF in both modes, on the APB
-inputs, and 24.7 ps at SS. Flat timing of two instances with the chip was
-seen to read hold inside a block 4 to 6 ps worse than the block alone, which
-this margin covers. The next smallest hold margin at FF is 12.5 ps, on the
-scan inputs (``runs/r23_margins.txt``).
+The block keeps a hold margin of 10.2 ps at FF in both modes, on a scan
+input of the ingress, and 23.3 ps at SS (``runs/r25_margins.txt``). Flat
+timing of two instances with the chip was seen to read hold inside a block
+4 to 6 ps worse than the block alone, which this margin covers.
 
 4 Ports
 =======

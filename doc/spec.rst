@@ -988,24 +988,22 @@ late.
 
 The table below gives each macro group's clock arrival at sign-off
 against the mean arrival of the registers that drive and read it, per
-corner (release 1.0, run r23, ``runs/r23_margins.txt`` section 9).
+corner (run r25, ``runs/r25_margins.txt`` section 9).
 
 =================== ======= =============== =============== ===============
 Macros              Count   SS (ps)         TT (ps)         FF (ps)
 =================== ======= =============== =============== ===============
-Data 64x256         4       -3.3 to +7.5    -9.3 to -2.1    -13.6 to -8.3
-Slot address 32x46  1       -4.7            -8.6            -12.7
-Tag 64x28           4       +36.3 to +41.7  +26.8 to +32.1  +21.5 to +26.7
-Static 256x64       1       +44.8           +34.8           +29.3
-Dynamic 128x64      2       +60.9 to +62.9  +46.1 to +48.0  +38.2 to +39.9
+Data 64x256         4       -6.9 to +10.6   -12.3 to +0.4   -16.3 to -6.3
+Slot address 32x46  1       -10.0 to -9.3   -13.7 to -13.1  -17.7 to -17.1
+Tag 64x28           4       +29.1 to +41.6  +19.2 to +28.5  +13.1 to +20.3
+Static 256x64       1       +43.5           +29.4           +20.9
+Dynamic 128x64      2       +47.0 to +55.0  +30.2 to +36.1  +20.1 to +24.7
 =================== ======= =============== =============== ===============
 
 A late macro clock gives the paths into the macro setup margin and takes it
-from the paths out of it. The worst setup path of the block ends at a tag
-macro's address (+33.1 ps at SS), and 14.7 ps of its slack is the 5% OCV
-derate on the launch and capture clock paths beyond their common buffer.
-The worst hold path into a macro ends at a data macro's write data (+14.7
-ps at FF), and 12.6 ps of its slack goes to OCV in the same way.
+from the paths out of it. In run r25 the worst setup path of the block
+ends at the drain's job count, from ``axi_wready`` (+31.0 ps at SS), and
+the worst hold path at a scan input of the ingress (+10.2 ps at FF).
 
 The design is one flat level, so flat timing across a hierarchy does not
 apply.

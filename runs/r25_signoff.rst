@@ -111,13 +111,23 @@ limit of the configuration is 2.4% at full load, which is 3% at 1.25 times.
 4 Runs after the recorded run
 =============================
 
-A run of ``--only gatesim,design,bench`` at the final commit checks the
-pending rows and the bench's latency check of commit 96b2194; its result is
-given in the README. ``make checks`` (the own checks) ran on the recorded
-run's report; its summary is in ``reports/r25_own_checks.txt``.
-
-Outside sign-off, on the RTL of the layout:
-
+* ``signoff run ... --only gatesim,design,bench`` at commit 4d00a96, with
+  the pending rows of commit d6ba131 and the bench's latency check of
+  commit 96b2194: design passes, bench and gatesim are open on
+  ``many_cqs`` only (``SIGNOFF PARTIAL``, 1 passed; open: bench, gatesim).
+* ``make checks`` on the report of the recorded run: every own check passed
+  (``reports/r25_own_checks.txt``).
+* ``make margins`` (``r25_margins.txt``): the smallest timing margin is
+  hold in ``func`` at FF, +10.2 ps, at a scan input of the ingress.
+* ``make model-record`` (``r25_timing_model.txt``): FAIL. The model reads
+  the input setup of ``cpl_rx_valid`` and ``cpl_tx_valid`` 6.4 to 17.2 ps
+  more kindly than the block at every corner; every other port group
+  agrees. On release 1.0 every group agreed within 0.37 ps. The cause was
+  not found.
+* ``make bench-slots``: at 16 and 48 slots every run passes but
+  ``many_cqs`` (611 and 455 completions per 1,000 cycles in its
+  ``SLOTS`` - 6 case in step), and ``backpressure`` at 16 slots fails at
+  seed 31 of 40 on the event bound (49 cycles against 48), not traced.
 * ``make gating-sim`` (Verilator, 12 runs at seeds 1 to 4): gated against
   open equal on 48 of 48 runs, and its failing case differs on 44 of 48.
   It ends FAIL because ``many_cqs`` fails in both builds and because
@@ -142,6 +152,4 @@ Outside sign-off, on the RTL of the layout:
 
 * No release run: the release bars allow nothing open, and the full-rate
   fault is open.
-* ``make margins`` and ``make model-record`` were not run on this layout;
-  ``r23_margins.txt`` and ``r23_timing_model.txt`` describe layout r23.
 * The 26 gate-proof cases together.

@@ -41,10 +41,10 @@ latency check (96b2194), the pending list and the records.
 The hand-off views of `make views` (GDS, abstract LEF, timing models per
 corner, netlist, SPEF per corner, SDC of both modes) were written from
 layout r25 and the abstract's read-back passed. The power note
-`doc/power.rst`, the integration notes `doc/integration.rst`, the margins
-by class `runs/r23_margins.txt` and the timing models against the block
-`runs/r23_timing_model.txt` were written for release 1.0; the margins and
-timing models were not made again for layout r25.
+`doc/power.rst` and the integration notes `doc/integration.rst` give the
+figures of run r25, the margins by class are in `runs/r25_margins.txt`, and
+the timing models against the block in `runs/r25_timing_model.txt`, where
+they fail (see Open).
 
 ## Targets and results
 
@@ -83,7 +83,8 @@ the bench runs named in each row, unless the row names release 1.0 (r23).
 Clock insertion on `clk` spans 129.4 to 248.0 ps and on `pclk` 72.7 to
 90.9 ps in the routed DEF (own check, r25); utilization after the ECO is
 56.7%. The design is one flat level, so flat timing across a hierarchy does
-not apply inside it.
+not apply inside it. The margins of every class, with the worst three
+paths or items of each, are in `runs/r25_margins.txt`.
 
 ## Closed and open
 
