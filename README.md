@@ -187,9 +187,9 @@ Open:
   view are empty and `make views-gds` fails; chip integration must merge
   the memories' own layout.
 - The data and slot-address macros are clocked in idle with their enables
-  low, and the tag, static and dynamic macros are clocked after their
-  registers (`doc/power.rst`, section 2, `doc/spec.rst`, section 16; figures
-  of release 1.0).
+  low, and the tag, static and dynamic macros are clocked 13.1 to 55.0 ps
+  after their registers (`doc/power.rst`, section 2, `doc/spec.rst`,
+  section 16, run r25).
 - Two instances keep both their bumps and their pins on the chip's tracks
   only 600 um apart; the closer placements of 300 or 200 um need pin access
   off the tracks (`doc/integration.rst`, section 2).
