@@ -115,8 +115,8 @@ with a bench case that fails on release 1.0 and passes on layout r25:
   event and PI record bounds of interface 9 (commits 5dc400c, 2c3bd13,
   96b2194).
 
-Closed before release 1.0 and unchanged since: the specification,
-interface, review table and integration notes (`doc/`); the protocol
+Closed before release 1.0: the specification, interface, review table
+and integration notes (`doc/`, corrected since as listed above); the protocol
 models (`make model`); synthesis, floorplan, grid, scan, placement, clock
 tree, routing, ECO, GDS and hand-off view stages; the own checks with their
 failing cases; CI; partial-load power (`runs/r10_store_gates.rst`); port
