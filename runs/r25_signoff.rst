@@ -143,6 +143,10 @@ limit of the configuration is 2.4% at full load, which is 3% at 1.25 times.
 * ``make gating-proof`` with ``front_fill``, ``front_ingress`` and
   ``unit_regs_command``: all three equivalent after commit 7e607c3. The
   other 23 cases were not run on this RTL.
+* A trial of ``.ci/run`` in a fresh clone of commit f5b8322 with a bare
+  environment: 7 of 7 steps passed in 7 minutes at 8 threads; the function
+  step's sign-off run ends ``SIGNOFF PARTIAL`` with bench, coverage and
+  mutants open on the pending rows.
 * The bench against the release RTL (6cddb3f) fails all seven
   context-change cases of ``miss`` at seed 1; on the layout's RTL ``miss``
   passes at seeds 1 to 8.

@@ -219,8 +219,10 @@ fresh clone with a bare environment and no other folder beside it passed all
 7 steps at commit 2482e1e in 24 minutes at 8 threads, with the whole
 sign-off run of record r22 beside it, and again at commit bf4c961 in 20
 minutes, with the gate proofs beside it (13 minutes alone at commit
-a574b43), and at commit c5cf7ac, the records of release 1.0, in 18
-minutes.
+a574b43), at commit c5cf7ac, the records of release 1.0, in 18
+minutes, and at commit f5b8322, after layout r25, in 7 minutes, where the
+function step's run leaves bench, coverage and mutants open on the pending
+full-rate fault (`SIGNOFF PARTIAL`).
 
 | Target | What it does |
 |---|---|
