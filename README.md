@@ -36,7 +36,8 @@ every run to pass, so neither was measured on this RTL. The two gate-level
 items went onto the pending list after the run (commit d6ba131). Every own
 check passed on the run's report. No release run was made, because the
 release bars allow nothing open. Later commits change only the bench's
-latency check (96b2194), the pending list and the records.
+latency check (96b2194), the pending list, the documents' figures and the
+records; none is an input of the layout.
 
 The hand-off views of `make views` (GDS, abstract LEF, timing models per
 corner, netlist, SPEF per corner, SDC of both modes) were written from
