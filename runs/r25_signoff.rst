@@ -122,8 +122,13 @@ limit of the configuration is 2.4% at full load, which is 3% at 1.25 times.
 * ``make model-record`` (``r25_timing_model.txt``): FAIL. The model reads
   the input setup of ``cpl_rx_valid`` and ``cpl_tx_valid`` 6.4 to 17.2 ps
   more kindly than the block at every corner; every other port group
-  agrees. On release 1.0 every group agreed within 0.37 ps. The cause was
-  not found.
+  agrees. On release 1.0 every group agreed within 0.37 ps. The worst
+  setup paths from both inputs pass through a full adder's arc from its
+  carry output to its sum output, which the view writer skips while the
+  layout's timer follows it: written again with that arc disabled, the
+  views came out unchanged and the timer gave the views' figures to
+  0.01 ps at SS (``tools/README.rst``, section 5). The views are not
+  corrected.
 * ``make bench-slots``: at 16 and 48 slots every run passes but
   ``many_cqs`` (611 and 455 completions per 1,000 cycles in its
   ``SLOTS`` - 6 case in step), and ``backpressure`` at 16 slots fails at

@@ -154,8 +154,10 @@ Open:
 - The timing models written from layout r25 read the input setup of
   `cpl_rx_valid` and `cpl_tx_valid` 6.4 to 17.2 ps more kindly than the
   block at every corner (`make model-record`, `runs/r25_timing_model.txt`);
-  on release 1.0 they agreed within 0.37 ps. The cause was not found. A
-  chip that times these inputs from the views must keep that margin.
+  on release 1.0 they agreed within 0.37 ps. The view writer of the
+  place-and-route tool skips the full adder's carry-to-sum arc, through
+  which those paths now run (`tools/README.rst`, section 5). A chip that
+  times these inputs from the views must keep that margin.
 - The bench's event latency bound (48 cycles) failed once at `SLOTS` = 16,
   in `backpressure` seed 31 (49 cycles), in `make bench-slots`; the
   interface states the bound for the 32-slot block, and the case was not
