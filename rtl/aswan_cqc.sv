@@ -308,7 +308,14 @@ module aswan_cqc
   logic             timer_req_valid, timer_grant;
   logic [7:0]       timer_req_entry;
   logic [2:0]       cs_queue_free;
-  logic [2:0]       inflight_completions, inflight_events, inflight_evicts;
+  logic [2:0]       inflight_events, inflight_evicts;
+  logic [3:0][15:0] candidate_cqn;
+  logic [3:0]       candidate_valid, candidate_open;
+  logic [3:0][5:0]  candidate_slot;
+  logic [1:0]       join_valid;
+  logic [1:0][5:0]  join_slot;
+  logic [1:0][15:0] push_cqn;
+  logic [1:0]       push_valid, push_open;
   logic             p2_valid, p2_commit, p2_rewind, p2_read, p2_static_write;
   op_t              p2_op;
   logic [1:0]       p2_source;
@@ -369,9 +376,17 @@ module aswan_cqc
     .free_slots           (free_slots),
     .event_credit         (event_credit),
     .cs_queue_free        (cs_queue_free),
-    .inflight_completions (inflight_completions),
     .inflight_events      (inflight_events),
     .inflight_evicts      (inflight_evicts),
+    .candidate_cqn        (candidate_cqn),
+    .candidate_valid      (candidate_valid),
+    .candidate_open       (candidate_open),
+    .candidate_slot       (candidate_slot),
+    .join_valid           (join_valid),
+    .join_slot            (join_slot),
+    .push_cqn             (push_cqn),
+    .push_valid           (push_valid),
+    .push_open            (push_open),
     .p2_commit            (p2_commit),
     .p2_rewind            (p2_rewind),
     .p2_source            (p2_source),
@@ -500,7 +515,6 @@ module aswan_cqc
     .mshr_done            (mshr_done),
     .command_done         (command_done_pipeline),
     .overflow_pulse       (overflow_pulse),
-    .inflight_completions (inflight_completions),
     .inflight_events      (inflight_events),
     .inflight_evicts      (inflight_evicts)
   );
@@ -658,6 +672,15 @@ module aswan_cqc
     .age_limit        (age_limit),
     .free_slots       (free_slots),
     .slots_idle       (slots_idle),
+    .candidate_cqn    (candidate_cqn),
+    .candidate_valid  (candidate_valid),
+    .candidate_open   (candidate_open),
+    .candidate_slot   (candidate_slot),
+    .join_valid       (join_valid),
+    .join_slot        (join_slot),
+    .push_cqn         (push_cqn),
+    .push_valid       (push_valid),
+    .push_open        (push_open),
     .write_valid      (write_valid),
     .write_slot       (write_slot),
     .write_offset     (write_offset),
@@ -859,6 +882,24 @@ module aswan_cqc
   assign order_enable    = order_active | reset | request_valid | line_valid | burst_valid
                          | issue_valid | axi_bvalid | werr_pulse;
   assign event_enable    = event_active | reset | event_valid;
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+  logic [1:0] join_late;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      join_late <= '0;
+    end else begin
+      join_late <= {join_late[0], u_ingress.join_stage_valid[1]};
+      assert (!(join_late[1] && u_coalesce.allocate))
+        else $error("completion counted as joining an open slot took a new slot");
+    end
+  end
+`endif
 
   // ---------------------------------------------------------------------------
   // Scan

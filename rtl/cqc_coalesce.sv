@@ -25,6 +25,20 @@ module cqc_coalesce
   output logic [6:0]                 free_slots,
   output logic                       slots_idle,
 
+  // Open slots of the next completions of the ingress queues, and the slots
+  // that completions in P2 and P3 will join
+  input  logic [3:0][CQN_W-1:0]      candidate_cqn,
+  input  logic [3:0]                 candidate_valid,
+  output logic [3:0]                 candidate_open,
+  output logic [3:0][5:0]            candidate_slot,
+  input  logic [1:0]                 join_valid,
+  input  logic [1:0][5:0]            join_slot,
+
+  // Open slots of this cycle's handshakes, from the ports
+  input  logic [1:0][CQN_W-1:0]      push_cqn,
+  input  logic [1:0]                 push_valid,
+  output logic [1:0]                 push_open,
+
   // CQE write into the data macros
   output logic                       write_valid,
   output logic [$clog2(SLOTS)-1:0]   write_slot,
@@ -187,8 +201,10 @@ module cqc_coalesce
   // Allocation pair
   // ---------------------------------------------------------------------------
 
-  // New slots go to the macro pair with the fewest open slots, which spreads
-  // the CQE writes over the pairs and leaves the drain more read cycles.
+  // New slots go to the macro pair with the fewest closed slots still to
+  // drain, and among those to the one with the fewest open slots. The CQE
+  // writes then keep off the pair that the drain reads, which needs both
+  // macros of a pair for a beat, even when many lines close together.
   logic [PAIR_W-1:0] lightest_pair;
   logic [SLOTS-1:0]  lightest_mask;
 
@@ -196,18 +212,24 @@ module cqc_coalesce
     if (reset) begin
       lightest_pair <= '0;
     end else begin
-      logic [4:0]        fewest;
-      logic [4:0]        count;
+      logic [9:0]        fewest;
+      logic [4:0]        draining;
+      logic [4:0]        open;
+      logic              room;
       logic [PAIR_W-1:0] lightest;
-      fewest   = 5'd31;
+      fewest   = '1;
       lightest = '0;
       for (int p = 0; p < PAIRS; p++) begin
-        count = '0;
+        draining = '0;
+        open     = '0;
+        room     = 1'b0;
         for (int k = 16 * p; k < 16 * p + 16; k++) begin
-          count = count + 5'(slot_open[k]);
+          draining = draining + 5'(slot_busy[k] & ~slot_open[k]);
+          open     = open + 5'(slot_open[k]);
+          room     = room | ~slot_busy[k];
         end
-        if (count < fewest) begin
-          fewest   = count;
+        if (room && {draining, open} < fewest) begin
+          fewest   = {draining, open};
           lightest = PAIR_W'(p);
         end
       end
@@ -282,6 +304,29 @@ module cqc_coalesce
   end
 
   // ---------------------------------------------------------------------------
+  // Open slots for the issue credit
+  // ---------------------------------------------------------------------------
+
+  logic [SLOTS-1:0] candidate_match [4];
+  logic [SLOTS-1:0] candidate_hold;
+  logic [SLOTS-1:0] join_hold;
+
+  always_comb begin
+    candidate_hold = '0;
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < SLOTS; k++) begin
+        candidate_match[c][k] = candidate_valid[c] & slot_open[k] & (slot_cqn[k] == candidate_cqn[c]);
+      end
+      candidate_open[c] = |candidate_match[c];
+      candidate_slot[c] = 6'(encode(candidate_match[c]));
+      candidate_hold    = candidate_hold | candidate_match[c];
+    end
+    for (int k = 0; k < SLOTS; k++) begin
+      join_hold[k] = (join_valid[0] & (join_slot[0] == 6'(k))) | (join_valid[1] & (join_slot[1] == 6'(k)));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Age and pressure closes
   // ---------------------------------------------------------------------------
 
@@ -292,10 +337,10 @@ module cqc_coalesce
   logic [6:0]       open_count;
   logic             pressure;
   logic [SLOTS-1:0] close_now;
-  logic [SLOTS-1:0] p4_hold;
+  logic [SLOTS-1:0] spared;
 
-  assign limit   = (age_limit == 2'd0) ? 2'd1 : age_limit;
-  assign p4_hold = p4_op.valid ? p4_match : '0;
+  assign limit  = (age_limit == 2'd0) ? 2'd1 : age_limit;
+  assign spared = (p4_op.valid ? p4_match : '0) | candidate_hold | join_hold;
 
   always_comb begin
     open_count = '0;
@@ -325,9 +370,25 @@ module cqc_coalesce
         end
       end
     end
-    // Age and pressure spare the slots of the CQ in P4 for a cycle, so its
-    // open slot found in P4 is still open in P5.
-    close_now = op_close | ((age_close | (pressure ? oldest_open : '0)) & ~p4_hold);
+    // Age and pressure spare an open slot that a completion counted as joining
+    // it will find in P5. The slot is spared while the completion waits at the
+    // head of its queue, in P2 and P3 by its index and in P4 by its CQ.
+    close_now = op_close | ((age_close | (pressure ? oldest_open : '0)) & ~spared);
+  end
+
+  // A handshake of this cycle is not spared from the closes above, so it
+  // counts as joining only a slot that age and pressure cannot close now.
+  // From the next cycle on it is a candidate and spared.
+  logic [SLOTS-1:0] push_safe;
+
+  always_comb begin
+    push_safe = slot_open & ~age_close & ~(pressure ? oldest_open : '0);
+    for (int p = 0; p < 2; p++) begin
+      push_open[p] = 1'b0;
+      for (int k = 0; k < SLOTS; k++) begin
+        push_open[p] |= push_valid[p] & push_safe[k] & (slot_cqn[k] == push_cqn[p]);
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------

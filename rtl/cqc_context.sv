@@ -60,7 +60,6 @@ module cqc_context
   output logic                overflow_pulse,
 
   // Operations in P2 to P5 for the issue credits
-  output logic [2:0]          inflight_completions,
   output logic [2:0]          inflight_events,
   output logic [2:0]          inflight_evicts
 );
@@ -456,14 +455,9 @@ module cqc_context
 
   always_ff @(posedge clk_gated) begin
     if (reset) begin
-      inflight_completions <= '0;
       inflight_events      <= '0;
       inflight_evicts      <= '0;
     end else begin
-      inflight_completions <= 3'(p1_enter & (p1_op == OP_CPL))
-                            + 3'(p2_valid & (p2_op == OP_CPL))
-                            + 3'(p3_valid & (p3_op == OP_CPL))
-                            + 3'(p4_valid & (p4_op_code == OP_CPL));
       inflight_events      <= 3'(p1_enter & raises_event(p1_op))
                             + 3'(p2_valid & raises_event(p2_op))
                             + 3'(p3_valid & raises_event(p3_op))

@@ -495,6 +495,14 @@ module cqc_drain
   // The W register assembles each beat straight from the macro outputs, one
   // half at a time while it is free. A write replaces the output of its macro,
   // so a half that waits there for the W register can be lost and read again.
+  // Odd slots keep their even CQEs in the odd macro of the pair. CQEs of
+  // neighbouring slots that share a line offset then alternate between the
+  // two macros, so a run of writes into the pair blocks neither half of a
+  // beat for more than a cycle.
+  function automatic logic [1:0] swap_halves(logic [1:0] halves, logic odd_slot);
+    return odd_slot ? {halves[0], halves[1]} : halves;
+  endfunction
+
   logic [1:0]        job_offset;
   logic [1:0]        beat_have;
   logic [1:0]        w_fill;
@@ -508,7 +516,7 @@ module cqc_drain
   always_comb begin
     for (int m = 0; m < MACROS; m++) begin
       write_hit[m] = write_valid & (write_wide[SLOT_X-1:4] == (SLOT_X-4)'(m / 2)) &
-                     (write_offset[0] == 1'(m % 2));
+                     ((write_offset[0] ^ write_wide[0]) == 1'(m % 2));
     end
   end
 
@@ -536,7 +544,7 @@ module cqc_drain
   always_comb begin
     beat_lost = '0;
     for (int p = 0; p < PAIRS; p++) begin
-      if (beat_pair == (SLOT_X-4)'(p)) beat_lost = write_hit[2 * p +: 2];
+      if (beat_pair == (SLOT_X-4)'(p)) beat_lost = swap_halves(write_hit[2 * p +: 2], beat_wide[0]);
     end
   end
 
@@ -578,20 +586,23 @@ module cqc_drain
   logic [SLOT_X-5:0] read_pair;
   logic [5:0]        read_row;
   logic [1:0]        read_done;
+  logic              read_odd;
 
   always_comb begin
     if (beat_load) begin
       read_need = next_valid ? next_need : 2'b00;
       read_pair = next_pair;
       read_row  = next_row;
+      read_odd  = next_wide[0];
     end else begin
       read_need = (job_count != 3'd0) ? (beat_need & ~beat_have & ~w_fill) : 2'b00;
       read_pair = beat_pair;
       read_row  = {beat_wide[3:0], beat_index};
+      read_odd  = beat_wide[0];
     end
     read_done = '0;
     for (int p = 0; p < PAIRS; p++) begin
-      if (read_pair == (SLOT_X-4)'(p)) read_done = read_need & ~write_hit[2 * p +: 2];
+      if (read_pair == (SLOT_X-4)'(p)) read_done = read_need & ~swap_halves(write_hit[2 * p +: 2], read_odd);
     end
   end
 
@@ -615,7 +626,7 @@ module cqc_drain
   for (genvar m = 0; m < MACROS; m++) begin : g_data
     logic read_here;
 
-    assign read_here = read_need[m % 2] & (read_pair == (SLOT_X-4)'(m / 2));
+    assign read_here = read_need[(m % 2) ^ read_odd] & (read_pair == (SLOT_X-4)'(m / 2));
 
     cqc_sram_data u_data (
       .clk        (clk),
@@ -641,8 +652,8 @@ module cqc_drain
     pair_data[1] = '0;
     for (int p = 0; p < PAIRS; p++) begin
       if (beat_pair == (SLOT_X-4)'(p)) begin
-        pair_data[0] = macro_data[2 * p];
-        pair_data[1] = macro_data[2 * p + 1];
+        pair_data[0] = beat_wide[0] ? macro_data[2 * p + 1] : macro_data[2 * p];
+        pair_data[1] = beat_wide[0] ? macro_data[2 * p]     : macro_data[2 * p + 1];
       end
     end
   end

@@ -67,9 +67,19 @@ module cqc_ingress
   input  logic [6:0]          free_slots,
   input  logic [3:0]          event_credit,
   input  logic [2:0]          cs_queue_free,
-  input  logic [2:0]          inflight_completions,
   input  logic [2:0]          inflight_events,
   input  logic [2:0]          inflight_evicts,
+
+  // Open slots of the next completions, matched by the coalescer
+  output logic [3:0][CQN_W-1:0] candidate_cqn,
+  output logic [3:0]          candidate_valid,
+  input  logic [3:0]          candidate_open,
+  input  logic [3:0][5:0]     candidate_slot,
+  output logic [1:0]          join_valid,
+  output logic [1:0][5:0]     join_slot,
+  output logic [1:0][CQN_W-1:0] push_cqn,
+  output logic [1:0]          push_valid,
+  input  logic [1:0]          push_open,
 
   // Outcome in P2
   input  logic                p2_commit,
@@ -378,20 +388,147 @@ module cqc_ingress
   end
 
   // ---------------------------------------------------------------------------
+  // Completions that join an open slot
+  // ---------------------------------------------------------------------------
+
+  // A completion joins the open slot of its CQ, and needs no free slot, when
+  // the slot is open in its issue cycle and no operation of the CQ stands in
+  // P2 to P5. The coalescer then spares the slot from age and pressure closes
+  // until the completion reaches P5. A timer operation carries no CQ number
+  // before P3, so one in flight stops every join. The candidates are the two
+  // oldest unissued entries of each queue, all read from flops.
+  localparam int FLIGHT = 4;
+
+  logic [CQN_W-1:0]  flight_cqn [FLIGHT];
+  logic [FLIGHT-1:0] flight_valid;
+  logic [FLIGHT-1:0] flight_timer;
+  logic [3:0]        candidate_ahead;
+  logic [3:0]        candidate_twin;
+  logic [3:0]        candidate_joins;
+  logic              tx_join, rx_join;
+  logic              issue_allocates;
+  logic [2:0]        allocating;
+  logic [2:0]        inflight_completions;
+  logic [1:0]        join_stage_valid;
+  logic [5:0]        join_stage_slot [2];
+
+  assign candidate_cqn[0]   = tx_cqn[tx_issue[1:0]];
+  assign candidate_cqn[1]   = tx_cqn[tx_issue[1:0] + 2'd1];
+  assign candidate_cqn[2]   = rx_cqn[rx_issue[1:0]];
+  assign candidate_cqn[3]   = rx_cqn[rx_issue[1:0] + 2'd1];
+  assign candidate_valid[0] = ~blocked[SOURCE_TX] & (tx_unissued >= 3'd1);
+  assign candidate_valid[1] = ~blocked[SOURCE_TX] & (tx_unissued >= 3'd2);
+  assign candidate_valid[2] = ~blocked[SOURCE_RX] & (rx_unissued >= 3'd1);
+  assign candidate_valid[3] = ~blocked[SOURCE_RX] & (rx_unissued >= 3'd2);
+
+  // Operations in P2 to P5
+  always_ff @(posedge clk_gated) begin
+    if (reset) begin
+      flight_valid <= '0;
+      flight_timer <= '0;
+    end else begin
+      flight_valid <= {flight_valid[FLIGHT-2:0], p1_valid};
+      flight_timer <= {flight_timer[FLIGHT-2:0], p1_valid & (p1_op == OP_TIMER)};
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    flight_cqn[0] <= p1_cqn;
+    for (int stage = 1; stage < FLIGHT; stage++) begin
+      flight_cqn[stage] <= flight_cqn[stage-1];
+    end
+  end
+
+  // A candidate that shares its CQ with another may follow it, so neither
+  // counts as joining for the readies
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      candidate_ahead[c] = |flight_timer;
+      candidate_twin[c]  = 1'b0;
+      for (int stage = 0; stage < FLIGHT; stage++) begin
+        candidate_ahead[c] |= flight_valid[stage] & (flight_cqn[stage] == candidate_cqn[c]);
+      end
+      for (int other = 0; other < 4; other++) begin
+        if (other != c) begin
+          candidate_twin[c] |= candidate_valid[other] & (candidate_cqn[other] == candidate_cqn[c]);
+        end
+      end
+      candidate_joins[c] = candidate_open[c] & ~candidate_ahead[c] & ~candidate_twin[c];
+    end
+  end
+
+  // This cycle's handshakes, judged the same way from the ports. A push that
+  // shares its CQ with a candidate or with the other port's push may follow
+  // it, and an operation of another source picked now may be of its CQ.
+  logic [1:0] push_ahead;
+  logic [1:0] push_twin;
+  logic [1:0] push_joins;
+
+  assign push_cqn[0]   = cpl_tx_cqn;
+  assign push_cqn[1]   = cpl_rx_cqn;
+  assign push_valid[0] = tx_push & ~blocked[SOURCE_TX];
+  assign push_valid[1] = rx_push & ~blocked[SOURCE_RX];
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      push_ahead[p] = |flight_timer;
+      push_twin[p]  = push_valid[1-p] & (push_cqn[1-p] == push_cqn[p]);
+      for (int stage = 0; stage < FLIGHT; stage++) begin
+        push_ahead[p] |= flight_valid[stage] & (flight_cqn[stage] == push_cqn[p]);
+      end
+      for (int c = 0; c < 4; c++) begin
+        push_twin[p] |= candidate_valid[c] & (candidate_cqn[c] == push_cqn[p]);
+      end
+      push_joins[p] = push_open[p] & ~push_ahead[p] & ~push_twin[p];
+    end
+  end
+
+  assign tx_join         = candidate_open[0] & ~candidate_ahead[0];
+  assign rx_join         = candidate_open[2] & ~candidate_ahead[2];
+  assign issue_allocates = (tx_pop & ~tx_join) | (rx_pop & ~rx_join);
+
+  // Completions in P2 to P5 that may open a slot. The count is registered
+  // from the picks, so only the late select of the pick lies in front of it.
+  always_ff @(posedge clk_gated) begin
+    if (reset) begin
+      allocating           <= '0;
+      inflight_completions <= '0;
+      join_stage_valid     <= '0;
+    end else begin
+      allocating           <= {allocating[1:0], issue_allocates};
+      inflight_completions <= 3'(issue_allocates) + 3'(allocating[0]) + 3'(allocating[1]) + 3'(allocating[2]);
+      join_stage_valid     <= {join_stage_valid[0], (tx_pop & tx_join) | (rx_pop & rx_join)};
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    join_stage_slot[0] <= tx_pop ? candidate_slot[0] : candidate_slot[2];
+    join_stage_slot[1] <= join_stage_slot[0];
+  end
+
+  assign join_valid   = join_stage_valid;
+  assign join_slot[0] = join_stage_slot[0];
+  assign join_slot[1] = join_stage_slot[1];
+
+  // ---------------------------------------------------------------------------
   // Issue credits
   // ---------------------------------------------------------------------------
 
-  // Every term comes from flops. The counts in flight are registered by the
-  // context unit. The outcome of the tag compare in P2 is left out, and a
-  // rewind can only make the credit look smaller than it is.
+  // Every term comes from flops. The outcome of the tag compare in P2 is left
+  // out, and a rewind can only make the credit look smaller than it is. The
+  // readies count a waiting completion only when it may open a slot.
   logic [2:0]        tx_waiting, rx_waiting;
   logic [3:0]        waiting_completions;
+  logic [2:0]        waiting_joins;
+  logic [3:0]        waiting_allocations;
   logic signed [7:0] slot_credit;
   logic signed [7:0] event_free;
   logic signed [7:0] evict_free;
   logic signed [7:0] slot_after_waiting;
+  logic signed [7:0] slot_after_all;
   logic signed [7:0] event_after_waiting;
   logic [5:0]        slot_at_least;
+  logic [5:0]        slot_at_least_all;
   logic [5:0]        event_at_least;
   logic              credit_completion;
   logic              credit_event_other;
@@ -400,17 +537,22 @@ module cqc_ingress
   assign tx_waiting          = blocked[SOURCE_TX] ? 3'd0 : tx_unissued;
   assign rx_waiting          = blocked[SOURCE_RX] ? 3'd0 : rx_unissued;
   assign waiting_completions = 4'(tx_waiting) + 4'(rx_waiting);
+  assign waiting_joins       = 3'(candidate_joins[0]) + 3'(candidate_joins[1])
+                             + 3'(candidate_joins[2]) + 3'(candidate_joins[3]);
+  assign waiting_allocations = waiting_completions - 4'(waiting_joins);
 
   assign slot_credit = $signed({1'b0, free_slots}) - $signed({5'b0, inflight_completions});
   assign event_free  = $signed({4'b0, event_credit}) - $signed({5'b0, inflight_events});
   assign evict_free  = $signed({5'b0, cs_queue_free}) - $signed({5'b0, inflight_evicts});
 
-  assign slot_after_waiting  = slot_credit - $signed({4'b0, waiting_completions});
+  assign slot_after_waiting  = slot_credit - $signed({4'b0, waiting_allocations});
+  assign slot_after_all      = slot_credit - $signed({4'b0, waiting_completions});
   assign event_after_waiting = event_free - $signed({4'b0, waiting_completions});
 
   always_comb begin
     for (int count = 0; count < 6; count++) begin
       slot_at_least[count]  = slot_after_waiting >= 8'(count);
+      slot_at_least_all[count] = slot_after_all >= 8'(count);
       event_at_least[count] = event_after_waiting >= 8'(count);
     end
   end
@@ -489,18 +631,52 @@ module cqc_ingress
                            & (event_free  > $signed({5'b0, rx_waiting}) + $signed({7'b0, cpl_rx_ready}));
   assign rx_backlog_credit = (slot_credit > $signed({5'b0, tx_waiting}) + $signed({7'b0, cpl_tx_ready}))
                            & (event_free  > $signed({5'b0, tx_waiting}) + $signed({7'b0, cpl_tx_ready}));
-  assign tx_request = (tx_unissued != 0) & ~blocked[SOURCE_TX] & credit_completion & (~tx_in_backlog | tx_backlog_credit);
-  assign rx_request = (rx_unissued != 0) & ~blocked[SOURCE_RX] & credit_completion & (~rx_in_backlog | rx_backlog_credit);
+  // A head that joins an open slot needs no free one
+  logic tx_credit, rx_credit;
+
+  assign tx_credit  = (credit_completion | (tx_join & (event_free > 0))) & (~tx_in_backlog | tx_backlog_credit);
+  assign rx_credit  = (credit_completion | (rx_join & (event_free > 0))) & (~rx_in_backlog | rx_backlog_credit);
+  assign tx_request = (tx_unissued != 0) & ~blocked[SOURCE_TX] & tx_credit;
+  assign rx_request = (rx_unissued != 0) & ~blocked[SOURCE_RX] & rx_credit;
   assign tx_aged    = tx_request & (tx_head_age != 2'd0) & ~tx_in_backlog;
   assign rx_aged    = rx_request & (rx_head_age != 2'd0) & ~rx_in_backlog;
 
   // An invalidate can fire an event through its evict and waits for event room
-  assign other_request[REQ_FILL]    = fill_req_valid;
-  assign other_request[REQ_EVICT]   = evict_req_valid & credit_evict;
-  assign other_request[REQ_TIMER]   = timer_req_valid & credit_event_other;
-  assign other_request[REQ_COMMAND] = command_req_valid & ~command_behind & (~command_req_inval | credit_event_other);
-  assign other_request[REQ_ERROR]   = error_valid & ~error_issued & ~blocked[SOURCE_ERR];
-  assign other_request[REQ_DB]      = db_pending & ~blocked[SOURCE_DB] & credit_event_other;
+  logic [REQUESTERS-1:0] other_raw;
+  logic [REQUESTERS-1:0] other_pending;
+  logic [REQUESTERS-1:0] other_seen;
+  logic                  other_any;
+
+  assign other_raw[REQ_FILL]    = fill_req_valid;
+  assign other_raw[REQ_EVICT]   = evict_req_valid & credit_evict;
+  assign other_raw[REQ_TIMER]   = timer_req_valid & credit_event_other;
+  assign other_raw[REQ_COMMAND] = command_req_valid & ~command_behind & (~command_req_inval | credit_event_other);
+  assign other_raw[REQ_ERROR]   = error_valid & ~error_issued & ~blocked[SOURCE_ERR];
+  assign other_raw[REQ_DB]      = db_pending & ~blocked[SOURCE_DB] & credit_event_other;
+
+  // The readies count waiting and new completions as joining only while no
+  // other source has an operation pending, because an operation of their CQ
+  // would end the join. An operation that was not pending in the previous
+  // cycle therefore waits one cycle while completions wait, so that the
+  // readies saw it first. Credits are left out here, since they follow the
+  // readies and would make a waiting operation look new again.
+  assign other_pending[REQ_FILL]    = fill_req_valid;
+  assign other_pending[REQ_EVICT]   = evict_req_valid;
+  assign other_pending[REQ_TIMER]   = timer_req_valid;
+  assign other_pending[REQ_COMMAND] = command_req_valid & ~command_behind;
+  assign other_pending[REQ_ERROR]   = error_valid & ~error_issued & ~blocked[SOURCE_ERR];
+  assign other_pending[REQ_DB]      = db_pending & ~blocked[SOURCE_DB];
+  assign other_any                  = |other_pending;
+
+  always_ff @(posedge clk_gated) begin
+    if (reset) begin
+      other_seen <= '0;
+    end else begin
+      other_seen <= other_pending;
+    end
+  end
+
+  assign other_request = other_raw & (other_seen | {REQUESTERS{~(|candidate_valid)}});
 
   // ---------------------------------------------------------------------------
   // Arbiter
@@ -687,8 +863,16 @@ module cqc_ingress
   assign slack_one = slack >= 1;
   assign slack_two = slack >= 2;
 
-  assign room_one = slot_at_least[3'd1 + 3'(pushes)] & event_at_least[3'd1 + 3'(pushes) + 3'(other_pick)];
-  assign room_two = slot_at_least[3'd2 + 3'(pushes)] & event_at_least[3'd2 + 3'(pushes) + 3'(other_pick)];
+  // Handshakes count against the slots only when they may open one
+  logic [1:0] push_allocations;
+  logic       slot_room_one, slot_room_two;
+
+  assign push_allocations = {1'b0, push_valid[0] & ~push_joins[0]} + {1'b0, push_valid[1] & ~push_joins[1]};
+  assign slot_room_one    = other_any ? slot_at_least_all[3'd1 + 3'(pushes)] : slot_at_least[3'd1 + 3'(push_allocations)];
+  assign slot_room_two    = other_any ? slot_at_least_all[3'd2 + 3'(pushes)] : slot_at_least[3'd2 + 3'(push_allocations)];
+
+  assign room_one = slot_room_one & event_at_least[3'd1 + 3'(pushes) + 3'(other_pick)];
+  assign room_two = slot_room_two & event_at_least[3'd2 + 3'(pushes) + 3'(other_pick)];
 
   assign allow_one = accept_enable & ~any_expired & slack_one & room_one;
   assign allow_two = accept_enable & ~any_expired & slack_two & room_two;
@@ -783,6 +967,8 @@ module cqc_ingress
                 | decision_valid
                 | (accept_enable & ~ready_goal) | waits_counted
                 | (cpl_tx_ready != ready_goal) | (cpl_rx_ready != ready_goal)
-                | (db_ready != accept_enable);
+                | (db_ready != accept_enable)
+                | (|flight_valid) | (|allocating) | (|join_stage_valid) | (inflight_completions != 3'd0)
+                | (other_pending != other_seen);
 
 endmodule
