@@ -1254,9 +1254,11 @@
       reset_inside_cycle(idle_points[index], "idle");
     end
 
-    // Full load with doorbells. The receivers are held for the last 40
-    // cycles and a doorbell misses on a spare CQ, so that every output valid
-    // waits at the fall.
+    // Full load with doorbells. The event receiver is held for the last 80
+    // cycles and the other receivers for the last 40, a CQ with CQEs pending
+    // is armed, and a doorbell misses on a spare CQ, so that every output
+    // valid waits at the fall. Events need their PI records, so the event
+    // hold and the arm come while AW and W still flow.
     spare = cqn_in_set(50, 1);
     foreach (traffic_points[index]) begin
       apb_write(REG_TICK, 32);
@@ -1268,9 +1270,14 @@
       doorbell_period = 20;
       doorbell_stream = 1;
       start_streams();
-      wait_cycles(300);
-      store_hold = 1;
+      wait_cycles(260);
       event_hold = 1;
+      queue_doorbell(all[1], queues[all[1]].state.ci, 1);
+      for (int waited = 0; waited < 200 && !ev_valid; waited++) begin
+        @(posedge clk);
+      end
+      wait_cycles(10);
+      store_hold = 1;
       aw_stall   = 100;
       w_stall    = 100;
       queue_doorbell(spare, queues[spare].state.ci, 0);
@@ -1851,9 +1858,20 @@
     measure_rate(16, 5, 64, round++, slots - 6 >= 16);
     measure_rate(16, -1, 128, round++, slots - 6 >= 16);
 
-    // Case slots_less_six: interface 5.5, full lines at B latency 128
-    measure_rate(slots - 6, 0, 128, round++, 1);
-    measure_rate(slots - 6, -1, 128, round++, 1);
+    // Cases half_slots and slots_less_eight: interface 5.5, at 32 slots
+    // SLOTS / 2 + 1 CQs with lines in step and SLOTS - 8 at random offsets.
+    // One CQ more in step is shown, and the other sizes show their figures.
+    measure_rate(slots / 2, 0, 128, round++, slots == 32);
+    measure_rate(slots / 2, 3, 1, round++, slots == 32);
+    measure_rate(slots / 2 + 1, 0, 128, round++, slots == 32);
+    measure_rate(slots / 2 + 2, 0, 128, round++, 0);
+    measure_rate(slots - 8, -1, 128, round++, slots == 32);
+    measure_rate(slots - 8, -1, 32, round++, slots == 32);
+
+    // SLOTS - 6 CQs, shown only. In step their lines need more slots than
+    // there are.
+    measure_rate(slots - 6, -1, 128, round++, 0);
+    measure_rate(slots - 6, 0, 128, round++, 0);
     b_latency_min = 1;
     b_latency_max = 128;
   endtask
