@@ -56,9 +56,17 @@ module proof_ingress
   input  logic [6:0]          free_slots,
   input  logic [3:0]          event_credit,
   input  logic [2:0]          cs_queue_free,
-  input  logic [2:0]          inflight_completions,
   input  logic [2:0]          inflight_events,
   input  logic [2:0]          inflight_evicts,
+  output logic [3:0][CQN_W-1:0] candidate_cqn,
+  output logic [3:0]          candidate_valid,
+  input  logic [3:0]          candidate_open,
+  input  logic [3:0][5:0]     candidate_slot,
+  output logic [1:0]          join_valid,
+  output logic [1:0][5:0]     join_slot,
+  output logic [1:0][CQN_W-1:0] push_cqn,
+  output logic [1:0]          push_valid,
+  input  logic [1:0]          push_open,
   input  logic                decision_valid,
   input  logic [1:0]          decision_source,
   input  logic [1:0]          decision_kind,
@@ -124,6 +132,13 @@ module proof_ingress
     .gated_clk (ingress_clk)
   );
 
+  // The coalescer reads a join slot only with its valid, and the register
+  // behind it loads every cycle, so the proof compares it only then.
+  logic [1:0][5:0] join_slot_raw;
+
+  assign join_slot[0] = join_valid[0] ? join_slot_raw[0] : '0;
+  assign join_slot[1] = join_valid[1] ? join_slot_raw[1] : '0;
+
   cqc_ingress u_ingress (
     .clk_gated            (ingress_clk),
     .reset                (reset),
@@ -168,9 +183,17 @@ module proof_ingress
     .free_slots           (free_slots),
     .event_credit         (event_credit),
     .cs_queue_free        (cs_queue_free),
-    .inflight_completions (inflight_completions),
     .inflight_events      (inflight_events),
     .inflight_evicts      (inflight_evicts),
+    .candidate_cqn        (candidate_cqn),
+    .candidate_valid      (candidate_valid),
+    .candidate_open       (candidate_open),
+    .candidate_slot       (candidate_slot),
+    .join_valid           (join_valid),
+    .join_slot            (join_slot_raw),
+    .push_cqn             (push_cqn),
+    .push_valid           (push_valid),
+    .push_open            (push_open),
     .p2_commit            (p2_commit),
     .p2_rewind            (p2_rewind),
     .p2_source            (p2_source),

@@ -66,7 +66,6 @@ module proof_pipeline
   output logic [1:0]          mshr_done,
   output logic                command_done,
   output logic                overflow_pulse,
-  output logic [2:0]          inflight_completions,
   output logic [2:0]          inflight_events,
   output logic [2:0]          inflight_evicts
 );
@@ -128,6 +127,15 @@ module proof_back
   input  logic                       tick,
   input  logic [1:0]                 age_limit,
   output logic [6:0]                 free_slots,
+  input  logic [3:0][CQN_W-1:0]      candidate_cqn,
+  input  logic [3:0]                 candidate_valid,
+  output logic [3:0]                 candidate_open,
+  output logic [3:0][5:0]            candidate_slot,
+  input  logic [1:0]                 join_valid,
+  input  logic [1:0][5:0]            join_slot,
+  input  logic [1:0][CQN_W-1:0]      push_cqn,
+  input  logic [1:0]                 push_valid,
+  output logic [1:0]                 push_open,
 
   // AXI write
   output logic                       axi_awvalid,
