@@ -24,14 +24,14 @@ BAD_FILE = "rtl/cqc_drain.sv"
 BAD_FROM = "assign ring_enable = reset | close_valid | burst_valid | record_valid | (address_count != 3'd0);"
 BAD_TO = "assign ring_enable = reset | close_valid | burst_valid | (address_count != 3'd0);"
 
-# Probes, reported only: each unit as it was before the commit that fixed a
-# design review finding about a clock gate (the B4 probe lacks the fix of B5
-# as well)
+# Probes, reported only: each unit with the fix of a design review finding
+# about a clock gate taken back out of the present file, by the reverse of
+# the fixing commit's change (the B4 probe lacks the fix of B5 as well)
 PROBES = {
-    "b3": ("rtl/cqc_context.sv", "cd8fc49"),
-    "b4": ("rtl/cqc_ingress.sv", "29b1f8a"),
-    "b5": ("rtl/cqc_ingress.sv", "d44d966"),
-    "b6": ("rtl/cqc_order.sv", "47217c1"),
+    "b3": ("rtl/cqc_context.sv", ["cd8fc49"]),
+    "b4": ("rtl/cqc_ingress.sv", ["d44d966", "29b1f8a"]),
+    "b5": ("rtl/cqc_ingress.sv", ["d44d966"]),
+    "b6": ("rtl/cqc_order.sv", ["47217c1"]),
 }
 
 # Differences printed per case; summary.json holds them all
@@ -57,16 +57,24 @@ def bad_copy(work):
 
 
 def probe_copy(work, name):
-    """The unit as it was before the commit that fixed a finding."""
-    source, commit = PROBES[name]
-    before = subprocess.run(["git", "show", f"{commit}^:{source}"], cwd=ROOT, capture_output=True, text=True)
-    if before.returncode != 0 or "endmodule" not in before.stdout:
-        sys.exit(f"error: git show {commit}^:{source} failed: {before.stderr.strip()}")
+    """The present unit with the fixes of the probe's commits taken out."""
+    source, commits = PROBES[name]
     folder = os.path.join(work, name)
     os.makedirs(folder, exist_ok=True)
     path = os.path.join(folder, os.path.basename(source))
+    with open(os.path.join(ROOT, source)) as handle:
+        text = handle.read()
     with open(path, "w") as handle:
-        handle.write(before.stdout)
+        handle.write(text)
+    for commit in commits:
+        change = subprocess.run(["git", "diff", f"{commit}^", commit, "--", source], cwd=ROOT,
+                                capture_output=True, text=True)
+        if change.returncode != 0 or not change.stdout:
+            sys.exit(f"error: git diff {commit}^ {commit} -- {source} failed: {change.stderr.strip()}")
+        undone = subprocess.run(["patch", "-R", "-F", "3", "--no-backup-if-mismatch", path],
+                                input=change.stdout, capture_output=True, text=True)
+        if undone.returncode != 0:
+            sys.exit(f"error: the change of {commit} does not come out of {source}: {undone.stdout.strip()}")
     return path
 
 
