@@ -620,6 +620,17 @@ module aswan_cqc_tb;
     if (db_valid && db_ready && !operation_hits(int'(db_cqn), 2)) missed_cqn[2] = int'(db_cqn);
   endfunction
 
+  // An evict can pass lookup before an operation handshaked earlier issues,
+  // so that operation misses although the cache held its CQ at the handshake.
+  // Events whose firing handshake falls in the evict's issue window are left
+  // untimed.
+  function automatic void latency_evict(int cqn, longint window_start);
+    if (!queues.exists(cqn)) return;
+    foreach (queues[cqn].events[index]) begin
+      if (queues[cqn].events[index].handshake >= window_start) queues[cqn].events[index].handshake = -1;
+    end
+  endfunction
+
   // Events of the model that no hit fired, or that wait for a PI record no B
   // covered, count as unmatched.
   function automatic void time_event(int cqn, logic [1:0] kind);
@@ -995,10 +1006,13 @@ module aswan_cqc_tb;
     end
     if (cs_req_valid && cs_req_ready) begin
       if (cs_req_evict) begin
-        bit command;
+        bit     command;
+        longint window_start;
         evicts_taken[int'(cs_req_cqn)] = evicts_taken.exists(int'(cs_req_cqn)) ? evicts_taken[int'(cs_req_cqn)] + 1 : 1;
-        command = int'(cs_req_cqn) == command_cqn;
-        evict_seen(cs_req_cqn, cs_req_data, command, issue_window_start(int'(cs_req_cqn)));
+        command      = int'(cs_req_cqn) == command_cqn;
+        window_start = issue_window_start(int'(cs_req_cqn));
+        evict_seen(cs_req_cqn, cs_req_data, command, window_start);
+        latency_evict(int'(cs_req_cqn), window_start);
         if (command) command_cqn = -1;
       end else begin
         fill_seen(cs_req_cqn, cs_req_data);
