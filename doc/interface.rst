@@ -439,13 +439,15 @@ open slot. The slot closes, and then drains as one burst, on the first of:
 * it is the oldest open slot and free plus draining slots fall below six.
 
 Closed slots drain one at a time, the oldest allocated first among those
-that close in the same cycle. With full lines and B latency up to 128
-cycles, the block sustains one completion per cycle for 16 active CQs whose
-lines fill at different times. When their lines fill in step (fresh rings
-at PI = CI), it takes 895 to 902 per 1,000 cycles, and 26 active CQs take
-645 to 696 in step and 819 to 938 at random line offsets (bench many_cqs,
-seeds 1 and 2). With more active CQs lines close early and throughput falls,
-but every accepted CQE is still written or dropped as specified.
+that close in the same cycle. With full lines and B latency 1 to 128
+cycles, the block with 32 slots sustains one completion per cycle for up to
+17 active CQs whose lines fill in step (fresh rings at PI = CI), at any
+line offset, and for up to 24 whose lines fill at random offsets. In step,
+18 active CQs take 934 to 946 completions per 1,000 cycles and 26 take 744
+to 801, because N lines that close together need about 2N slots until they
+drain. At random offsets 26 take 959 to 1,000 (bench many_cqs, seeds 1 to
+4). With more active CQs lines close early and throughput falls, but every
+accepted CQE is still written or dropped as specified.
 
 5.6 PI records
 --------------
@@ -792,10 +794,9 @@ Completion, handshake to issue (hit)           at most 2 cycles
 Completion, handshake to CQE written (hit)     6 to 8 cycles, counting the
                                                handshake cycle as 1
 Throughput, both ports offering                1,000 completions per 1,000
-                                               cycles with 16 cached CQs
-                                               whose lines fill at different
-                                               times; 895 to 902 with their
-                                               lines in step
+                                               cycles with 16 cached CQs,
+                                               their lines in step or at
+                                               different times
 Throughput with events on 10% of completions   766 to 777 completions per
                                                1,000 cycles, measured with 16
                                                cached CQs, both ports

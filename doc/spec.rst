@@ -245,10 +245,11 @@ request stands. The completions already accepted issue first (at most
 three, in the cycle of the expiry and the two after it), then the expired
 requesters issue in their order of priority. A requester that has issued
 starts its count again, so it can expire again five cycles later at the
-earliest. The doorbell, the last in priority, can therefore lose to four
-cycles of wait, three accepted completions and eight expired operations
-(fill, evict and timer twice, command and error once), and issues within 16
-cycles of reaching the head of its queue. The other sources issue sooner.
+earliest. The doorbell, the last in priority, can therefore lose to the
+first cycle of its request (section 5.3), four cycles of wait, three
+accepted completions and eight expired operations (fill, evict and timer
+twice, command and error once), and issues within 16 cycles of reaching the
+head of its queue. The other sources issue sooner.
 A doorbell issues within 32 cycles of its handshake, since the entry ahead
 of it takes at most 16. These bounds exclude waits for a fill, a miss
 status register or credit.
@@ -256,14 +257,29 @@ status register or credit.
 5.3 Issue credits
 -----------------
 
-No stage stalls after issue. A completion is issued only when
-``free_slots`` covers every completion in P1 to P5 plus this one, because
-each of them may open a slot, and when ``event_credit`` covers every
-operation in P1 to P5 that can raise an event plus this one. The counts in
-flight are registered, and an event operation is counted for one cycle
-after P5, because the tracker takes its request a cycle later. A completion
-port raises ready only when the same credits also cover the completions it
-has accepted and not yet issued, so the two-cycle bound holds.
+No stage stalls after issue. A completion joins the open slot of its CQ
+when that slot is open at its issue and no operation of its CQ, and no
+timer operation, stands in P2 to P5. The coalescer compares the CQ numbers
+of the two oldest unissued completions of each queue with the slot match
+array every cycle, and spares a slot found this way from age and pressure
+closes until the completion has passed P5 (in P2 and P3 by its slot index,
+in P4 by its CQ). Every other completion may open a slot. A completion is
+issued only when it joins or ``free_slots`` covers every completion in P2
+to P5 that may open a slot plus this one, and when ``event_credit`` covers
+every operation in P1 to P5 that can raise an event plus this one. The
+counts in flight are registered, and an event operation is counted for one
+cycle after P5, because the tracker takes its request a cycle later.
+
+A completion port raises ready only when the same credits also cover the
+completions it has accepted and not yet issued, and those of the
+handshakes in the cycle, so the two-cycle bound holds. A handshake is
+judged from the port's CQ number against the open slots that age and
+pressure cannot close in that cycle, against P2 to P5 and against the
+waiting completions. Two completions of one CQ that wait together both
+count as opening a slot. An operation of another source ends the join of a
+completion of its CQ, so while any other source requests, the readies count
+every waiting and new completion as opening a slot, and a request that was
+not there in the previous cycle waits one cycle while completions wait.
 
 A port that a miss blocks (section 5.5) takes its queued completions out of
 these counts, so the other port may raise ready on credit that covers only
@@ -430,9 +446,12 @@ of slots) records the allocation order. It gives the oldest open slot for
 the pressure close below, and the order in which closed slots enter the
 drain queue, one a cycle, the oldest first when several close together.
 Age and pressure closes spare the slots of the CQ in P4 for one cycle, so
-an open slot found by the P4 match is still open in P5. New slots go to the
-macro pair with the fewest open slots, which spreads the CQE writes over
-the pairs and leaves the drain more read cycles.
+an open slot found by the P4 match is still open in P5, and the slots that
+the issue credit counts as joined (section 5.3). New slots go to the macro
+pair with the fewest closed slots still to drain, and among those to the
+pair with the fewest open slots, so the CQE writes keep off the pair that
+the drain reads. The pair is chosen from registers that follow the slot
+state a cycle late.
 
 The coalescer also closes the oldest open slot whenever free and draining
 slots together fall below six. Six is the pipeline depth P1 to P5 plus the
@@ -440,13 +459,14 @@ completion to be issued, each of which may need a new slot (section 5.3).
 With at least six slots free or draining, the draining ones free within a
 burst time and the issue credit never waits on an age counter. Without this
 rule, 32 cached CQs with one CQE each would hold every slot open, no
-completion could issue, and slots would close only by age, ticks later. The
-credit counts each completion in flight as a new slot although most join
-open ones, so full throughput holds for 16 active CQs with full lines only
-while their lines fill at different times: with lines in step the drain
-frees a slot about every eight cycles, free slots fall to two, and issue
-takes 895 to 902 per 1,000 cycles. 26 active CQs take 645 to 696 in step
-and 819 to 938 at random line offsets (interface 5.5). With more, lines close early, and
+completion could issue, and slots would close only by age, ticks later.
+
+When the lines of N active CQs fill in step, N lines close within N cycles
+while N new lines open, so about 2N slots are busy at the peak, less the
+lines that drain meanwhile at four to five cycles each. At 32 slots the
+bench measures full rate with up to 17 active CQs in step at any B latency
+(18 take 934 to 946 per 1,000 cycles) and with up to 24 at random line
+offsets (26 take 959 to 1,000). With more, lines close early, and
 throughput is bounded by the tracker's outstanding writes over the B
 latency. For example, half-full lines with one PI record per burst allow
 48 / 128 writes per cycle, 0.19 bursts of four CQEs, or 0.75 completions per
@@ -456,10 +476,14 @@ Closed slots drain in the order in which they entered the drain queue. A
 burst covers the beats from the first to the last CQE present, with WSTRB
 set per 32-byte half, so AWLEN is 0 to 3. The drain reads both macros of a
 pair in a cycle in which neither is written, and otherwise the free one, so
-it reads at least 256 bits a cycle, matching the input rate of one 32-byte
-CQE a cycle. The W register assembles each beat straight from the macro
-outputs, one half at a time. A CQE write replaces the output of its macro,
-so a half that has not yet been taken is read again. W beats follow the AW
+it reads at least 256 bits a cycle, the input rate of one 32-byte CQE a
+cycle. An even slot keeps its even CQEs in the even macro of its pair and
+an odd slot in the odd one, so CQEs of neighbouring slots at one line
+offset alternate between the macros, and a run of writes into the pair
+blocks neither half of a beat for more than a cycle. The W register
+assembles each beat straight from the macro outputs, one half at a time. A
+CQE write replaces the output of its macro, so a half that has not yet been
+taken is read again. W beats follow the AW
 order and may be offered before their AW handshake, as AXI allows, but
 never before their AW request is first offered. A slot is free again once
 its last beat has been accepted.
@@ -1028,8 +1052,8 @@ Streams 32                       one per active CQ with       8.1
                                  rate
 Slot credit 6                    P1 to P5 plus the            7
                                  completion to issue
-Active CQs at full rate 16       measured, lines filling at   7
-                                 different times (26 for
+Active CQs at full rate 17, 24   measured, lines in step and  7
+                                 at random offsets (26 for
                                  32 slots - 6 not met)
 Completion latency 6 to 8        C0 + 0 to 2 wait + P1 to P5  5.6
 Wait limit 4, issue within 16    4 + 3 + 8 cycles of loss     5.2
@@ -1049,10 +1073,10 @@ Chain length 1,146               17,187 flops on clk / 15     13
 ================================ ============================ =================
 
 The first plan estimated 13,500 flops and about 50,000 placed cells.
-Synthesis gives about 67,000 cells and 17,200 flops, and placement about
-72,500 cells. ``SLOTS`` = 16 comes nearest the cell estimate (about 57,000
-cells in synthesis), but the workload keeps 16 CQs active, which need 16
-slots plus the credit of six, and the bench measured 894 completions per
+Synthesis gives about 73,200 cells and 17,350 flops, and placement about
+79,200 cells (layout r26). ``SLOTS`` = 16 comes nearest the cell estimate
+(about 57,000 cells in synthesis of the release 1.0 RTL), but the workload keeps 16 CQs active, which need 16
+slots plus the credit of six, and the bench measures 908 completions per
 1,000 cycles at 16 slots against the goal of 1,000. At 32 slots it measures
 1,000. Nothing was padded or cut to reach a size. The throughput limit with
 frequent events (section 8.3) is the other measured limit of the design.
@@ -1143,12 +1167,17 @@ Run                 Content
 +test=many_cqs      40 active CQs with B latency 128, forward progress and
                     every CQE in memory, pressure closes. Full rate with 16
                     cached CQs whose lines fill in step or at random offsets,
-                    B latency 1 to 128, and with ``SLOTS`` - 6 CQs at B
-                    latency 128
+                    B latency 1 to 128, with ``SLOTS`` / 2 CQs in step and
+                    ``SLOTS`` - 8 at random offsets (required at 32 slots),
+                    and the figures of ``SLOTS`` - 6 CQs
 =================== ===========================================================
 
 The slot tests also run with ``SLOTS`` at 16 and 48 outside the sign-off
-configuration, through ``make bench-slots``.
+configuration, through ``make bench-slots``. At 16 slots one macro pair
+holds every slot, so the drain shares its pair with every write, and 8 CQs
+in step take 860 to 870 completions per 1,000 cycles. At 48 slots 26 CQs in
+step take 1,000, and 40 at random offsets take 1,000 at B latency 32 and
+911 to 939 at 128, where they need more than 32 streams.
 
 The sign-off command checks the testbench on the RTL and netlists, coverage
 (90% of lines and branches from RTL freeze), mutants, equivalence,
