@@ -611,8 +611,28 @@
     int timer;
     int late;
     int waiting;
+    int joined;
 
+    // A slot that completions joined still closes by age once they have
+    // passed P5. The first slot after reset is slot 0, which a join slot
+    // left valid would spare for good.
     apb_write(REG_TICK, 50);
+    apb_write(REG_AGE, 2);
+    joined = cqn_in_set(8, 1);
+    void'(setup_cq(joined, 10));
+    warm('{joined});
+    data_issued.delete(joined);
+    for (int index = 0; index < 3; index++) begin
+      queue_completion(0, joined);
+      wait_cycles(8);
+    end
+    for (int waited = 0; waited < 300 && !data_issued.exists(joined); waited++) begin
+      @(posedge clk);
+    end
+    if (!data_issued.exists(joined)) begin
+      fail("slot joined by completions not closed by age within 300 cycles");
+    end
+
     apb_write(REG_AGE, 1);
     single  = cqn_in_set(1, 1);
     counted = cqn_in_set(2, 1);
