@@ -110,18 +110,18 @@ low for four ``pclk`` cycles with ``pclk`` running.
 The chip's clock tree must balance its sinks against the block's clock
 insertion delay. Port budgets count from the mean clock arrival at the
 block's registers, which the table below gives per corner, measured from the
-clock port at sign-off run r25. The port registers arrive within the
+clock port at sign-off run r26. The port registers arrive within the
 spread shown of that mean.
 
 ======= ============= ============= ============= =============================
 Clock   SS (ps)       TT (ps)       FF (ps)       Port registers against mean
 ======= ============= ============= ============= =============================
-clk     260.0         193.7         157.3         within 15.7 ps at SS
-pclk    91.7          67.5          53.8          within 1.4 ps
+clk     260.9         193.7         156.5         within 19.0 ps at SS
+pclk    126.8         95.7          78.1          within 2.6 ps
 ======= ============= ============= ============= =============================
 
-The block keeps a hold margin of 10.2 ps at FF in both modes, on a scan
-input of the ingress, and 23.3 ps at SS (``runs/r25_margins.txt``). Flat
+The block keeps a hold margin of 10.3 ps at FF in both modes, on a scan
+input of the tracker, and 27.8 ps at SS (sign-off run r26). Flat
 timing of two instances with the chip was seen to read hold inside a block
 4 to 6 ps worse than the block alone, which this margin covers.
 
@@ -199,7 +199,7 @@ store. The block drives every ``cs_`` output from a flop, and
 
 Each instance has 16 scan chains, with inputs ``scan_in[15:0]`` and outputs
 ``scan_out[15:0]`` on the east edge. Chains 0 to 14 are on ``clk`` and hold
-at most 1,146 flops each, and chain 15 is on ``pclk`` and holds 68. The four
+at most 1,153 flops each, and chain 15 is on ``pclk`` and holds 68. The four
 flops of the reset synchronizers are not scanned. In scan shift mode
 ``scan_en`` and ``test_mode`` are both 1 and both clocks run at 100 MHz,
 with 3 ns budgets at the ports. Chains invert, because the ASAP7 scan flop
@@ -228,18 +228,18 @@ only.
 The limit on static drop is 3% per rail at 1.25 times full load, and it
 covers the block's grid and the chip's grid above the bumps together. The
 block's own drop, from the bump to the worst cell pin, is given below with
-what it leaves for the chip (sign-off run r25; the 1.25 x figure is the
+what it leaves for the chip (sign-off run r26; the 1.25 x figure is the
 full-load drop scaled linearly).
 
 ====== ============= ============== ===================== =========================
 Rail   Full load     1.25 x         Left for the chip     Worst at
 ====== ============= ============== ===================== =========================
-VDD    1.94%         2.42%          0.58% (4.0 mV)        Tag macro ``u_tag0``
-VSS    2.04%         2.55%          0.45% (3.2 mV)        Tag macro ``u_tag0``
+VDD    1.94%         2.42%          0.58% (4.1 mV)        Tag macro ``u_tag0``
+VSS    2.05%         2.57%          0.43% (3.0 mV)        Tag macro ``u_tag0``
 ====== ============= ============== ===================== =========================
 
 The chip's grid between the bump and the block's straps must therefore drop
-no more than 3.2 mV on either rail at 1.25 times the block's full load. The
+no more than 3.0 mV on either rail at 1.25 times the block's full load. The
 full load includes the configured macro power, an estimate (``doc/power.rst``).
 
 The process and voltage monitor reaches the keep-out on M1 to M7 from

@@ -5,11 +5,11 @@ Aswan-CQC Power Note
 1 Power at three loads
 ======================
 
-Power is given for the routed netlist of layout r25 at TT
+Power is given for the routed netlist of layout r26 at TT
 (0.7 V, 25 C), with the activity of three bench runs: idle (no traffic,
 4,000 cycles), partial (one completion per eight cycles, 7,600 cycles) and
 full load (the workload run, one completion per cycle, 10,000 cycles). The
-figures come from the own power check (``make checks``) of run r25, which
+figures come from the own power check (``make checks``) of run r26, which
 annotates the bench activity on every net and splits standard-cell power
 by cell class. The clock tree is every buffer, inverter and clock gate
 between a clock port and the registers, including each macro's own clock
@@ -18,13 +18,13 @@ chain.
 ============ ========= ========== =========== ======== ========= ===========
 Load         Total     Clock tree Registers   Logic    Leakage   Of full load
 ============ ========= ========== =========== ======== ========= ===========
-Idle         0.58 mW   0.42 mW    0.04 mW     0.006 mW 0.11 mW   2.4%
-Partial      7.67 mW   3.86 mW    2.80 mW     0.90 mW  0.11 mW   31.8%
-Full load    24.14 mW  9.34 mW    9.21 mW     5.49 mW  0.11 mW   100%
+Idle         0.66 mW   0.46 mW    0.04 mW     0.006 mW 0.15 mW   2.7%
+Partial      8.48 mW   4.33 mW    2.94 mW     1.06 mW  0.15 mW   34.56%
+Full load    24.55 mW  9.17 mW    9.08 mW     6.15 mW  0.15 mW   100%
 ============ ========= ========== =========== ======== ========= ===========
 
 The limits are 15% of full load in idle and 35% at partial load, for
-standard cells. Idle is 2.4% and partial load 31.8%, so both are met. At
+standard cells. Both are met, partial load by only 0.44 percentage points. At
 partial load the coalescer's and the tracker's unit gates are open most of
 the time, and the store gates below them (section 12 of the specification)
 keep their slot and stream storage stopped.
@@ -34,15 +34,14 @@ keep their slot and stream storage stopped.
 
 The twelve SRAM macros have only a typical Liberty view, so every macro
 figure below is an estimate. Two figures are given, and neither is a
-measurement of a memory. The Liberty column is from run r25; the
-configured column was computed on run r23 and not again.
+measurement of a memory. Both columns are from run r26.
 
 ============ ================================ ====================================
 Load         Liberty power of the macros      Configured power times enable duty
 ============ ================================ ====================================
 Idle         17.69 mW (1.55 mW leakage)       0 mW
-Partial      39.07 mW                         2.74 mW
-Full load    42.81 mW                         19.80 mW
+Partial      39.08 mW                         2.75 mW
+Full load    42.84 mW                         19.78 mW
 ============ ================================ ====================================
 
 Liberty power is the macros' internal and leakage power from their views
@@ -52,8 +51,8 @@ charge most of it to the clock pin. The configured power counts 4 mW for a
 times the enable duty that the run measured. For IR, the sign-off
 configuration gives each macro its configured power at the full-load duty
 (21.3 mW for the twelve), and the sign-off command adds it to the Liberty
-power. The IR load of 84.1 mW (run r25) therefore counts the macros twice in part,
-which is on the safe side.
+power. The IR load of 84.8 mW (run r26) therefore counts the macros twice
+in part, which is on the safe side.
 
 No macro is enabled in the idle run. The clocks of the four data macros and
 of the slot-address macro still toggle in idle, because each macro is
@@ -65,33 +64,33 @@ cost of the chains is not in the figures above.
 3 Clock gating and cells
 ========================
 
-The figures below come from the own gating check of run r25 on the routed
+The figures below come from the own gating check of run r26 on the routed
 netlist and the idle run.
 
 =============================== ============== =============================
 Figure                          Value          Limit
 =============================== ============== =============================
-Flops behind a clock gate       99.8% (17,226  at least 92%
-                                of 17,259)
+Flops behind a clock gate       99.8% (17,321  at least 92%
+                                of 17,354)
 Flops clocked in idle           33             about 100
 Macro enables in the idle run   0              0
-SLVT cells                      5.8% (4,614    at most 35%
-                                of 79,612)
+SLVT cells                      8.7% (7,484    at most 35%
+                                of 85,926)
 =============================== ============== =============================
 
 4 Static IR drop
 ================
 
 Static drop is computed by the sign-off command at the full-load workload
-(84.1 mW with the macros, TT), from the 16 bumps of the 50 um array
+(84.8 mW with the macros, TT), from the 16 bumps of the 50 um array
 (integration notes, section 2) to every cell pin, and scaled linearly to
-1.25 times that load by the own IR check (run r25).
+1.25 times that load by the own IR check (run r26).
 
 ====== =========== ============ ====== ===================================
 Rail   Full load   1.25 x       Limit  Peak
 ====== =========== ============ ====== ===================================
 VDD    1.94%       2.42%        3%     Tag macro ``u_tag0`` (31.3, 171.6 um)
-VSS    2.04%       2.55%        3%     Tag macro ``u_tag0`` (31.3, 171.2 um)
+VSS    2.05%       2.57%        3%     Tag macro ``u_tag0`` (31.3, 171.2 um)
 ====== =========== ============ ====== ===================================
 
 The drop peaks at the tag macros in the north-west corner, which draw the

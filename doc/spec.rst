@@ -17,7 +17,7 @@ Doorbells update the consumer index (CI) and arm the CQ for an event.
 
 The NIC carries two instances, one per port, which are independent of
 each other. The block is implemented flat as one level, ``aswan_cqc``, in ASAP7 at
-1.0 GHz, with about 72,500 placed cells and twelve SRAM macros. The
+1.0 GHz, with about 79,200 placed cells and twelve SRAM macros. The
 parameter ``SLOTS`` sets the number of coalescing slots (16, 32 or 48) and is
 32, for the reasons given in section 17. What is seen at the ports and registers is specified in the
 interface document (doc/interface.rst), which this document does not repeat.
@@ -803,8 +803,8 @@ reads, one each per CQE.
 Full scan has 16 chains, 15 on ``clk`` and one on ``pclk`` (chain 15), so no
 chain changes clock. The four flops of the two reset synchronizers have an
 asynchronous reset, are bypassed by ``test_mode`` and stay off the chains.
-Synthesis gives 17,255 scan flops, of which 68 are on ``pclk``, so the
-17,187 on ``clk`` make balanced chains of at most 1,146 flops. The
+Synthesis gives 17,350 scan flops, of which 68 are on ``pclk``, so the
+17,282 on ``clk`` make balanced chains of at most 1,153 flops. The
 chain length is derived again from the flop count of each netlist. The
 first plan's 900 followed from an estimate of 13,500 flops. ``scan_en``
 drives the clock gates' test enable and is buffered as a tree. ``test_mode``
@@ -957,8 +957,8 @@ of each net, and the bump pitch is eight mesh pitches, so each pad covers
 two whole M9 straps of each net, whatever its place in the array. A bump is
 joined to the straps of its own net only. Sign-off feeds it at five points
 along 14 um of each of them, those inside the core, 160 points in all. With
-this map the worst rail drops 2.04% at full load, 2.55% at 1.25 times
-(run r25, each rail in the integration notes, section 10). With a mesh
+this map the worst rail drops 2.05% at full load, 2.57% at 1.25 times
+(run r26, each rail in the integration notes, section 10). With a mesh
 strap of each net within 10 um of every core edge, the edge straps of the
 grid script are not needed; the script still adds one where an edge lies
 more than 15 um from a strap of a net.
@@ -1025,9 +1025,10 @@ Dynamic 128x64      2       +47.0 to +55.0  +30.2 to +36.1  +20.1 to +24.7
 =================== ======= =============== =============== ===============
 
 A late macro clock gives the paths into the macro setup margin and takes it
-from the paths out of it. In run r25 the worst setup path of the block
-ends at the drain's job count, from ``axi_wready`` (+31.0 ps at SS), and
-the worst hold path at a scan input of the ingress (+10.2 ps at FF).
+from the paths out of it. In run r26 the worst setup path of the block
+runs from ``cpl_tx_cqn[13]`` into the ingress's port turn
+(``u_ingress.port_turn``, +29.1 ps at SS), and the worst hold path ends at a
+scan input of the tracker (+10.3 ps at FF).
 
 The design is one flat level, so flat timing across a hierarchy does not
 apply.
@@ -1069,7 +1070,7 @@ Event queue 8                    one event per eight          8.3
 Store request queue 3            two miss status registers    10
                                  and an invalidate
 IR 2.4% at full load             3% / 1.25                    15
-Chain length 1,146               17,187 flops on clk / 15     13
+Chain length 1,153               17,282 flops on clk / 15     13
 ================================ ============================ =================
 
 The first plan estimated 13,500 flops and about 50,000 placed cells.
