@@ -797,7 +797,7 @@ Throughput, both ports offering                1,000 completions per 1,000
                                                cycles with 16 cached CQs,
                                                their lines in step or at
                                                different times
-Throughput with events on 10% of completions   766 to 777 completions per
+Throughput with events on 10% of completions   786 to 795 completions per
                                                1,000 cycles, measured with 16
                                                cached CQs, both ports
                                                offering, B latency 64 and an

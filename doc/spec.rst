@@ -557,7 +557,7 @@ entries minus one (section 8.4). Each event holds its entry until the B response
 that covers it, at least two B latencies after its CQE, so the table limits
 the rate of events. With both ports offering to 16 cached CQs, a B latency
 of 64 cycles and an arm doorbell that fires at once after every tenth
-completion, the workload run measured 766 to 777 completions per 1,000
+completion, the workload run measured 786 to 795 completions per 1,000
 cycles (seeds 1 to 3). The rate falls as the B latency grows. The full rate
 of section 17 is measured in a window of the workload that raises no
 events.

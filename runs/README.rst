@@ -40,24 +40,26 @@ r24a  47217c1   IR only         n/a       n/a        n/a    n/a       n/a   78,9
 r24b  47217c1   IR only         n/a       n/a        n/a    n/a       n/a   78,998  56.7      r24_bump_array.rst (layout r23 with the 6.25 um mesh)
 r25a  b12a419   ECO, sign-off   +17.3     0          +10.1  4         0     79,179  56.6      r25_signoff.rst (section 2, failed crossings)
 r25   d89aa15   ECO, sign-off   +31.0     0          +10.2  1         0     79,612  56.7      r25_signoff.rst (not signed off: full-rate fault open)
+r26   50f878b   ECO, sign-off   +29.1     0          +10.3  5         0     85,926  58.6      r26_signoff.rst (SIGNOFF PASS, every mend of the design issue)
 ===== ========= =============== ========= ========== ====== ========= ===== ======= ========= =====================================
 
 In a row whose stage names sign-off, the slack and hold are sign-off's own
 figures over every mode and corner, and the DRC column is sign-off's drc
 check. The pictures of the placed and routed layouts are in ``pictures/``,
 and ``signoff.csv`` holds the main figures of the last whole run, which the
-sign-off command writes with ``--record``. ``r23_margins.txt`` and
-``r23_timing_model.txt`` are generated files, written by ``make margins``
-(``checks/margins.py``) and ``make model-record`` (``checks/timing_model.py``)
-on the build of record r23, and are kept as they were written.
+sign-off command writes with ``--record``. The files ``rNN_margins.txt``
+and ``rNN_timing_model.txt`` are generated files, written by ``make
+margins`` (``checks/margins.py``) and ``make model-record``
+(``checks/timing_model.py``) on the build of record rNN, and are kept as
+they were written.
 
 Records that made no layout are these: ``r07_function.rst`` for the bench,
 coverage and mutants with the cases added for survivors and findings, and
 ``r17_gating_proof.rst`` for the proofs that the store gates and unit gates
 keep each unit's function, ``r20_gating_sim.rst`` for the bench with
 every clock gate open, and ``r24_context_change.rst``,
-``r24_reset_readies.rst`` and ``r24_full_rate.rst`` for the faults of the
-design issue after release 1.0, each with its bench cases on the release
-RTL and after the mend. ``r24_full_rate_join_credit.patch`` is the RTL of
+``r24_reset_readies.rst``, ``r24_full_rate.rst`` and ``r26_full_rate.rst``
+for the faults of the design issue after release 1.0, each with its bench
+cases on the release RTL and after the mend. ``r24_full_rate_join_credit.patch`` is the RTL of
 a trial that is not in the design, written by ``git diff`` as that record
 says.
