@@ -1012,16 +1012,16 @@ late.
 
 The table below gives each macro group's clock arrival at sign-off
 against the mean arrival of the registers that drive and read it, per
-corner (run r25, ``runs/r25_margins.txt`` section 9).
+corner (run r26, ``runs/r26_margins.txt`` section 9).
 
 =================== ======= =============== =============== ===============
 Macros              Count   SS (ps)         TT (ps)         FF (ps)
 =================== ======= =============== =============== ===============
-Data 64x256         4       -6.9 to +10.6   -12.3 to +0.4   -16.3 to -6.3
-Slot address 32x46  1       -10.0 to -9.3   -13.7 to -13.1  -17.7 to -17.1
-Tag 64x28           4       +29.1 to +41.6  +19.2 to +28.5  +13.1 to +20.3
-Static 256x64       1       +43.5           +29.4           +20.9
-Dynamic 128x64      2       +47.0 to +55.0  +30.2 to +36.1  +20.1 to +24.7
+Data 64x256         4       -10.3 to +4.7   -13.5 to -3.4   -16.2 to -8.4
+Slot address 32x46  1       +1.8 to +2.4    -4.6 to -4.0    -9.9 to -9.3
+Tag 64x28           4       +19.9 to +28.8  +14.2 to +20.4  +10.2 to +15.2
+Static 256x64       1       +35.5           +23.9           +16.9
+Dynamic 128x64      2       +56.1 to +67.3  +38.0 to +46.1  +27.4 to +33.7
 =================== ======= =============== =============== ===============
 
 A late macro clock gives the paths into the macro setup margin and takes it
