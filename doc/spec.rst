@@ -839,7 +839,10 @@ Utilization outside the keep-out      19,653.7 / 36,411 = 54.0%
 ===================================== ========================================
 
 The first plan's 190 x 158 um came from an estimate of 8,000 um2 of cells
-for about 50,000 placed cells.
+for about 50,000 placed cells. The outline stays as fixed at freeze. The
+RTL of layout r26, with the issue credit's compare of waiting completions
+against the open slots, fills the same core to 55.1% at the floorplan, and
+the layout check holds it within three points of 53%.
 
 14.2 Regions
 ------------
