@@ -127,9 +127,9 @@ set flow(rc_rules)           rcx_patterns.rules
 
 set flow(scan_chains)        16
 set flow(scan_chain_clocks)  {clk 15 pclk 1}
-# 17,211 flops over 15 clk chains; the specification derives 1,150 from the
+# 17,282 flops over 15 clk chains; the specification derives 1,153 from the
 # netlist, where the first plan's 900 came from an estimate of 13,500 flops.
-set flow(scan_chain_limit)   1150
+set flow(scan_chain_limit)   1153
 set flow(scan_twins)         {DFFHQN SDFH DFFLQN SDFL}
 set flow(scan_enable)        scan_en
 set flow(mode_ports)         {scan_en test_mode}
