@@ -41,6 +41,7 @@ r24b  47217c1   IR only         n/a       n/a        n/a    n/a       n/a   78,9
 r25a  b12a419   ECO, sign-off   +17.3     0          +10.1  4         0     79,179  56.6      r25_signoff.rst (section 2, failed crossings)
 r25   d89aa15   ECO, sign-off   +31.0     0          +10.2  1         0     79,612  56.7      r25_signoff.rst (not signed off: full-rate fault open)
 r26   50f878b   ECO, sign-off   +29.1     0          +10.3  5         0     85,926  58.6      r26_signoff.rst (SIGNOFF PASS, every mend of the design issue)
+r27   50f878b   release run     +29.1     0          +10.3  5         0     85,926  58.6      r27_release.rst (layout r26, SIGNOFF PASS with the release bars)
 ===== ========= =============== ========= ========== ====== ========= ===== ======= ========= =====================================
 
 In a row whose stage names sign-off, the slack and hold are sign-off's own
