@@ -37,8 +37,8 @@ cover.
        per cycle.
      - high
      - The oldest open slot closes whenever free plus draining slots fall
-       below six. Full throughput is stated for at most ``SLOTS`` - 6
-       active CQs.
+       below six. Full throughput is stated for the active CQs
+       measured (specification 7).
      - ``+test=many_cqs`` (40 CQs, progress and every CQE, and the close
        order in cases pressure_close, pressure_last and pressure_spread),
        ``+test=workload`` (figure at 16 CQs)

@@ -408,7 +408,7 @@ Every macro has its pins on one edge, on M4.
 
 A slot ``s`` holds the CQEs of one ring line, each at offset ``o`` = PI[2:0].
 Its pair of data macros is ``s / 16``, its macro within the pair is
-``o[0]``, and its row is {s[3:0], o[2:1]}. One row of each macro of a pair
+``o[0] ^ s[0]``, and its row is {s[3:0], o[2:1]}. One row of each macro of a pair
 therefore holds one 512-bit beat. The sizing parameter ``SLOTS`` is 16, 32
 or 48, with two data macros per 16 slots and one 32x46 slot address macro
 per 32 slots or part of 32 (row ``s mod 32`` of macro ``s / 32``). The pair
@@ -416,12 +416,12 @@ is not taken from ``s[4]``, because at 48 slots that maps slots 32 to 47 onto
 the rows of slots 0 to 15. The configurations are these.
 
 ===== ============ ================== ============ ==========================
-SLOTS Data macros  Slot address       Macros       Full-rate active CQs
-                   macros             in total
+SLOTS Data macros  Slot address       Macros       Full-rate active CQs,
+                   macros             in total     in step / random offsets
 ===== ============ ================== ============ ==========================
-16    2            1                  10           10
-32    4            1                  12           26
-48    6            2                  15           42
+16    2            1                  10           none (section 19)
+32    4            1                  12           17 / 24
+48    6            2                  15           26 / 40 at B latency 32
 ===== ============ ================== ============ ==========================
 
 7 Coalescing and drain
@@ -1052,7 +1052,7 @@ Outline 213.2 x 177.7 um         (11,712 + 7,942) / 0.53 at   14.1
 Outstanding writes 48            0.25 writes a cycle x 128    8.1
                                  cycles x 1.5
 Streams 32                       one per active CQ with       8.1
-                                 writes, 26 active at full
+                                 writes, 24 active at full
                                  rate
 Slot credit 6                    P1 to P5 plus the            7
                                  completion to issue
