@@ -665,6 +665,7 @@ module aswan_cqc
     .clk_gated        (coalesce_clk),
     .reset            (reset),
     .scan_en          (scan_en),
+    .test_mode        (test_mode),
     .active           (coalesce_active),
     .p4_op            (p4_op),
     .p4_cqe           (p4_cqe),
@@ -780,6 +781,7 @@ module aswan_cqc
     .clk_gated         (order_clk),
     .reset             (reset),
     .scan_en           (scan_en),
+    .test_mode         (test_mode),
     .active            (order_active),
     .request_valid     (request_valid),
     .request_cqn       (request_cqn),
@@ -887,11 +889,13 @@ module aswan_cqc
   // Checks
   // ---------------------------------------------------------------------------
 
+  // Every check of the design is off in test mode, where the core reset
+  // follows rst_n and the flops hold shifted data.
 `ifndef SYNTHESIS
   logic [1:0] join_late;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || test_mode) begin
       join_late <= '0;
     end else begin
       join_late <= {join_late[0], u_ingress.join_stage_valid[1]};

@@ -11,6 +11,7 @@ module cqc_coalesce
   input  logic                       clk_gated,
   input  logic                       reset,
   input  logic                       scan_en,
+  input  logic                       test_mode,
   output logic                       active,
 
   // Pipeline operation in P4
@@ -623,7 +624,7 @@ module cqc_coalesce
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk_gated) begin
-    if (!reset) begin
+    if (!reset && !test_mode) begin
       assert (!allocate || (|free_pick))
         else $error("CQE written with no free slot");
       assert (!(allocate | use_open) || slot_store_enable)

@@ -11,6 +11,7 @@ module cqc_order
   input  logic                       clk_gated,
   input  logic                       reset,
   input  logic                       scan_en,
+  input  logic                       test_mode,
   output logic                       active,
 
   // Event and error-operation requests from the coalescer
@@ -952,7 +953,7 @@ module cqc_order
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk_gated) begin
-    if (!reset) begin
+    if (!reset && !test_mode) begin
       assert (!intake_event || (|wait_free))
         else $error("event request with no waiting entry free");
       assert (!(line_pending | grant_valid | update_valid | record_emit | issue_valid | b_take) ||
