@@ -1161,7 +1161,10 @@ Run                 Content
                     PI record not advanced past lost CQEs
 +test=core_reset    Core reset falling at points inside a cycle, idle and at
                     full load with every input valid high, and no ready or
-                    valid high at an edge while ``rst_n`` is low. Core reset
+                    valid high at an edge while ``rst_n`` is low. Eight
+                    stops of both clocks in mid-traffic, each followed by
+                    500 to 3,000 cycles of ``scan_shift`` with random scan
+                    data and a restart through both resets. Core reset
                     alone in mid-traffic, an access in the first cycle after
                     it ends, stale tags after reset
 +test=apb_reset     APB reset alone in mid-traffic and mid-access, an access

@@ -47,7 +47,7 @@ bench: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 	  $< +test=$$run +seed=$(BENCH_SEED) +period_ns=1 > $(BENCH_DIR)/$$run.log 2>&1; \
 	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -n 1); \
 	  if [ "$$last" = "BENCH PASS" ]; then echo "pass  $$run"; \
-	  else echo "FAIL  $$run: $$(grep -m1 'BENCH FAIL' $(BENCH_DIR)/$$run.log)"; failed=1; fi; \
+	  else echo "FAIL  $$run: $$(grep -m1 -e 'BENCH FAIL' -e 'Assertion failed' $(BENCH_DIR)/$$run.log)"; failed=1; fi; \
 	done; \
 	grep -h '^FIGURE' $(BENCH_DIR)/workload.log; \
 	exit $$failed
@@ -77,7 +77,7 @@ bench-slots: $(foreach slots,$(BENCH_SLOTS),$(BENCH_DIR)/slots$(slots)/V$(BENCH_
 	    log=$(BENCH_DIR)/slots$$slots/$$run.log; \
 	    $(BENCH_DIR)/slots$$slots/V$(BENCH_TOP) +test=$$run +slots=$$slots +period_ns=1 > $$log 2>&1; \
 	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then echo "pass  SLOTS=$$slots $$run"; \
-	    else echo "FAIL  SLOTS=$$slots $$run: $$(grep -m1 'BENCH FAIL' $$log)"; failed=1; fi; \
+	    else echo "FAIL  SLOTS=$$slots $$run: $$(grep -m1 -e 'BENCH FAIL' -e 'Assertion failed' $$log)"; failed=1; fi; \
 	  done; \
 	done; \
 	for seed in $(BENCH_SLOTS_SEEDS); do \

@@ -20,25 +20,72 @@ module aswan_cqc_tb;
   logic        presetn   = 0;
   logic        clocks_on = 0;
 
+  // clock shape from the last start
+  real         clk_half_ns   = 0.5;
+  real         pclk_rise_ns  = 3.3;
+  real         pclk_high_ns  = 6.7;
+  real         pclk_half_ns  = 5.0;
+  bit          clk_running   = 0;
+  bit          pclk_running  = 0;
+  longint      start_cycle   = 0;
+  longint      start_ps      = 0;
+
+  // time spent with the clocks stopped or shifting, which the watchdog allows
+  realtime     paused_ns     = 0;
+
   initial begin
     if ($value$plusargs("period_ns=%f", period_ns)) begin
       period_ps = longint'(period_ns * 1000.0);
     end
+    clk_half_ns = period_ns / 2.0;
     clocks_on = 1;
   end
 
+  // Both clocks stop low, at the end of their current period.
   always begin
     wait (clocks_on);
-    #(period_ns / 2.0) clk = ~clk;
+    clk_running = 1;
+    while (clocks_on) begin
+      #(clk_half_ns) clk = 1;
+      #(clk_half_ns) clk = 0;
+    end
+    clk_running = 0;
   end
 
   // The APB clock starts off phase so that its edges never meet the core's.
   always begin
     wait (clocks_on);
-    #3.3 pclk = ~pclk;
-    #1.7;
-    forever #5.0 pclk = ~pclk;
+    pclk_running = 1;
+    #(pclk_rise_ns) pclk = 1;
+    #(pclk_high_ns) pclk = 0;
+    while (clocks_on) begin
+      #(pclk_half_ns) pclk = 1;
+      #(pclk_half_ns) pclk = 0;
+    end
+    pclk_running = 0;
   end
+
+  task automatic stop_clocks();
+    clocks_on = 0;
+    wait (!clk_running && !pclk_running);
+  endtask
+
+  // Functional clocks restart as at time 0. In scan shift both run at 10 ns,
+  // pclk a quarter period ahead of clk.
+  task automatic start_clocks(input bit shift);
+    start_cycle = cycle;
+    start_ps    = longint'($realtime * 1000.0);
+    if (shift) begin
+      clk_half_ns  = 5.0;
+      pclk_rise_ns = 2.5;
+      pclk_high_ns = 5.0;
+    end else begin
+      clk_half_ns  = period_ns / 2.0;
+      pclk_rise_ns = 3.3;
+      pclk_high_ns = 6.7;
+    end
+    clocks_on = 1;
+  endtask
 
   // ---------------------------------------------------------------------------
   // Design under test
@@ -232,6 +279,7 @@ module aswan_cqc_tb;
   longint      core_release   = -1000;
   longint      reset_fall     = 0;
   bit          core_in_reset  = 1;
+  bit          scan_pause     = 0;
   longint      last_progress  = 0;
   bit          progress_check = 0;
   bit          idle_check     = 0;
@@ -417,7 +465,7 @@ module aswan_cqc_tb;
       longint edge_index;
       write      = macro_trace_pkg::data_writes.pop_front();
       serial   = int'(write.data[31:0]);
-      edge_index = (write.time_ps + period_ps / 2) / period_ps;
+      edge_index = start_cycle + (write.time_ps - start_ps + period_ps / 2) / period_ps;
       buffered[serial] = edge_index;
       if (unbuffered.exists(serial)) begin
         if (queues.exists(unbuffered[serial].cqn)) begin
@@ -916,41 +964,46 @@ module aswan_cqc_tb;
     end
   endfunction
 
+  // Nothing on the ports is a transfer in scan shift, so the bench holds its
+  // port checks, slave models, drivers and progress count from the stop of
+  // the clocks to the reset after the shift. The edges are still counted.
   always @(posedge clk) begin
     cycle++;
-    buffer_writes();
+    if (!scan_pause) begin
+      buffer_writes();
 
-    // reset window; at power-up the synchronizer clears at the first edge
-    if (!rst_n) begin
-      if (cycle > 2 && cycle > reset_fall) begin
-        check_quiet_outputs("while rst_n is low");
+      // reset window; at power-up the synchronizer clears at the first edge
+      if (!rst_n) begin
+        if (cycle > 2 && cycle > reset_fall) begin
+          check_quiet_outputs("while rst_n is low");
+        end
+      end else if (cycle - core_release < 66) begin
+        check_quiet_outputs($sformatf("%0d cycles after rst_n rose", cycle - core_release));
+      end else begin
+        check_known_outputs();
       end
-    end else if (cycle - core_release < 66) begin
-      check_quiet_outputs($sformatf("%0d cycles after rst_n rose", cycle - core_release));
-    end else begin
-      check_known_outputs();
-    end
 
-    if (rst_n && !core_in_reset) begin
-      monitor_ports();
-    end
-
-    if (idle_check) begin
-      if (macro_trace_pkg::total_enables() != idle_enables) begin
-        fail($sformatf("%0d macro enables in the idle window", macro_trace_pkg::total_enables() - idle_enables));
-        idle_enables = macro_trace_pkg::total_enables();
+      if (rst_n && !core_in_reset) begin
+        monitor_ports();
       end
-      if (ev_valid || cs_req_valid || axi_awvalid || axi_wvalid) begin
-        fail("an output became valid in the idle window");
+
+      if (idle_check) begin
+        if (macro_trace_pkg::total_enables() != idle_enables) begin
+          fail($sformatf("%0d macro enables in the idle window", macro_trace_pkg::total_enables() - idle_enables));
+          idle_enables = macro_trace_pkg::total_enables();
+        end
+        if (ev_valid || cs_req_valid || axi_awvalid || axi_wvalid) begin
+          fail("an output became valid in the idle window");
+        end
       end
-    end
 
-    if (progress_check && cycle > last_progress + 3000) begin
-      fail("no completion accepted for 3000 cycles while both ports offer");
-      last_progress = cycle;
-    end
+      if (progress_check && cycle > last_progress + 3000) begin
+        fail("no completion accepted for 3000 cycles while both ports offer");
+        last_progress = cycle;
+      end
 
-    drive_ports();
+      drive_ports();
+    end
   end
 
   task automatic trace_ports();
@@ -1647,8 +1700,12 @@ module aswan_cqc_tb;
 
   // Watchdog
   initial begin
+    realtime limit;
     wait (clocks_on);
-    #(period_ns * 400000.0);
+    limit = period_ns * 400000.0;
+    while ($realtime < limit + paused_ns) begin
+      #(limit + paused_ns - $realtime);
+    end
     $display("BENCH FAIL watchdog: run %s still going at cycle %0d", test_name, cycle);
     $finish;
   end

@@ -1197,7 +1197,8 @@
   endtask
 
   // ---------------------------------------------------------------------------
-  // core_reset: falls inside a cycle, reset alone in mid-traffic, stale tags
+  // core_reset: falls inside a cycle, scan shift in mid-traffic, reset alone
+  // in mid-traffic, stale tags
   // ---------------------------------------------------------------------------
 
   localparam string CORE_OUTPUTS[9] = '{"cpl_tx_ready", "cpl_rx_ready", "db_ready", "cs_rsp_ready", "axi_bready",
@@ -1313,6 +1314,83 @@
     end
   endtask
 
+  // Both clocks stop in mid-traffic and run 500 to 3,000 cycles of scan
+  // shift at 10 ns with random scan data, the port inputs held as at the
+  // stop. The block then comes back as from power-up: clocks stopped, test
+  // mode left, both resets applied, and the usual start-up. In test mode the
+  // core reset follows rst_n, so a design check that stays on in test mode
+  // runs on the shifted state. A B response held at the stop is taken again
+  // at shift edges, so a tracker check that stays on in test mode fails in
+  // about half the episodes.
+  localparam int SCAN_EPISODES = 8;
+
+  task automatic scan_shift_episode(input int episode);
+    int      all[$];
+    int      traffic_cycles;
+    int      shift_cycles;
+    realtime stopped_at;
+
+    traffic_cycles = random_range(300, 3000);
+    shift_cycles   = random_range(500, 3000);
+
+    // traffic on both ports with doorbells
+    apb_write(REG_TICK, 32);
+    apb_write(REG_AGE, 2);
+    sixteen_cqs(all);
+    stream_run      = 4;
+    doorbell_cqs    = all;
+    doorbell_period = 20;
+    doorbell_stream = 1;
+    start_streams();
+    wait_cycles(traffic_cycles);
+    $display("scan shift %0d: clocks stop at cycle %0d after %0d cycles of traffic, %0d shift cycles follow",
+             episode, cycle, traffic_cycles, shift_cycles);
+
+    // scan shift
+    stopped_at = $realtime;
+    stop_clocks();
+    scan_pause = 1;
+    scan_en    = 1;
+    test_mode  = 1;
+    scan_in    = 16'(random32());
+    start_clocks(1);
+    repeat (shift_cycles) begin
+      @(posedge clk);
+      scan_in <= 16'(random32());
+    end
+    stop_clocks();
+
+    // back to functional mode through both resets
+    scan_en       = 0;
+    test_mode     = 0;
+    scan_in       = '0;
+    rst_n         = 0;
+    presetn       = 0;
+    reset_fall    = cycle;
+    core_in_reset = 1;
+    quiet_failed  = 0;
+    abandon_everything();
+    macro_trace_pkg::data_writes.delete();
+    cpl_tx_valid  = 0;
+    cpl_rx_valid  = 0;
+    db_valid      = 0;
+    cs_rsp_valid  = 0;
+    axi_bvalid    = 0;
+    paused_ns    += $realtime - stopped_at;
+    scan_pause    = 0;
+    start_clocks(0);
+    start();
+  endtask
+
+  task automatic scan_shift_episodes();
+    int episodes;
+    episodes = SCAN_EPISODES;
+    void'($value$plusargs("scan_episodes=%d", episodes));
+    for (int episode = 1; episode <= episodes; episode++) begin
+      scan_shift_episode(episode);
+    end
+  endtask
+
   task automatic run_core_reset();
     int          all[$];
     int          reused;
@@ -1320,6 +1398,7 @@
     bit          error;
 
     reset_inside_cycles();
+    scan_shift_episodes();
 
     apb_write(REG_TICK, 32);
     apb_write(REG_AGE, 2);
