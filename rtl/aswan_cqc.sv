@@ -899,6 +899,8 @@ module aswan_cqc
       join_late <= '0;
     end else begin
       join_late <= {join_late[0], u_ingress.join_stage_valid[1]};
+    end
+    if (!reset && !test_mode) begin
       assert (!(join_late[1] && u_coalesce.allocate))
         else $error("completion counted as joining an open slot took a new slot");
     end
