@@ -102,8 +102,9 @@ bench-sim: $(BENCH_DEPS)
 	for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/simulator/$$run.log; \
 	  $(SIM_BENCH) $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_FILES) +test=$$run +period_ns=1 > $$log 2>&1; \
-	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then echo "pass  $$run"; \
-	  else echo "FAIL  $$run: $$(grep -m1 'BENCH FAIL' $$log)"; failed=1; fi; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then echo "pass  $$run"; \
+	  else echo "FAIL  $$run (exit $$status): $$(grep -m1 -i -e 'BENCH FAIL' -e 'assert' -e '^error' $$log)"; failed=1; fi; \
 	done; \
 	exit $$failed
 
