@@ -360,6 +360,24 @@ module cqc_drain
     logic [7:0]        present;
   } data_job_t;
 
+  // Data bursts go ahead of PI records, since every beat that waits keeps a
+  // slot busy. Records wait behind them for at most RECORD_HOLD cycles from
+  // the first cycle that one is waiting, and then go first until none waits.
+  localparam int RECORD_HOLD = 32;
+
+  logic [5:0] record_wait;
+  logic       record_first;
+
+  assign record_first = record_valid & ((address_count == 3'd0) | (record_wait == 6'(RECORD_HOLD)));
+
+  always_ff @(posedge clk_gated) begin
+    if (reset || !record_valid) begin
+      record_wait <= '0;
+    end else if (record_wait != 6'(RECORD_HOLD)) begin
+      record_wait <= record_wait + 6'd1;
+    end
+  end
+
   data_job_t  new_job;
   logic [5:0] aw_entry;
   logic       aw_load;
@@ -373,8 +391,8 @@ module cqc_drain
   assign address_head = address_ring[address_read];
   assign aw_load      = ~axi_awvalid | axi_awready;
   assign aw_room      = job_count != 3'(W_DEPTH);
-  assign take_record  = aw_load & aw_room & record_valid;
-  assign take_burst   = aw_load & aw_room & ~record_valid & (address_count != 3'd0);
+  assign take_record  = aw_load & aw_room & record_first;
+  assign take_burst   = aw_load & aw_room & ~record_first & (address_count != 3'd0);
   assign address_pop  = take_burst;
   assign record_ready = take_record;
   assign aw_done      = axi_awvalid & axi_awready;
@@ -424,7 +442,7 @@ module cqc_drain
   // A job is queued when its address is first offered, which is as early as
   // the W channel may carry its first beat.
   always_comb begin
-    if (record_valid) begin
+    if (record_first) begin
       new_job = '{record: 1'b1, pi: record_pi, slot: '0, first: 2'd0, last: 2'd0, present: 8'd0};
     end else begin
       new_job = '{record: 1'b0, pi: '0, slot: address_head.slot, first: address_head.first,
@@ -706,6 +724,6 @@ module cqc_drain
                       ~axi_wvalid;
 
   assign active = reset | ~drain_idle | close_valid | record_valid | sent_valid |
-                  dropped_valid | issue_valid | line_valid;
+                  dropped_valid | issue_valid | line_valid | (record_wait != 6'd0);
 
 endmodule
