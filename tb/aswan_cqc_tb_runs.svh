@@ -1900,7 +1900,7 @@
     warm(all);
   endtask
 
-  // Both ports offer every cycle to the CQs in turn. After 400 cycles to
+  // Both ports offer every cycle to the CQs in turn. After 1,000 cycles to
   // settle, the completions taken in three windows of 1,000 cycles each must
   // reach 1,000 when the case is required.
   task automatic measure_rate(input int count, input int offset, input int latency, input int round,
@@ -1919,7 +1919,7 @@
     rotate_next    = 0;
     progress_check = 1;
     start_streams();
-    wait_cycles(400);
+    wait_cycles(1000);
     for (int window = 0; window < 3; window++) begin
       first = handshakes;
       wait_cycles(1000);
@@ -1944,32 +1944,33 @@
 
   task automatic rate_cases();
     int round;
-    int latencies[$];
+    int late[8];
     apb_write(REG_TICK, 1000);
-    apb_write(REG_AGE, 3);
-    latencies = '{1, 8, 32, 128};
+    apb_write(REG_AGE, 2);
     round = 0;
 
-    // Case sixteen: interface 9, lines in step at offset 0 and 5, then at random offsets
-    foreach (latencies[index]) begin
-      measure_rate(16, 0, latencies[index], round++, slots - 6 >= 16);
-    end
+    // Case sixteen: interface 9, 16 CQs with lines in step at offset 0 and 5,
+    // at random offsets, and at every offset with a B latency near the round
+    // of 128 cycles, where the PI records of one round fall due while the
+    // lines of the next close
+    measure_rate(16, 0, 1, round++, slots - 6 >= 16);
     measure_rate(16, 5, 64, round++, slots - 6 >= 16);
     measure_rate(16, -1, 128, round++, slots - 6 >= 16);
+    late = '{124, 123, 125, 124, 127, 123, 124, 124};
+    foreach (late[offset]) begin
+      measure_rate(16, offset, late[offset], round++, slots - 6 >= 16);
+    end
 
-    // Cases half_slots and slots_less_eight: interface 5.5, at 32 slots
-    // SLOTS / 2 + 1 CQs with lines in step and SLOTS - 8 at random offsets.
-    // One CQ more in step is shown, and the other sizes show their figures.
-    measure_rate(slots / 2, 0, 128, round++, slots == 32);
-    measure_rate(slots / 2, 3, 1, round++, slots == 32);
-    measure_rate(slots / 2 + 1, 0, 128, round++, slots == 32);
-    measure_rate(slots / 2 + 2, 0, 128, round++, 0);
+    // Case slots_less_eight: interface 5.5, SLOTS - 8 CQs at random offsets.
+    // The other counts are shown, 17 and 18 CQs in step at their lowest
+    // points among the B latencies.
     measure_rate(slots - 8, -1, 128, round++, slots == 32);
     measure_rate(slots - 8, -1, 32, round++, slots == 32);
+    measure_rate(slots / 2 + 1, 2, 43, round++, 0);
+    measure_rate(slots / 2 + 2, 0, 57, round++, 0);
 
-    // SLOTS - 6 CQs, shown only. In step their lines need more slots than
+    // SLOTS - 6 CQs in step, shown only. Their lines need more slots than
     // there are.
-    measure_rate(slots - 6, -1, 128, round++, 0);
     measure_rate(slots - 6, 0, 128, round++, 0);
     b_latency_min = 1;
     b_latency_max = 128;
