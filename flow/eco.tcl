@@ -117,8 +117,14 @@ foreach inst [$block getInsts] {
 unset_case_analysis [get_ports $flow(mode_ports)]
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $flow(setup_margin) -max_utilization $flow(max_util_repair)
-repair_timing -hold -hold_margin $flow(eco_hold_margin) -max_utilization $flow(max_util_repair)
+# Setup is repaired, and hold buffers placed, with 10 ps of setup in hand,
+# because the nets routed again after the repair run up to about that much
+# slower than the parasitics that the repair reads (r28: +6.3 ps estimated,
+# -2.4 ps at sign-off, behind a hold buffer on cpl_rx_cqn[10]).
+set eco_setup_margin 10.0
+repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $flow(max_util_repair)
+repair_timing -hold -hold_margin $flow(eco_hold_margin) -setup_margin $eco_setup_margin \
+  -max_utilization $flow(max_util_repair)
 
 # Unchanged cells are locked while the new and resized ones are legalized.
 set locked {}
