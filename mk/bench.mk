@@ -133,3 +133,22 @@ bench-late-drop: $(BENCH_LATE_DIR)/V$(BENCH_TOP)
 	fi; \
 	grep -m1 'BENCH FAIL' $(BENCH_LATE_DIR)/berror.log; \
 	echo "berror failed the late-drop ingress, as it must"
+
+# ------------------------------------------------------------------------------
+# Rate sweep over line offsets and B latencies, outside CI
+# ------------------------------------------------------------------------------
+
+RATE_JOBS    ?= 8
+RATE_RECORD  ?= $(BUILD)/records/rate_sweep.txt
+RATE_OFFSETS := 0 1 2 3 4 5 6 7
+RATE_SWEEP    = python3 scripts/rate_sweep.py --jobs $(RATE_JOBS)
+
+.PHONY: rate-sweep
+rate-sweep: $(BENCH_DIR)/verilator/V$(BENCH_TOP) $(BENCH_DIR)/slots16/V$(BENCH_TOP) $(BENCH_DIR)/slots48/V$(BENCH_TOP)
+	@mkdir -p $(dir $(RATE_RECORD))
+	$(RATE_SWEEP) --bench $< --slots 32 --cqs 16 17 18 26 --offsets $(RATE_OFFSETS) > $(RATE_RECORD)
+	$(RATE_SWEEP) --bench $< --slots 32 --cqs 24 26 --offsets -1 >> $(RATE_RECORD)
+	$(RATE_SWEEP) --bench $(BENCH_DIR)/slots48/V$(BENCH_TOP) --slots 48 --cqs 26 --offsets $(RATE_OFFSETS) >> $(RATE_RECORD)
+	$(RATE_SWEEP) --bench $(BENCH_DIR)/slots48/V$(BENCH_TOP) --slots 48 --cqs 40 --offsets -1 >> $(RATE_RECORD)
+	$(RATE_SWEEP) --bench $(BENCH_DIR)/slots16/V$(BENCH_TOP) --slots 16 --cqs 8 --offsets $(RATE_OFFSETS) >> $(RATE_RECORD)
+	@cat $(RATE_RECORD)

@@ -1736,6 +1736,28 @@
     int fresh[$];
     int drained[$];
     int last;
+    int sweep_cqs, sweep_offset, sweep_from, sweep_to;
+
+    // Rate sweep of scripts/rate_sweep.py instead of the run: one CQ count
+    // and line offset (-1 for random) over a range of B latencies, TICK and
+    // AGE at reset values, five windows after 3,000 cycles, nothing required
+    if ($value$plusargs("sweep_cqs=%d", sweep_cqs)) begin
+      sweep_offset = 0;
+      sweep_from   = 1;
+      sweep_to     = 128;
+      void'($value$plusargs("sweep_offset=%d", sweep_offset));
+      void'($value$plusargs("sweep_from=%d", sweep_from));
+      void'($value$plusargs("sweep_to=%d", sweep_to));
+      rate_settle  = 3000;
+      rate_windows = 5;
+      apb_write(REG_TICK, 1000);
+      apb_write(REG_AGE, 2);
+      for (int latency = sweep_from; latency <= sweep_to; latency++) begin
+        measure_rate(sweep_cqs, sweep_offset, latency, latency % 8, 0);
+      end
+      finish_run();
+      return;
+    end
 
     // Case pressure_close: with ageing too slow to matter, each slot opened beyond
     // SLOTS - 6 closes exactly the oldest open slot, in allocation order
@@ -1903,13 +1925,17 @@
   // Both ports offer every cycle to the CQs in turn. After 1,000 cycles to
   // settle, the completions taken in three windows of 1,000 cycles each must
   // reach 1,000 when the case is required.
+  int rate_settle  = 1000;
+  int rate_windows = 3;
+
   task automatic measure_rate(input int count, input int offset, input int latency, input int round,
                               input bit required);
     int     all[$];
-    int     taken[3];
+    int     taken[$];
     longint first;
     string  phase;
     string  note;
+    string  counts;
     rate_cqs(all, count, round, offset);
     b_latency_min  = latency;
     b_latency_max  = latency;
@@ -1919,16 +1945,18 @@
     rotate_next    = 0;
     progress_check = 1;
     start_streams();
-    wait_cycles(1000);
-    for (int window = 0; window < 3; window++) begin
+    wait_cycles(rate_settle);
+    counts = "";
+    for (int window = 0; window < rate_windows; window++) begin
       first = handshakes;
       wait_cycles(1000);
-      taken[window] = int'(handshakes - first);
+      taken.push_back(int'(handshakes - first));
+      counts = {counts, $sformatf(" %0d", taken[window])};
     end
     phase = offset < 0 ? "random" : $sformatf("%0d", offset);
     note  = required ? "" : " (not required)";
-    $display("rate %0d CQs, line offset %s, B latency %0d: %0d %0d %0d completions per 1000 cycles%s",
-             count, phase, latency, taken[0], taken[1], taken[2], note);
+    $display("rate %0d CQs, line offset %s, B latency %0d:%s completions per 1000 cycles%s",
+             count, phase, latency, counts, note);
     if (required) begin
       foreach (taken[window]) begin
         if (taken[window] < 1000) begin
