@@ -363,7 +363,9 @@ module cqc_drain
   // Data bursts go ahead of PI records, since every beat that waits keeps a
   // slot busy. Records wait behind them for at most RECORD_HOLD cycles from
   // the first cycle that one is waiting, and then go first until none waits.
-  localparam int RECORD_HOLD = 32;
+  // A longer hold would take a record past its bound of interface 9 at 16
+  // slots.
+  localparam int RECORD_HOLD = 24;
 
   logic [5:0] record_wait;
   logic       record_first;
