@@ -92,8 +92,9 @@ cover.
        write queue waits for a stream, while the streams wait for PI
        records queued behind it. Deadlock.
      - high
-     - PI records have their own queue with priority at AW and a kept
-       outstanding entry. A burst joins AW only with a stream and an entry.
+     - PI records have their own queue and a kept outstanding entry, and
+       go first at AW once one has waited 24 cycles. A burst joins AW only
+       with a stream and an entry.
      - model/message.m (``make model``), ``+test=many_cqs``
    * - R8
      - With the pair taken from ``s[4]``, slot 33 maps to pair 0, rows 4 to
@@ -175,8 +176,8 @@ on the RTL. The cases are named in the comments of the bench runs.
        and the burst of CQ 0 heads the single AW queue, so the PI records
        of their OKAY responses queue behind it and no stream ever frees.
      - high
-     - PI records have their own queue with priority at AW, and a burst
-       joins AW only with a stream and an outstanding entry (as R7).
+     - PI records have their own queue and a kept outstanding entry, and a
+       burst joins AW only with a stream and an entry (as R7).
      - ``make model``, ``+test=many_cqs``
    * - M2
      - ``FIXED_ERROR_FREEZE`` (message model). Of two bursts on one stream

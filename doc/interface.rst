@@ -439,14 +439,16 @@ open slot. The slot closes, and then drains as one burst, on the first of:
 * it is the oldest open slot and free plus draining slots fall below six.
 
 Closed slots drain one at a time, the oldest allocated first among those
-that close in the same cycle. With full lines and B latency 1 to 128
+that close in the same cycle. With full lines (TICK and AGE at their reset
+values, so that no slot ages out before it fills) and B latency 1 to 128
 cycles, the block with 32 slots sustains one completion per cycle for up to
-17 active CQs whose lines fill in step (fresh rings at PI = CI), at any
-line offset, and for up to 24 whose lines fill at random offsets. In step,
-18 active CQs take 934 to 946 completions per 1,000 cycles and 26 take 744
-to 801, because N lines that close together need about 2N slots until they
-drain. At random offsets 26 take 959 to 1,000 (bench many_cqs, seeds 1 to
-4). With more active CQs lines close early and throughput falls, but every
+16 active CQs whose lines fill in step (fresh rings at PI = CI), at any
+line offset, and for up to 24 whose lines fill at random offsets. Over
+every line offset and B latency from 1 to 128, 17 active CQs in step take
+at least 981 completions per 1,000 cycles, 18 at least 923 and 26 at least
+679, because N lines that close together need about 2N slots until they
+drain, and 26 at random offsets take at least 965 (``make rate-sweep``).
+With more active CQs lines close early and throughput falls, but every
 accepted CQE is still written or dropped as specified.
 
 5.6 PI records
@@ -796,14 +798,18 @@ Completion, handshake to CQE written (hit)     6 to 8 cycles, counting the
 Throughput, both ports offering                1,000 completions per 1,000
                                                cycles with 16 cached CQs,
                                                their lines in step or at
-                                               different times
-Throughput with events on 10% of completions   786 to 795 completions per
-                                               1,000 cycles, measured with 16
-                                               cached CQs, both ports
-                                               offering, B latency 64 and an
-                                               arm doorbell that fires at
-                                               once after every tenth
-                                               completion (not a floor)
+                                               different times, with full
+                                               lines (section 5.5)
+Throughput with events on 10% of completions   782 to 788 completions per
+                                               1,000 cycles in the workload
+                                               of specification 8.3 (16
+                                               CQs at PI 0, runs of eight
+                                               per port, TICK 64, AGE 2, B
+                                               latency 64 after the last W
+                                               beat, an arm doorbell to a
+                                               random CQ with CI 1 to 24
+                                               behind after every tenth
+                                               completion); not a floor
 Operation issue to its event on ``ev_valid``   at least 7 cycles
 Event, from the handshake of the completion    at most 48 cycles
 or doorbell (hit) that fires it, or from the

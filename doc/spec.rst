@@ -420,8 +420,9 @@ SLOTS Data macros  Slot address       Macros       Full-rate active CQs,
                    macros             in total     in step / random offsets
 ===== ============ ================== ============ ==========================
 16    2            1                  10           none (section 19)
-32    4            1                  12           17 / 24
-48    6            2                  15           26 / 40 at B latency 32
+32    4            1                  12           16 / 24
+48    6            2                  15           26 / 40 at B latency
+                                                   up to 117
 ===== ============ ================== ============ ==========================
 
 7 Coalescing and drain
@@ -464,9 +465,10 @@ completion could issue, and slots would close only by age, ticks later.
 When the lines of N active CQs fill in step, N lines close within N cycles
 while N new lines open, so about 2N slots are busy at the peak, less the
 lines that drain meanwhile at four to five cycles each. At 32 slots the
-bench measures full rate with up to 17 active CQs in step at any B latency
-(18 take 934 to 946 per 1,000 cycles) and with up to 24 at random line
-offsets (26 take 959 to 1,000). With more, lines close early, and
+bench measures full rate with up to 16 active CQs in step at any line
+offset and B latency (17 take at least 981 per 1,000 cycles and 18 at
+least 923) and with up to 24 at random line offsets (26 take at least
+965). With more, lines close early, and
 throughput is bounded by the tracker's outstanding writes over the B
 latency. For example, half-full lines with one PI record per burst allow
 48 / 128 writes per cycle, 0.19 bursts of four CQEs, or 0.75 completions per
@@ -503,9 +505,15 @@ outstanding entry, and a burst is granted only while two entries are free.
 The head burst of the drain is matched against the streams in one cycle and
 granted from the registered match in the next, so at most one burst is
 granted every two cycles. Full lines need one burst every eight cycles. PI
-records have their own queue, which has priority at AW. Without the separate queue, 32 CQs holding all streams and a burst of a
-33rd CQ at the head of a single queue would deadlock, because the streams
-wait for PI records queued behind that burst.
+records have their own queue. Without it, 32 CQs holding all streams and a
+burst of a 33rd CQ at the head of a single queue would deadlock, because
+the streams wait for PI records queued behind that burst. At AW the data
+bursts go first, because every beat that waits keeps a slot busy, and once
+a record has waited 24 cycles the records go first until none waits. With
+the lines of 16 CQs in step, PI records that fall due while the lines close
+then no longer hold back the drain. No record waits more than 24 cycles
+behind bursts; a longer hold would take a record past the bound of
+interface 9 at 16 slots.
 
 The tracker size follows from the full load. With full lines there is one
 four-beat burst and at most one PI record per eight completions, so 0.25
@@ -555,10 +563,15 @@ may arrive from P5 in the next cycle, which the issue credit no longer
 counts. While a write-error event holds its entry, the credit is the free
 entries minus one (section 8.4). Each event holds its entry until the B response of the PI record
 that covers it, at least two B latencies after its CQE, so the table limits
-the rate of events. With both ports offering to 16 cached CQs, a B latency
-of 64 cycles and an arm doorbell that fires at once after every tenth
-completion, the workload run measured 786 to 795 completions per 1,000
-cycles (seeds 1 to 3). The rate falls as the B latency grows. The full rate
+the rate of events. The workload run measured 782 to 788 completions per
+1,000 cycles (seeds 1 to 3, ten windows each) with 16 cached CQs on fresh
+4,096-entry rings at PI 0 with moderation off, each port sending runs of
+eight completions to one of its own eight CQs, TICK 64 and AGE 2, a B
+latency of 64 cycles after the last W beat, and after every tenth
+completion an arm doorbell to a random one of the 16 CQs with a CI 1 to 24
+CQEs behind those in host memory, so that it fires at once. Other spreads
+of the completions and doorbells give other figures, and the rate falls as
+the B latency grows. The full rate
 of section 17 is measured in a window of the workload that raises no
 events.
 
@@ -1056,7 +1069,7 @@ Streams 32                       one per active CQ with       8.1
                                  rate
 Slot credit 6                    P1 to P5 plus the            7
                                  completion to issue
-Active CQs at full rate 17, 24   measured, lines in step and  7
+Active CQs at full rate 16, 24   measured, lines in step and  7
                                  at random offsets (26 for
                                  32 slots - 6 not met)
 Completion latency 6 to 8        C0 + 0 to 2 wait + P1 to P5  5.6
@@ -1173,18 +1186,22 @@ Run                 Content
                     against traffic
 +test=many_cqs      40 active CQs with B latency 128, forward progress and
                     every CQE in memory, pressure closes. Full rate with 16
-                    cached CQs whose lines fill in step or at random offsets,
-                    B latency 1 to 128, with ``SLOTS`` / 2 CQs in step and
-                    ``SLOTS`` - 8 at random offsets (required at 32 slots),
-                    and the figures of ``SLOTS`` - 6 CQs
+                    cached CQs whose lines fill in step, at every line
+                    offset near the B latency of one round, or at random
+                    offsets, and with ``SLOTS`` - 8 at random offsets
+                    (required at 32 slots), and the figures of
+                    ``SLOTS`` / 2 + 1, ``SLOTS`` / 2 + 2 and ``SLOTS`` - 6
+                    CQs in step
 =================== ===========================================================
 
 The slot tests also run with ``SLOTS`` at 16 and 48 outside the sign-off
 configuration, through ``make bench-slots``. At 16 slots one macro pair
 holds every slot, so the drain shares its pair with every write, and 8 CQs
-in step take 860 to 870 completions per 1,000 cycles. At 48 slots 26 CQs in
-step take 1,000, and 40 at random offsets take 1,000 at B latency 32 and
-911 to 939 at 128, where they need more than 32 streams.
+in step take at least 850 completions per 1,000 cycles. At 48 slots 26 CQs
+in step take 1,000, and 40 at random offsets take 1,000 up to B latency
+117 and at least 907 above it, where they need more than 32 streams. These
+figures come from ``make rate-sweep`` over every line offset and B latency
+from 1 to 128.
 
 The sign-off command checks the testbench on the RTL and netlists, coverage
 (90% of lines and branches from RTL freeze), mutants, equivalence,
