@@ -323,6 +323,7 @@ module proof_coalesce
     .SLOTS (SLOTS)
   ) u_coalesce (
     .clk_gated (coalesce_clk),
+    .test_mode (1'b0),
     .active    (coalesce_active),
     .*
   );
@@ -576,6 +577,7 @@ module proof_order_idle
     .SLOTS (SLOTS)
   ) u_order (
     .clk_gated         (order_clk),
+    .test_mode         (1'b0),
     .active            (order_active),
     .issue_valid       (issue_seen),
     .burst_valid       (burst_seen),

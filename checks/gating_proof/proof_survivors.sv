@@ -80,6 +80,7 @@ module proof_coalesce_p4
     .clk_gated (coalesce_clk),
     .reset (reset),
     .scan_en (scan_en),
+    .test_mode (1'b0),
     .active (active),
     .p4_op (p4_op_top),
     .p4_cqe (p4_cqe),
@@ -190,6 +191,7 @@ module proof_coalesce_free
     .clk_gated (coalesce_clk),
     .reset (reset),
     .scan_en (scan_en),
+    .test_mode (1'b0),
     .active (active),
     .p4_op (p4_op_top),
     .p4_cqe (p4_cqe),
@@ -330,6 +332,7 @@ module proof_order_probe
     .SLOTS (SLOTS)
   ) u_order (
     .clk_gated (order_clk),
+    .test_mode (1'b0),
     .*
   );
 
