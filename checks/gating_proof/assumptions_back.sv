@@ -3,6 +3,9 @@
 // Input assumptions of the back unit-gate proofs
 // =============================================================================
 
+// Every checker is off in test mode, since the proofs hold test_mode at 0 and
+// a scan shift fills the flops with shifted data.
+
 // -----------------------------------------------------------------------------
 // Command done or retry after its grant
 // -----------------------------------------------------------------------------
@@ -12,6 +15,7 @@
 module regs_command_assumption (
   input  logic clk,
   input  logic reset,
+  input  logic test_mode,
   input  logic command_req_valid,
   input  logic command_grant,
   input  logic command_done,
@@ -31,7 +35,7 @@ module regs_command_assumption (
   end
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && !test_mode) begin
       assert (!command_done || command_owed)
         else $error("command done with no granted command waiting for it");
       assert (!command_retry || (command_owed && !command_done))
@@ -41,7 +45,8 @@ module regs_command_assumption (
 
 endmodule
 
-bind cqc_regs regs_command_assumption u_command_assumption (.*);
+// cqc_regs has no test_mode port, so the checker takes the top's
+bind cqc_regs regs_command_assumption u_command_assumption (.test_mode (aswan_cqc.test_mode), .*);
 
 // -----------------------------------------------------------------------------
 // Slot count seen by the tracker
@@ -52,6 +57,7 @@ bind cqc_regs regs_command_assumption u_command_assumption (.*);
 module back_slots_assumption (
   input  logic clk,
   input  logic reset,
+  input  logic test_mode,
   input  logic slots_idle,
   input  logic line_valid,
   input  logic close_valid
@@ -64,7 +70,7 @@ module back_slots_assumption (
   end
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && !test_mode) begin
       assert (!(slots_idle_last && !slots_idle) || line_valid)
         else $error("slots_idle fell without line_valid");
       assert (!close_valid || !slots_idle)
@@ -93,6 +99,7 @@ module tracker_inputs_assumption
 ) (
   input  logic                     clk,
   input  logic                     reset,
+  input  logic                     test_mode,
   input  logic                     sweep_done,
   input  logic                     slots_idle,
   input  logic                     drain_idle,
@@ -158,7 +165,7 @@ module tracker_inputs_assumption
   end
 
   always_ff @(posedge clk) begin
-    if (armed && !reset) begin
+    if (armed && !reset && !test_mode) begin
       assert (!(drain_idle_last && slots_idle_last && !record_valid_last) || drain_idle)
         else $error("drain_idle fell with no close or record before it");
       assert (!issue_valid || owed[issue_stream] != 6'd0)

@@ -5,7 +5,9 @@
 
 // The units' own clocks stop while their gates are closed, so every checker
 // samples on the free-running clock and is bound into the top where the
-// unit has none. A checker starts once it has seen a reset.
+// unit has none. A checker starts once it has seen a reset, and it is off
+// in test mode, since the proofs hold test_mode at 0 and a scan shift fills
+// the flops with shifted data.
 
 // -----------------------------------------------------------------------------
 // Pipeline answers to the ingress
@@ -20,6 +22,7 @@ module front_answer_assumption
 (
   input  logic       clk,
   input  logic       reset,
+  input  logic       test_mode,
   input  logic       p1_valid,
   input  op_t        p1_op,
   input  logic [1:0] p1_source,
@@ -44,7 +47,7 @@ module front_answer_assumption
   end
 
   always_ff @(posedge clk) begin
-    if (armed) begin
+    if (armed && !test_mode) begin
       assert (!answer_due || (p2_commit ^ p2_rewind))
         else $error("no single commit or rewind for the operation due from P1");
       assert (answer_due || !(p2_commit || p2_rewind))
@@ -66,6 +69,7 @@ bind aswan_cqc front_answer_assumption u_front_answer_assumption (.*);
 module fill_request_assumption (
   input  logic clk,
   input  logic reset,
+  input  logic test_mode,
   input  logic fill_req_valid,
   input  logic fill_grant
 );
@@ -83,7 +87,7 @@ module fill_request_assumption (
   end
 
   always_ff @(posedge clk) begin
-    if (armed) begin
+    if (armed && !test_mode) begin
       assert (!fill_held || fill_req_valid)
         else $error("fill request withdrawn without a grant");
     end
@@ -97,6 +101,7 @@ bind aswan_cqc fill_request_assumption u_fill_request_assumption (.*);
 module regs_request_assumption (
   input  logic clk,
   input  logic reset,
+  input  logic test_mode,
   input  logic command_req_valid,
   input  logic command_grant
 );
@@ -114,7 +119,7 @@ module regs_request_assumption (
   end
 
   always_ff @(posedge clk) begin
-    if (armed) begin
+    if (armed && !test_mode) begin
       assert (!command_held || command_req_valid)
         else $error("command request withdrawn without a grant");
     end
@@ -122,7 +127,8 @@ module regs_request_assumption (
 
 endmodule
 
-bind cqc_regs regs_request_assumption u_request_assumption (.*);
+// cqc_regs has no test_mode port, so the checker takes the top's
+bind cqc_regs regs_request_assumption u_request_assumption (.test_mode (aswan_cqc.test_mode), .*);
 
 // -----------------------------------------------------------------------------
 // Grants and fill dones seen by the fill unit
@@ -132,6 +138,7 @@ bind cqc_regs regs_request_assumption u_request_assumption (.*);
 module fill_grant_assumption (
   input  logic clk,
   input  logic reset,
+  input  logic test_mode,
   input  logic fill_req_valid,
   input  logic fill_grant,
   input  logic evict_req_valid,
@@ -145,7 +152,7 @@ module fill_grant_assumption (
   end
 
   always_ff @(posedge clk) begin
-    if (armed) begin
+    if (armed && !test_mode) begin
       assert (!fill_grant || fill_req_valid)
         else $error("fill grant with no fill request");
       assert (!evict_grant || evict_req_valid)
@@ -162,6 +169,7 @@ bind aswan_cqc fill_grant_assumption u_fill_grant_assumption (.*);
 module fill_done_assumption (
   input  logic       clk,
   input  logic       reset,
+  input  logic       test_mode,
   input  logic       fill_req_valid,
   input  logic       fill_req_mshr,
   input  logic       fill_grant,
@@ -183,7 +191,7 @@ module fill_done_assumption (
   end
 
   always_ff @(posedge clk) begin
-    if (armed) begin
+    if (armed && !test_mode) begin
       assert (mshr_done != 2'b11)
         else $error("fill done for both MSHRs in one cycle");
       assert ((mshr_done & ~done_owed) == 2'b00)
@@ -204,6 +212,7 @@ bind aswan_cqc fill_done_assumption u_fill_done_assumption (.*);
 module lookup_sweep_assumption (
   input  logic clk,
   input  logic reset,
+  input  logic test_mode,
   input  logic p1_valid,
   input  logic sweep_done
 );
@@ -215,7 +224,7 @@ module lookup_sweep_assumption (
   end
 
   always_ff @(posedge clk) begin
-    if (armed) begin
+    if (armed && !test_mode) begin
       assert (!p1_valid || sweep_done)
         else $error("operation in P1 before the tag sweep is done");
     end
