@@ -395,6 +395,33 @@ module aswan_cqc_tb;
     else doorbell_blockers.push_back(blocker);
   endfunction
 
+  // A doorbell taken while its CQ was cached can still wait in the doorbell
+  // queue, behind older doorbells that missed, when that CQ is evicted. It then
+  // misses in turn and holds the younger doorbells until its own fill returns,
+  // so they can issue after evicts of their own CQs. An evict of a CQ with a
+  // doorbell in the issue window therefore blocks the doorbells until the
+  // CQ's next fill returns; if no fill of the CQ is offered within
+  // DOORBELL_WINDOW cycles of the evict and of every older doorbell blocker,
+  // the doorbell had issued before the evict and the blocker is dropped.
+  localparam int EVICT_BLOCKER = -2;
+  int unsigned evict_doorbell_blockers = 0;
+  int unsigned evict_doorbell_fills    = 0;
+
+  function automatic void block_doorbells_at_evict(int cqn);
+    blocker_t blocker;
+    if (!doorbell_taken.exists(cqn) || doorbell_taken[cqn] < issue_window_start()) return;
+    blocker = '{EVICT_BLOCKER, cqn, -1, cycle, 0};
+    doorbell_blockers.push_back(blocker);
+    evict_doorbell_blockers++;
+  endfunction
+
+  function automatic bit older_doorbell_blocker(int index);
+    foreach (doorbell_blockers[other]) begin
+      if (other != index && doorbell_blockers[other].cycle < doorbell_blockers[index].cycle) return 1;
+    end
+    return 0;
+  endfunction
+
   function automatic void drop_watches_of(int cqn);
     int first[2];
     int passed[$];
@@ -560,7 +587,13 @@ module aswan_cqc_tb;
       if (rx_blockers[index].free_cycle >= 0 && cycle >= rx_blockers[index].free_cycle) rx_blockers.delete(index);
     end
     for (int index = doorbell_blockers.size() - 1; index >= 0; index--) begin
+      int cqn;
+      cqn = doorbell_blockers[index].cqn;
       if (doorbell_blockers[index].free_cycle >= 0 && cycle >= doorbell_blockers[index].free_cycle) begin
+        doorbell_blockers.delete(index);
+      end else if (doorbell_blockers[index].serial == EVICT_BLOCKER && doorbell_blockers[index].free_cycle < 0 &&
+                   !(fill_offered.exists(cqn) && fill_offered[cqn] >= doorbell_blockers[index].cycle) &&
+                   cycle > doorbell_blockers[index].cycle + DOORBELL_WINDOW && !older_doorbell_blocker(index)) begin
         doorbell_blockers.delete(index);
       end
     end
@@ -1054,8 +1087,18 @@ module aswan_cqc_tb;
                577'({cs_req_evict, cs_req_cqn, cs_req_data}));
     if (cs_req_valid && !(last_cs_valid && !last_cs_ready)) begin
       drop_watches_of(int'(cs_req_cqn));
-      if (cs_req_evict) evict_offered_in_set[int'(cs_req_cqn[5:0])] = cycle;
-      else fill_offered[int'(cs_req_cqn)] = cycle;
+      if (cs_req_evict) begin
+        evict_offered_in_set[int'(cs_req_cqn[5:0])] = cycle;
+        block_doorbells_at_evict(int'(cs_req_cqn));
+      end else begin
+        foreach (doorbell_blockers[index]) begin
+          if (doorbell_blockers[index].serial == EVICT_BLOCKER && doorbell_blockers[index].cqn == int'(cs_req_cqn) &&
+              !(fill_offered.exists(int'(cs_req_cqn)) && fill_offered[int'(cs_req_cqn)] >= doorbell_blockers[index].cycle)) begin
+            evict_doorbell_fills++;
+          end
+        end
+        fill_offered[int'(cs_req_cqn)] = cycle;
+      end
     end
     if (cs_req_valid && cs_req_ready) begin
       if (cs_req_evict) begin
@@ -1675,6 +1718,8 @@ module aswan_cqc_tb;
     endcase
     $display("checked %0d completions, %0d CQEs in memory, %0d PI records, %0d events, %0d evicts, %0d fills",
              count_completions, checked_cqes, checked_records, count_events, checked_evicts, checked_fills);
+    $display("doorbell blockers at evicts: %0d, followed by a fill of their CQ: %0d",
+             evict_doorbell_blockers, evict_doorbell_fills);
     $display("hit CQEs taken: %0d, timed: %0d, not timed: %0d", hit_taken + drop_written,
              hit_checks, hit_taken + drop_written - hit_checks);
     $display("hit CQEs not timed because ev_ready was refused meanwhile: %0d", hit_exempt);
