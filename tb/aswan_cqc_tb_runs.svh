@@ -1990,8 +1990,8 @@
     end
 
     // Case slots_less_eight: interface 5.5, SLOTS - 8 CQs at random offsets.
-    // The other counts are shown, 17 and 18 CQs in step at their lowest
-    // points among the B latencies.
+    // The other counts are shown, 17 and 18 CQs in step at low points among
+    // the B latencies.
     measure_rate(slots - 8, -1, 128, round++, slots == 32);
     measure_rate(slots - 8, -1, 32, round++, slots == 32);
     measure_rate(slots / 2 + 1, 2, 43, round++, 0);
