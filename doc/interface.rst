@@ -445,9 +445,9 @@ cycles, the block with 32 slots sustains one completion per cycle for up to
 16 active CQs whose lines fill in step (fresh rings at PI = CI), at any
 line offset, and for up to 24 whose lines fill at random offsets. Over
 every line offset and B latency from 1 to 128, 17 active CQs in step take
-at least 981 completions per 1,000 cycles, 18 at least 923 and 26 at least
-679, because N lines that close together need about 2N slots until they
-drain, and 26 at random offsets take at least 965 (``make rate-sweep``).
+at least 986 completions per 1,000 cycles, 18 at least 916 and 26 at least
+662, because N lines that close together need about 2N slots until they
+drain, and 26 at random offsets take at least 948 (``make rate-sweep``).
 With more active CQs lines close early and throughput falls, but every
 accepted CQE is still written or dropped as specified.
 

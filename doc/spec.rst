@@ -422,7 +422,7 @@ SLOTS Data macros  Slot address       Macros       Full-rate active CQs,
 16    2            1                  10           none (section 19)
 32    4            1                  12           16 / 24
 48    6            2                  15           26 / 40 at B latency
-                                                   up to 117
+                                                   up to 116
 ===== ============ ================== ============ ==========================
 
 7 Coalescing and drain
@@ -466,9 +466,9 @@ When the lines of N active CQs fill in step, N lines close within N cycles
 while N new lines open, so about 2N slots are busy at the peak, less the
 lines that drain meanwhile at four to five cycles each. At 32 slots the
 bench measures full rate with up to 16 active CQs in step at any line
-offset and B latency (17 take at least 981 per 1,000 cycles and 18 at
-least 923) and with up to 24 at random line offsets (26 take at least
-965). With more, lines close early, and
+offset and B latency (17 take at least 986 per 1,000 cycles and 18 at
+least 916) and with up to 24 at random line offsets (26 take at least
+948). With more, lines close early, and
 throughput is bounded by the tracker's outstanding writes over the B
 latency. For example, half-full lines with one PI record per burst allow
 48 / 128 writes per cycle, 0.19 bursts of four CQEs, or 0.75 completions per
@@ -1197,9 +1197,9 @@ Run                 Content
 The slot tests also run with ``SLOTS`` at 16 and 48 outside the sign-off
 configuration, through ``make bench-slots``. At 16 slots one macro pair
 holds every slot, so the drain shares its pair with every write, and 8 CQs
-in step take at least 850 completions per 1,000 cycles. At 48 slots 26 CQs
+in step take at least 770 completions per 1,000 cycles. At 48 slots 26 CQs
 in step take 1,000, and 40 at random offsets take 1,000 up to B latency
-117 and at least 907 above it, where they need more than 32 streams. These
+116 and at least 915 above it, where they need more than 32 streams. These
 figures come from ``make rate-sweep`` over every line offset and B latency
 from 1 to 128.
 
