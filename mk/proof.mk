@@ -6,6 +6,9 @@
 PROOF_DIR     ?= $(BUILD)/gating_proof
 PROOF_JOBS    ?= 3
 PROOF_TIMEOUT ?= 3600
+# The induction of front_ingress took 2,650 s on the RTL of layout r29 and
+# was undecided twice at 1,200 s.
+PROOF_PDR_SECONDS ?= 3000
 
 # Every proof must end "equivalent", and the drain variant with a weakened
 # ring gate, the free-input case of survivor 91, the tracker with B6 put
@@ -27,4 +30,5 @@ PROOF_NAMES   ?= store_coalesce store_order store_drain store_lookup bad_store_d
 gating-proof:
 	@mkdir -p $(PROOF_DIR)
 	TMPDIR=/tmp python3 checks/gating_proof/run_proofs.py --build $(PROOF_DIR) \
-	  --proofs $(PROOF_NAMES) --jobs $(PROOF_JOBS) --proof-timeout $(PROOF_TIMEOUT)
+	  --proofs $(PROOF_NAMES) --jobs $(PROOF_JOBS) --proof-timeout $(PROOF_TIMEOUT) \
+	  --pdr-seconds $(PROOF_PDR_SECONDS)
