@@ -294,7 +294,7 @@ running beside it.
 | `make gating-proof` | proofs from reset that the store gates and the unit gates of every unit but the tracker keep the function, some under stated assumptions, the tracker's at reduced size, with the failing cases (outside CI; 26 of 26 cases as expected on the RTL of layout r29, front_ingress alone taking 45 minutes) |
 | `make gating-sim` | the bench with every clock gate open, compared port by port with the gated design (outside CI; `BENCH_CHECK_SIM=verilator` builds in Verilator, 50 minutes at 3 jobs with the machine busy) |
 | `make assumption-sim` | the bench with the gate proofs' assumptions bound as assertions (outside CI, under a minute) |
-| `make signoff` | every stage from a clean checkout to GDS, the views, the whole sign-off run recording `runs/signoff.csv`, then the own checks |
+| `make signoff` | every stage from a clean checkout to GDS, the views, the whole sign-off run recording `runs/signoff.csv`, then the own checks (r29: about 30 minutes to the ECO's GDS at 8 threads, 95 minutes of sign-off at 6 jobs) |
 | `make release` | the whole sign-off run with the release bars on the same build (the sign-off command refuses `--record` and `--release` in one run) |
 
 `build/` holds every result and is never committed; a stage reruns only when
