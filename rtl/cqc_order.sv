@@ -903,6 +903,7 @@ module cqc_order
   // new error waits meanwhile. The ports may have raised ready on the credit
   // in the cycle of the error, so the credit must not fall with it.
   logic [COUNT_W-1:0] credit_next;
+  logic               back_idle_next;
   logic               error_held;
   logic               error_held_next;
   logic [COUNT_W-1:0] held_back;
@@ -910,6 +911,8 @@ module cqc_order
   assign credit_next     = wait_free_count - COUNT_W'(intake_event) - COUNT_W'(error_write);
   assign error_held_next = error_write | (error_held & ~(event_pop & (event_kind == EV_WRITE_ERR)));
   assign held_back       = error_held_next ? COUNT_W'(1) : COUNT_W'(2);
+  assign back_idle_next  = slots_idle & drain_idle & ~(|stream_valid) & ~record_valid &
+                           (entries_free == 6'(OUTSTANDING)) & (b_count == 2'd0);
 
   always_ff @(posedge clk_gated) begin
     if (reset) begin
@@ -926,20 +929,45 @@ module cqc_order
                       (credit_next - held_back > COUNT_W'(15)) ? 4'd15 : 4'(credit_next - held_back);
       werr_pulse   <= b_take & b_error;
       outstanding  <= 6'(OUTSTANDING) - (entries_free + 6'(b_take) - 6'(grant_valid) - 6'(record_emit));
-      back_idle    <= slots_idle & drain_idle & ~(|stream_valid) & ~record_valid &
-                      (entries_free == 6'(OUTSTANDING)) & (b_count == 2'd0);
+      back_idle    <= back_idle_next;
     end
   end
 
-  // The credit and status registers follow the unit's state a cycle late, so
-  // the gate stays open for one cycle after the unit falls idle (design
-  // review, finding B6).
-  logic busy;
-  logic busy_last;
+  // The unit is clocked in a cycle in which one of its registers can change:
+  // an input event, a B in the ring, a record taken or popped, a stream that
+  // frees, an error request, an event that leaves or a waiting event that
+  // moves, readies or drops on map or stream state, a pulse of the cycle
+  // before, or a change of the idle status. Writes that are only outstanding
+  // keep it stopped. The credit and status registers follow the unit's state
+  // a cycle late, so the gate stays open for one cycle after the last of
+  // these (design review, finding B6).
+  logic                busy;
+  logic                busy_last;
+  logic                stream_releasing;
+  logic [WAITING-1:0]  wait_react;
 
-  assign busy = reset | request_valid | line_valid | burst_valid | issue_valid | record_valid |
-                (|stream_valid) | (|wait_valid) | error_request_valid | (b_count != 2'd0) |
-                ~back_idle;
+  always_comb begin
+    stream_releasing = 1'b0;
+    for (int s = 0; s < STREAMS; s++) begin
+      if (stream_valid[s] & (stream_held[s] == 6'd0) & ~stream_in_flight[s] & ~stream_queued[s] &
+          (~stream_error[s] | (stream_error_done[s] & ~stream_error_request[s]))) begin
+        stream_releasing = 1'b1;
+      end
+    end
+    for (int i = 0; i < WAITING; i++) begin
+      wait_react[i] = wait_valid[i] & ~wait_ready[i] &
+                      (wait_on_stream[i] ? stream_error[wait_tag[i][4:0]]
+                                         : |((map_streamed | map_dropped | map_freed) &
+                                             (SLOTS'(1) << wait_tag[i][SLOT_W-1:0])));
+    end
+  end
+
+  assign busy = reset | request_valid | line_valid | burst_valid | issue_valid | (b_count != 2'd0) |
+                (record_valid & record_ready) | ((queue_count != 6'd0) & record_load) |
+                stream_releasing | (~error_request_valid & (|stream_error_request)) |
+                (error_request_valid & error_req_ready) | event_pop | (|wait_react) |
+                update_valid | ack_valid | (|stream_freed) | line_pending |
+                (back_idle != back_idle_next);
 
   always_ff @(posedge clk_gated) begin
     busy_last <= busy;
