@@ -90,6 +90,30 @@ bench-slots: $(foreach slots,$(BENCH_SLOTS),$(BENCH_DIR)/slots$(slots)/V$(BENCH_
 	exit $$failed
 
 # ------------------------------------------------------------------------------
+# Unit clock-gate duty at partial load
+# ------------------------------------------------------------------------------
+
+# The bench with tb/gate_duty.sv bound into the block: the partial run, one
+# completion per eight cycles, must pass and the tracker's unit-gate enable
+# must be high in at most half of the window that the power check traces.
+# The sign-off bench stays at the block's ports, so this build is its own.
+DUTY_DIR := $(BENCH_DIR)/gate_duty
+
+$(DUTY_DIR)/V$(BENCH_TOP): $(BENCH_DEPS) tb/gate_duty.sv
+	@mkdir -p $(DUTY_DIR)
+	$(VERILATOR) $(VERILATOR_OPTS) -Mdir $(DUTY_DIR) $(BENCH_RTL) $(BENCH_FILES) tb/gate_duty.sv \
+	  > $(DUTY_DIR)/verilator.log 2>&1 || (tail -30 $(DUTY_DIR)/verilator.log; exit 1)
+
+.PHONY: bench-gate-duty
+bench-gate-duty: $(DUTY_DIR)/V$(BENCH_TOP)
+	@log=$(DUTY_DIR)/partial.log; \
+	$< +test=partial +seed=$(BENCH_SEED) +period_ns=1 > $$log 2>&1; \
+	grep '^GATE DUTY' $$log; \
+	if ! grep -q '^GATE DUTY PASS' $$log; then echo "FAIL  gate duty: no passing duty line in $$log"; exit 1; fi; \
+	if [ "$$(grep -v '^- ' $$log | tail -n 1)" != "BENCH PASS" ]; then echo "FAIL  partial: $$(grep -m1 'BENCH FAIL' $$log)"; exit 1; fi; \
+	echo "pass  gate duty at partial load"
+
+# ------------------------------------------------------------------------------
 # Runs in the simulator
 # ------------------------------------------------------------------------------
 

@@ -4,7 +4,7 @@
 # ==============================================================================
 
 CI_OUT  ?= $(BUILD)/ci
-CI_STEPS = function synth place-ci equiv-placed early layout-check layout-check-fails
+CI_STEPS = function bench-gate-duty synth place-ci equiv-placed early layout-check layout-check-fails
 
 PLACED_DEF     = $(LAYOUT_RESULTS)/2_global.def
 PLACED_NETLIST = $(LAYOUT_RESULTS)/2_global.v
@@ -16,6 +16,9 @@ PLACED_NETLIST = $(LAYOUT_RESULTS)/2_global.v
 .PHONY: ci-function
 ci-function:
 	$(SIGNOFF) run signoff/aswan_cqc.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/function
+
+.PHONY: ci-bench-gate-duty
+ci-bench-gate-duty: bench-gate-duty
 
 .PHONY: ci-synth
 ci-synth: synth
