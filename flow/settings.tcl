@@ -177,8 +177,10 @@ set flow(clock_late_margin)  20.0
 # ECO
 # ------------------------------------------------------------------------------
 
-# On sign-off's own parasitics the hold reserve is only for rounding.
-set flow(eco_hold_margin)    5.0
+# The hold reserve covers the nets that the ECO routes again, which read up
+# to 2 ps faster at sign-off (r30 at 5 ps: +6.2 ps estimated, +4.4 ps at
+# sign-off on cpl_rx_cqe[160]), and keeps 6 ps at FF for the chip's timing.
+set flow(eco_hold_margin)    8.0
 
 # Names that sign-off may give each corner's SPEF
 set flow(signoff_corners)    {ss {SS ss slow} ff {FF ff fast}}
