@@ -165,14 +165,16 @@ bench-late-drop: $(BENCH_LATE_DIR)/V$(BENCH_TOP)
 RATE_JOBS    ?= 8
 RATE_RECORD  ?= $(BUILD)/records/rate_sweep.txt
 RATE_OFFSETS := 0 1 2 3 4 5 6 7
+# Sweeps of B latency 1 to 128 at random line offsets, a draw for each run
+RATE_DRAWS   ?= 10
 RATE_SWEEP    = python3 scripts/rate_sweep.py --jobs $(RATE_JOBS)
 
 .PHONY: rate-sweep
 rate-sweep: $(BENCH_DIR)/verilator/V$(BENCH_TOP) $(BENCH_DIR)/slots16/V$(BENCH_TOP) $(BENCH_DIR)/slots48/V$(BENCH_TOP)
 	@mkdir -p $(dir $(RATE_RECORD))
 	$(RATE_SWEEP) --bench $< --slots 32 --cqs 16 17 18 26 --offsets $(RATE_OFFSETS) > $(RATE_RECORD)
-	$(RATE_SWEEP) --bench $< --slots 32 --cqs 24 26 --offsets -1 >> $(RATE_RECORD)
+	$(RATE_SWEEP) --bench $< --slots 32 --cqs 16 24 26 --offsets -1 --draws $(RATE_DRAWS) >> $(RATE_RECORD)
 	$(RATE_SWEEP) --bench $(BENCH_DIR)/slots48/V$(BENCH_TOP) --slots 48 --cqs 26 --offsets $(RATE_OFFSETS) >> $(RATE_RECORD)
-	$(RATE_SWEEP) --bench $(BENCH_DIR)/slots48/V$(BENCH_TOP) --slots 48 --cqs 40 --offsets -1 >> $(RATE_RECORD)
+	$(RATE_SWEEP) --bench $(BENCH_DIR)/slots48/V$(BENCH_TOP) --slots 48 --cqs 40 --offsets -1 --draws $(RATE_DRAWS) >> $(RATE_RECORD)
 	$(RATE_SWEEP) --bench $(BENCH_DIR)/slots16/V$(BENCH_TOP) --slots 16 --cqs 8 --offsets $(RATE_OFFSETS) >> $(RATE_RECORD)
 	@cat $(RATE_RECORD)
