@@ -443,13 +443,15 @@ that close in the same cycle. With full lines (TICK and AGE at their reset
 values, so that no slot ages out before it fills) and B latency 1 to 128
 cycles, the block with 32 slots sustains one completion per cycle for up to
 16 active CQs whose lines fill in step (fresh rings at PI = CI), at any
-line offset, and for up to 24 whose lines fill at random offsets. Over
-every line offset and B latency from 1 to 128, 17 active CQs in step take
-at least 986 completions per 1,000 cycles, 18 at least 916 and 26 at least
-662, because N lines that close together need about 2N slots until they
-drain, and 26 at random offsets take at least 948 (``make rate-sweep``).
-With more active CQs lines close early and throughput falls, but every
-accepted CQE is still written or dropped as specified.
+line offset. Over every line offset and B latency from 1 to 128, 17 active
+CQs in step take at least 986 completions per 1,000 cycles and 18 at least
+916. More in step take less, because N lines that close together need
+about 2N slots until they drain. At random line offsets the rate depends
+on the draw. Of 1,280 draws over B latency 1 to 128 (``make rate-sweep``),
+16 active CQs took 1,000 in every one, 24 in all but 2 (970 the lowest)
+and 26 in all but 134 (910 the lowest). With more active CQs lines close
+early and throughput falls, but every accepted CQE is still written or
+dropped as specified.
 
 5.6 PI records
 --------------
@@ -796,19 +798,20 @@ Completion, handshake to issue (hit)           at most 2 cycles
 Completion, handshake to CQE written (hit)     6 to 8 cycles, counting the
                                                handshake cycle as 1
 Throughput, both ports offering                1,000 completions per 1,000
-                                               cycles with 16 cached CQs,
-                                               their lines in step or at
-                                               different times, with full
-                                               lines (section 5.5)
+                                               cycles with 16 cached CQs
+                                               whose lines fill in step,
+                                               with full lines (section
+                                               5.5)
 Throughput with events on 10% of completions   782 to 788 completions per
                                                1,000 cycles in the workload
                                                of specification 8.3 (16
                                                CQs at PI 0, runs of eight
-                                               per port, TICK 64, AGE 2, B
-                                               latency 64 after the last W
-                                               beat, an arm doorbell to a
-                                               random CQ with CI 1 to 24
-                                               behind after every tenth
+                                               per port to a random one of
+                                               its own eight CQs, TICK 64,
+                                               AGE 2, B latency 64 after the
+                                               last W beat, an arm doorbell
+                                               to a random CQ with CI 1 to
+                                               24 behind after every tenth
                                                completion); not a floor
 Operation issue to its event on ``ev_valid``   at least 7 cycles
 Event, from the handshake of the completion    at most 48 cycles

@@ -417,12 +417,11 @@ the rows of slots 0 to 15. The configurations are these.
 
 ===== ============ ================== ============ ==========================
 SLOTS Data macros  Slot address       Macros       Full-rate active CQs,
-                   macros             in total     in step / random offsets
+                   macros             in total     lines in step
 ===== ============ ================== ============ ==========================
 16    2            1                  10           none (section 19)
-32    4            1                  12           16 / 24
-48    6            2                  15           26 / 40 at B latency
-                                                   up to 116
+32    4            1                  12           16
+48    6            2                  15           26
 ===== ============ ================== ============ ==========================
 
 7 Coalescing and drain
@@ -467,8 +466,9 @@ while N new lines open, so about 2N slots are busy at the peak, less the
 lines that drain meanwhile at four to five cycles each. At 32 slots the
 bench measures full rate with up to 16 active CQs in step at any line
 offset and B latency (17 take at least 986 per 1,000 cycles and 18 at
-least 916) and with up to 24 at random line offsets (26 take at least
-948). With more, lines close early, and
+least 916). At random line offsets the rate depends on the draw, and 24
+active CQs took 1,000 in all but 2 of 1,280 draws (interface, section
+5.5). With more, lines close early, and
 throughput is bounded by the tracker's outstanding writes over the B
 latency. For example, half-full lines with one PI record per burst allow
 48 / 128 writes per cycle, 0.19 bursts of four CQEs, or 0.75 completions per
@@ -566,7 +566,7 @@ that covers it, at least two B latencies after its CQE, so the table limits
 the rate of events. The workload run measured 782 to 788 completions per
 1,000 cycles (seeds 1 to 3, ten windows each) with 16 cached CQs on fresh
 4,096-entry rings at PI 0 with moderation off, each port sending runs of
-eight completions to one of its own eight CQs, TICK 64 and AGE 2, a B
+eight completions to a random one of its own eight CQs, TICK 64 and AGE 2, a B
 latency of 64 cycles after the last W beat, and after every tenth
 completion an arm doorbell to a random one of the 16 CQs with a CI 1 to 24
 CQEs behind those in host memory, so that it fires at once. Other spreads
@@ -1064,13 +1064,14 @@ Outline 213.2 x 177.7 um         (11,712 + 7,942) / 0.53 at   14.1
 Outstanding writes 48            0.25 writes a cycle x 128    8.1
                                  cycles x 1.5
 Streams 32                       one per active CQ with       8.1
-                                 writes, 24 active at full
-                                 rate
+                                 writes, 16 active in step
+                                 at full rate
 Slot credit 6                    P1 to P5 plus the            7
                                  completion to issue
-Active CQs at full rate 16, 24   measured, lines in step and  7
-                                 at random offsets (26 for
-                                 32 slots - 6 not met)
+Active CQs at full rate 16       measured, lines in step at   7
+                                 every offset and B latency
+                                 (26 for 32 slots - 6 not
+                                 met)
 Completion latency 6 to 8        C0 + 0 to 2 wait + P1 to P5  5.6
 Wait limit 4, issue within 16    4 + 3 + 8 cycles of loss     5.2
 Forwarding match 3               P4, P5, first write-back     5.4
@@ -1197,10 +1198,10 @@ The slot tests also run with ``SLOTS`` at 16 and 48 outside the sign-off
 configuration, through ``make bench-slots``. At 16 slots one macro pair
 holds every slot, so the drain shares its pair with every write, and 8 CQs
 in step take at least 770 completions per 1,000 cycles. At 48 slots 26 CQs
-in step take 1,000, and 40 at random offsets take 1,000 up to B latency
-116 and at least 915 above it, where they need more than 32 streams. These
-figures come from ``make rate-sweep`` over every line offset and B latency
-from 1 to 128.
+in step take 1,000, and 40 at random offsets took 1,000 in 1,164 of 1,280
+draws (901 the lowest), where they need more than 32 streams. These figures come from
+``make rate-sweep`` over every line offset and B latency from 1 to 128,
+and at random offsets over ten draws at each B latency.
 
 The sign-off command checks the testbench on the RTL and netlists, coverage
 (90% of lines and branches from RTL freeze), mutants, equivalence,
