@@ -763,9 +763,10 @@ those flops and the ungated clock trunk toggle, and no macro is enabled.
 The tag sweep after reset enables the tag macros for 64 cycles, which ends
 before the idle window.
 
-A unit gate stays open for as long as its unit holds work, which at partial
-load is most of the time for the coalescer and the tracker. Storage that
-changes only on a few events therefore sits behind a store gate of its own,
+A unit gate stays open while its unit has work in flight, which at partial
+load is more than half of the cycles for the pipeline, the ingress and the
+coalescer. Storage that changes only on a few events therefore sits behind
+a store gate of its own,
 a second ``cqc_clock_gate`` below the unit gate. Each store gate's enable is
 built from registered or shallow signals, and every write condition of the
 storage behind it implies the enable. The table below lists the store gates.
@@ -786,6 +787,17 @@ has reached its age limit, or an open slot together with a tick or slot
 pressure. Open slots that wait for their age close need no clock between
 ticks. The gate also stays open for the cycle after each of these, for the
 registers that follow the slot state a cycle late (the lightest macro pair).
+
+The tracker's unit gate opens for a request, a line, a head burst, an
+issued write, a B response or a B held in its ring, a PI record taken or
+waiting in the record queue, a stream that can free, an error request
+raised or taken, an event that leaves, a waiting event that moves, readies
+or drops on the state of its slot or stream, the pulses that follow these
+by a cycle, and a change of the idle status. Writes that are only
+outstanding need no clock. The gate also stays open for the cycle after
+each of these, for the credit and status registers. At one completion per
+eight cycles it is open in at most half of the cycles (``make
+bench-gate-duty``).
 
 Idle, partial (one completion per eight cycles) and full-load standard-cell
 power are compared on the routed netlist at TT, with activity from the
