@@ -26,12 +26,14 @@ BAD_TO = "assign ring_enable = reset | close_valid | burst_valid | (address_coun
 
 # Probes, reported only: each unit with the fix of a design review finding
 # about a clock gate taken back out of the present file, by the reverse of
-# the fixing commit's change (the B4 probe lacks the fix of B5 as well)
+# the fixing commit's change (the B4 probe lacks the fix of B5 as well), or
+# for B6, whose lines have changed since, by the line that the gate proofs'
+# B6 case changes
 PROBES = {
     "b3": ("rtl/cqc_context.sv", ["cd8fc49"]),
     "b4": ("rtl/cqc_ingress.sv", ["d44d966", "29b1f8a"]),
     "b5": ("rtl/cqc_ingress.sv", ["d44d966"]),
-    "b6": ("rtl/cqc_order.sv", ["47217c1"]),
+    "b6": ("rtl/cqc_order.sv", [("assign active = busy | busy_last;", "assign active = busy;")]),
 }
 
 # Differences printed per case; summary.json holds them all
@@ -67,6 +69,13 @@ def probe_copy(work, name):
     with open(path, "w") as handle:
         handle.write(text)
     for commit in commits:
+        if isinstance(commit, tuple):
+            if text.count(commit[0]) != 1:
+                sys.exit(f"error: the line of probe {name} is not in {source} exactly once")
+            text = text.replace(*commit)
+            with open(path, "w") as handle:
+                handle.write(text)
+            continue
         change = subprocess.run(["git", "diff", f"{commit}^", commit, "--", source], cwd=ROOT,
                                 capture_output=True, text=True)
         if change.returncode != 0 or not change.stdout:
@@ -404,9 +413,10 @@ def main():
     if not bad_hits:
         problems.append("the failing case showed no difference on any run")
 
-    for name, (source, commit) in PROBES.items():
+    for name, (source, commits) in PROBES.items():
         hits = [result for result in results if result["comparisons"][name]["state"] == "differs"]
-        print(f"{name.upper()} probe ({source} before {commit}), information only: "
+        change = ", ".join(f"'{item[1]}'" if isinstance(item, tuple) else f"before {item}" for item in commits)
+        print(f"{name.upper()} probe ({source} {change}), information only: "
               f"differs on {len(hits)} of {len(results)} runs")
         for result in hits[:SHOWN]:
             print(f"      {result['run']} seed {result['seed']}: {describe(result['comparisons'][name]['difference'])} "
