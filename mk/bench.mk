@@ -113,6 +113,27 @@ bench-gate-duty: $(DUTY_DIR)/V$(BENCH_TOP)
 	if [ "$$(grep -v '^- ' $$log | tail -n 1)" != "BENCH PASS" ]; then echo "FAIL  partial: $$(grep -m1 'BENCH FAIL' $$log)"; exit 1; fi; \
 	echo "pass  gate duty at partial load"
 
+# Failing case: the tracker's stream release term takes streams that still
+# hold writes (mutant 106 of the sign-off command's draw, which no port
+# shows). The duty check must fail on it.
+DUTY_BAD_DIR := $(BENCH_DIR)/gate_duty_held
+
+$(DUTY_BAD_DIR)/V$(BENCH_TOP): $(BENCH_DEPS) tb/gate_duty.sv tests/cases/bench_gate_duty_held.patch
+	@mkdir -p $(DUTY_BAD_DIR)
+	cp rtl/cqc_order.sv $(DUTY_BAD_DIR)/cqc_order.sv
+	patch -s $(DUTY_BAD_DIR)/cqc_order.sv tests/cases/bench_gate_duty_held.patch
+	$(VERILATOR) $(VERILATOR_OPTS) -Mdir $(DUTY_BAD_DIR) \
+	  $(filter-out rtl/cqc_order.sv,$(BENCH_RTL)) $(DUTY_BAD_DIR)/cqc_order.sv $(BENCH_FILES) tb/gate_duty.sv \
+	  > $(DUTY_BAD_DIR)/verilator.log 2>&1 || (tail -30 $(DUTY_BAD_DIR)/verilator.log; exit 1)
+
+.PHONY: bench-gate-duty-fails
+bench-gate-duty-fails: $(DUTY_BAD_DIR)/V$(BENCH_TOP)
+	@log=$(DUTY_BAD_DIR)/partial.log; \
+	$< +test=partial +seed=$(BENCH_SEED) +period_ns=1 > $$log 2>&1; \
+	grep '^GATE DUTY order' $$log; \
+	if grep -q '^GATE DUTY FAIL' $$log; then echo "the duty check failed the held-writes release term, as it must"; \
+	else echo "FAIL  the duty check passed the held-writes release term"; exit 1; fi
+
 # ------------------------------------------------------------------------------
 # Runs in the simulator
 # ------------------------------------------------------------------------------
