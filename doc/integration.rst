@@ -110,18 +110,18 @@ low for four ``pclk`` cycles with ``pclk`` running.
 The chip's clock tree must balance its sinks against the block's clock
 insertion delay. Port budgets count from the mean clock arrival at the
 block's registers, which the table below gives per corner, measured from the
-clock port at sign-off run r29. The port registers arrive within the
+clock port at sign-off run r30. The port registers arrive within the
 spread shown of that mean.
 
 ======= ============= ============= ============= =============================
 Clock   SS (ps)       TT (ps)       FF (ps)       Port registers against mean
 ======= ============= ============= ============= =============================
-clk     265.5         197.4         160.2         within 14.0 ps at SS
-pclk    89.7          66.1          52.7          within 1.3 ps at SS
+clk     266.7         198.1         160.4         within 17.4 ps at SS
+pclk    93.2          68.4          54.3          within 3.0 ps at SS
 ======= ============= ============= ============= =============================
 
-The block keeps a hold margin of 7.2 ps at FF in both modes, on the input
-``cpl_tx_cqe[70]``, and 28.0 ps at SS (sign-off run r29). Flat
+The block keeps a hold margin of 7.7 ps at FF in both modes, on the input
+``cpl_rx_cqe[74]``, and 28.4 ps at SS (sign-off run r30). Flat
 timing of two instances with the chip was seen to read hold inside a block
 4 to 6 ps worse than the block alone, which this margin covers.
 
@@ -228,14 +228,14 @@ only.
 The limit on static drop is 3% per rail at 1.25 times full load, and it
 covers the block's grid and the chip's grid above the bumps together. The
 block's own drop, from the bump to the worst cell pin, is given below with
-what it leaves for the chip (sign-off run r29; the 1.25 x figure is the
+what it leaves for the chip (sign-off run r30; the 1.25 x figure is the
 full-load drop scaled linearly).
 
 ====== ============= ============== ===================== =========================
 Rail   Full load     1.25 x         Left for the chip     Worst at
 ====== ============= ============== ===================== =========================
-VDD    1.95%         2.44%          0.56% (3.9 mV)        Tag macro ``u_tag0``
-VSS    2.05%         2.56%          0.44% (3.1 mV)        Tag macro ``u_tag0``
+VDD    1.94%         2.43%          0.57% (4.0 mV)        Tag macro ``u_tag0``
+VSS    2.04%         2.55%          0.45% (3.2 mV)        Tag macro ``u_tag0``
 ====== ============= ============== ===================== =========================
 
 The chip's grid between the bump and the block's straps must therefore drop

@@ -865,7 +865,7 @@ Utilization outside the keep-out      19,653.7 / 36,411 = 54.0%
 
 The first plan's 190 x 158 um came from an estimate of 8,000 um2 of cells
 for about 50,000 placed cells. The outline stays as fixed at freeze. The
-RTL of layout r29 fills the same core to 55.1% at the floorplan, and
+RTL of layout r30 fills the same core to 55.3% at the floorplan, and
 the layout check holds it within three points of 53%.
 
 14.2 Regions
@@ -984,8 +984,8 @@ of each net, and the bump pitch is eight mesh pitches, so each pad covers
 two whole M9 straps of each net, whatever its place in the array. A bump is
 joined to the straps of its own net only. Sign-off feeds it at five points
 along 14 um of each of them, those inside the core, 160 points in all. With
-this map the worst rail drops 2.05% at full load, 2.56% at 1.25 times
-(run r29, each rail in the integration notes, section 10). With a mesh
+this map the worst rail drops 2.04% at full load, 2.55% at 1.25 times
+(run r30, each rail in the integration notes, section 10). With a mesh
 strap of each net within 10 um of every core edge, the edge straps of the
 grid script are not needed; the script still adds one where an edge lies
 more than 15 um from a strap of a net.
@@ -1039,23 +1039,23 @@ late.
 
 The table below gives each macro group's clock arrival at sign-off
 against the mean arrival of the registers that drive and read it, per
-corner (run r29, ``runs/r29_margins.txt`` section 9).
+corner (run r30, ``runs/r30_margins.txt`` section 9).
 
 =================== ======= =============== =============== ===============
 Macros              Count   SS (ps)         TT (ps)         FF (ps)
 =================== ======= =============== =============== ===============
-Data 64x256         4       -7.1 to +15.7   -13.4 to +1.4   -18.8 to -7.8
-Slot address 32x46  1       -5.3 to -4.7    -11.3 to -10.6  -16.9 to -16.3
-Tag 64x28           4       +31.1 to +39.8  +18.7 to +24.9  +10.7 to +15.6
-Static 256x64       1       +30.6           +20.2           +13.2
-Dynamic 128x64      2       +42.9 to +49.7  +28.2 to +32.9  +19.2 to +22.8
+Data 64x256         4       -8.2 to +9.4    -13.3 to -1.7   -17.8 to -8.9
+Slot address 32x46  1       +0.4            -6.1            -12.0 to -11.9
+Tag 64x28           4       +29.6 to +36.4  +19.0 to +23.5  +12.8 to +16.2
+Static 256x64       1       +44.3           +30.6           +22.6
+Dynamic 128x64      2       +57.1 to +66.0  +38.4 to +45.3  +27.8 to +33.9
 =================== ======= =============== =============== ===============
 
 A late macro clock gives the paths into the macro setup margin and takes it
-from the paths out of it. In run r29 the worst setup path of the block
-runs from ``cpl_tx_cqn[5]`` into the ingress's port turn
-(``u_ingress.port_turn``, +15.8 ps at SS), and the worst hold path runs
-from the input ``cpl_tx_cqe[70]`` into the ingress (+7.2 ps at FF).
+from the paths out of it. In run r30 the worst setup path of the block
+runs from ``axi_bvalid`` into the enable of the tracker's unit gate
+(``u_gate_order``, +18.3 ps at SS), and the worst hold path runs from the
+input ``cpl_rx_cqe[74]`` into the ingress (+7.7 ps at FF).
 
 The design is one flat level, so flat timing across a hierarchy does not
 apply.
@@ -1102,8 +1102,8 @@ Chain length 1,153               17,282 flops on clk / 15     13
 ================================ ============================ =================
 
 The first plan estimated 13,500 flops and about 50,000 placed cells.
-Synthesis gives about 73,300 cells and 17,360 flops, and placement about
-81,400 cells (layout r29). ``SLOTS`` = 16 comes nearest the cell estimate
+Synthesis gives about 74,000 cells and 17,360 flops, and placement about
+82,100 cells (layout r30). ``SLOTS`` = 16 comes nearest the cell estimate
 (about 57,000 cells in synthesis of the release 1.0 RTL), but the workload keeps 16 CQs active, which need 16
 slots plus the credit of six, and the bench measures 908 completions per
 1,000 cycles at 16 slots against the goal of 1,000. At 32 slots it measures
