@@ -1,11 +1,11 @@
-===========================================================
-r24 Context change with work of the CQ pending (issue 21)
-===========================================================
+================================================
+r24 Context change with work of the CQ pending
+================================================
 
 1 Faults
 ========
 
-Issue 21 faults 1 and 2 concern the documented context change: CMD =
+Faults 1 and 2 after release 1.0 concern the documented context change: CMD =
 invalidate, wait for CMD busy to clear and for STATUS.idle, rewrite the
 context in the store. The four cases of fault 1 share one cause. Neither
 the invalidate nor CMD busy nor STATUS.idle waited for work of the CQ that

@@ -1,6 +1,6 @@
-==============================================================
-r25 The design issue's mends in one new layout, and its sign-off
-==============================================================
+===================================================================
+r25 The mends after release 1.0 in one new layout, and its sign-off
+===================================================================
 
 1 What the layout carries
 =========================

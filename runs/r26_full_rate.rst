@@ -5,7 +5,7 @@ r26 Full rate with the lines of CQs in step
 1 Cause
 =======
 
-Fault 3 of the design issue: with the lines of 16 active CQs filling in
+Fault 3 after release 1.0: with the lines of 16 active CQs filling in
 step, the block took 895 to 902 completions per 1,000 cycles
 (``r24_full_rate.rst``). A per-cycle trace of the issue credit and the
 drain (temporary ``$display`` lines, not in the tree) showed two causes.

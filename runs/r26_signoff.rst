@@ -6,7 +6,7 @@ r26 Layout of the full-rate mend, and its whole sign-off run
 =========================
 
 Layout r26 is built from RTL commit 50f878b with the flow and configuration
-of commit c966303. It carries every mend of the design issue after release
+of commit c966303. It carries every mend after release
 1.0: the context change and the single write-back (faults 1 and 2), the
 port readies in reset (fault 4) and the bump array (fault 5), all already
 in layout r25 (``r25_signoff.rst``), and now the full rate with lines in
