@@ -40,10 +40,12 @@ r24a  47217c1   IR only         n/a       n/a        n/a    n/a       n/a   78,9
 r24b  47217c1   IR only         n/a       n/a        n/a    n/a       n/a   78,998  56.7      r24_bump_array.rst (layout r23 with the 6.25 um mesh)
 r25a  b12a419   ECO, sign-off   +17.3     0          +10.1  4         0     79,179  56.6      r25_signoff.rst (section 2, failed crossings)
 r25   d89aa15   ECO, sign-off   +31.0     0          +10.2  1         0     79,612  56.7      r25_signoff.rst (not signed off: full-rate fault open)
-r26   50f878b   ECO, sign-off   +29.1     0          +10.3  5         0     85,926  58.6      r26_signoff.rst (SIGNOFF PASS, every mend of the design issue)
+r26   50f878b   ECO, sign-off   +29.1     0          +10.3  5         0     85,926  58.6      r26_signoff.rst (SIGNOFF PASS, every mend after release 1.0)
 r27   50f878b   release run     +29.1     0          +10.3  5         0     85,926  58.6      r27_release.rst (layout r26, SIGNOFF PASS with the release bars)
 r28   58332c3   ECO, sign-off   +4.3      0          +9.4   not kept  0     87,561  59.0      r29_record_hold.rst (section 2, SIGNOFF PASS, own power check failed)
 r29   d85474c   ECO, sign-off   +15.75    0          +7.2   4         0     87,703  59.1      r29_signoff.rst (SIGNOFF PASS, own power check failed: 35.55%)
+r30a  9192775   ECO, checks     +20.8     0          +4.4   8         0     88,470  59.2      r30_signoff.rst (section 2, ECO hold margin 5 ps; slack and electrical only)
+r30   9192775   ECO, sign-off   +18.28    0          +7.7   8         0     89,395  59.4      r30_signoff.rst (SIGNOFF PASS, every own check passes: partial 29.97%)
 ===== ========= =============== ========= ========== ====== ========= ===== ======= ========= =====================================
 
 In a row whose stage names sign-off, the slack and hold are sign-off's own
@@ -62,10 +64,14 @@ coverage and mutants with the cases added for survivors and findings, and
 keep each unit's function, ``r20_gating_sim.rst`` for the bench with
 every clock gate open, and ``r24_context_change.rst``,
 ``r24_reset_readies.rst``, ``r24_full_rate.rst`` and ``r26_full_rate.rst``
-for the faults of the design issue after release 1.0, each with its bench
+for the faults found after release 1.0, each with its bench
 cases on the release RTL and after the mend. ``r29_record_hold.rst`` holds
-the faults of the next design issue with layouts r28 and r29, and
+the next faults with layouts r28 and r29, and
 ``r29_rate_sweep.txt`` is the output of ``make rate-sweep`` on the RTL of
-r29, written by ``scripts/rate_sweep.py`` and kept as written. ``r24_full_rate_join_credit.patch`` is the RTL of
+r29, written by ``scripts/rate_sweep.py`` and kept as written.
+``r30_signoff.rst`` holds the mend of the tracker's clock enable with
+layout r30, and ``r30_rate_sweep.txt`` the output of ``make rate-sweep`` on
+its RTL, kept as written, with the sweep of 16 CQs at random offsets that
+the target has run since commit 56697b2 appended from a run of its own. ``r24_full_rate_join_credit.patch`` is the RTL of
 a trial that is not in the design, written by ``git diff`` as that record
 says.
