@@ -160,9 +160,10 @@ Total               9.176 mW   7.549 mW   25.81 mW   25.19 mW
   case does, and it differs on 13 of 48 runs (information only).
 * ``make assumption-sim BENCH_CHECK_SIM=verilator``: ``ASSUMPTION SIM
   PASS``, 48 of 48 runs, 4 of 4 failing cases stop on their assertion. In
-  Poppy (the default) every run ended ``BENCH PASS`` but was judged failed,
-  because the simulator's last line was its count of further warnings of
-  one kind; the comparison takes the last line of the log as the verdict.
+  the simulator (the default) every run ended ``BENCH PASS`` but was
+  judged failed, because the simulator's last line was its count of
+  further warnings of one kind; the comparison takes the last line of the
+  log as the verdict (``tools/README.rst``, section 1.1).
 * ``make rate-sweep`` (``r30_rate_sweep.txt``): the in-step figures equal
   those of r29 (16 CQs in step at 32 slots and 26 at 48 slots 1,000 at
   every line offset and B latency 1 to 128; 17 at least 986, 18 at least
